@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R14 come from the first review of the plan, and rows S1 to S4 from a second one. The test names are runs of the top-level testbench (see the test plan in tests/README.rst), or flow runs recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - PUSCH occasion k+1 ends 100 cycles after PRACH k+1 starts. Without a release at every occasion start the old read set is never freed, and every later occasion is bypassed until reset.
+     - serious
+     - The previous read set is freed at every occasion start, swap or bypass.
+     - ``test=occasions``
+   * - R2
+     - After an odd number of APB accesses both toggles are 1. A reset of one side clears its toggle, and the other side replays the held access or completes one that was never executed.
+     - serious
+     - A side in reset holds its toggle, clears it only while it sees the other side in reset too, and loads the other side's toggle when it leaves reset. The bridge fails accesses while it sees the core in reset. Minimum reset lengths let each side see the other's reset.
+     - ``test=resets``, ``test=apb``
+   * - R3
+     - A core reset at PUSCH RE 900 of 2048. The writer resumes into a set that holds an older occasion's REs and marks it complete.
+     - serious
+     - After a core reset each stream is taken from the beat after its first TLAST.
+     - ``test=resets``
+   * - R4
+     - ``BASE[3]`` sits behind a clock gate that opens only on its APB write, so reset never reaches it and it keeps its power-up value.
+     - serious
+     - The synchronized reset is ORed into every clock gate's enable.
+     - ``test=apb`` (reads every ``BASE[a]`` after reset), four-state reset simulation
+   * - R5
+     - PUSCH set 1 arrives after PRACH 2 starts. At PRACH 3 its tag distance is 2, and kept as a later set it is used for occasion 5.
+     - serious
+     - Only a ready set with d = 1 is kept, every other one is freed.
+     - ``test=occasions``
+   * - R6
+     - An occasion writes 64 of 128 REs per antenna. Unwritten REs read stale data (X in four-state simulation).
+     - serious
+     - Each set is cleared to zero after reset and whenever it is freed, before it can be filled.
+     - ``test=occasions``
+   * - R7
+     - 256QAM point 0xFC with H = 0.6 - 0.6j gives 1.38, which saturates Q1.15.
+     - serious
+     - The RE is held in 16 bits with more integer bits (see S3).
+     - ``test=remodulate``
+   * - R8
+     - At ``LANES`` = 4 with lane l taking entries l and l + 4, a west lane reads an east bank.
+     - minor
+     - At ``LANES`` = 4 lane l takes entries 2l and 2l + 1.
+     - the testbench run at ``LANES`` = 4 (``make test-lanes4``)
+   * - R9
+     - An APB write of one entry of a 128-bit macro word overwrites the other entries, since the macro has no bit mask.
+     - minor
+     - ``KERNEL_DATA`` holds a whole word, and ``KERNEL_CMD`` commits it in one write in a cycle with no read.
+     - ``test=kernel``
+   * - R10
+     - An own clock trunk with dozens of gated branches reached 84 ps of skew, and gated port registers leave the port-register window.
+     - serious
+     - The tree builder builds the whole tree over the gates. Port registers are never gated and hold by a multiplexer on D.
+     - clock tree run in runs/, latency check in ``test=workload``
+   * - R11
+     - Mapping RVT first makes every flip-flop and clock buffer RVT, 36 ps slower a stage.
+     - serious
+     - LVT is mapped first, then RVT. SLVT enters only by repair.
+     - first synthesis run in runs/
+   * - R12
+     - Free-running macro clocks cost 3.97 mW a macro, 3.7 times the planned macro power.
+     - serious
+     - Every macro has its own clock gate, enabled by its access.
+     - sign-off power on the workload run
+   * - R13
+     - Two 42 um macros stacked in a lane column leave 8.5 um of rows at ``LANES`` = 4.
+     - serious at ``LANES`` = 4
+     - A lane's two macros stand side by side on one edge, staggered.
+     - floorplan check in CI
+   * - R14
+     - The bin sum crosses the die twice in one stage (about 687 ps).
+     - minor
+     - The accumulator sits beside the tree root, and the sum is registered in the east zone before rounding.
+     - placed timing in runs/
+   * - S1
+     - After a core reset PUSCH leads by two occasions. The plan frees both sets at the next PRACH start, PUSCH refills them further ahead, and a tag equal mod 4 makes occasion k+2 use the leakage of k+6.
+     - serious
+     - A first PUSCH beat waits while the PRACH tag is unknown and while it leads by two (d = 2), and a late one (d = 0 or 3) is dropped. PUSCH then never leads by more than one.
+     - ``test=occasions``
+   * - S2
+     - A reset of one domain alone: the other side sees the cleared toggle as an access, or completes the next access at once with stale read data.
+     - serious
+     - As R2. A toggle is never changed by a reset of its own side alone.
+     - ``test=resets``, ``test=apb``
+   * - S3
+     - H has independent Q1.15 parts, so a part of d H reaches 2.30 (256QAM d = 1.15 - 1.15j, H = 0.99 + 0.99j), which clips Q2.14 by 0.28.
+     - serious
+     - The RE is held as Q3.13. Products become Q5.24, sums Q9.24, and the estimate is (S + 2^8) >>> 9. Widths stay the same.
+     - ``test=remodulate``
+   * - S4
+     - A ``BASE`` change while a set is ready makes the set be read at other addresses than it was written at.
+     - serious
+     - The 16 bases are copied when a set is claimed, and the copy serves every write to and read from the set.
+     - ``test=occasions``
+
+A residual limit stays open. The occasion tag is 2 bits wide at the ports, so a PUSCH stream that lags PRACH by two occasions cannot be told from one that leads by two. The interface specification requires the source to keep within one occasion.

@@ -1,0 +1,409 @@
+Leakage canceller specification
+===============================
+
+The leakage canceller sits between the PRACH FFT and the preamble correlator of a 5G NR base station. PUSCH at 30 kHz subcarrier spacing leaks into the long-format PRACH grid (839 bins at 1.25 kHz) and masks weak preambles. The block rebuilds that leakage for the 64 bins nearest each edge of the grid from the decided PUSCH bits and the channel estimate, and subtracts it. Every other bin passes at the same fixed latency. One instance serves 16 receive antennas, and the chip arrays eight of them.
+
+The block is one flat level on ASAP7, named ``leakage_canceller``, with one sizing parameter ``LANES`` (4 or 8, default 8). It runs at 1474.56 MHz (678 ps), twelve times the 122.88 MHz sample rate, at the SS corner (0.63 V, 100 C). The ports, registers and the outcome of every request are given in the interface specification, which you should read first.
+
+Data flow
+---------
+
+A PUSCH beat carries one resource element (RE) of one antenna. The re-modulator maps its bits to a constellation point d as in 3GPP TS 38.211, *Physical channels and modulation*, clause 5.1, multiplies it by the channel estimate H and writes the RE into the set that is being filled.
+
+A PRACH beat carries one bin of one antenna. An edge bin reads two kernel words (words 2e and 2e + 1 of edge index e). Entry j of a word holds a coefficient and an offset and reads bank j of the read set at the antenna's base plus the offset. The projection lanes multiply each RE by its coefficient, the adder tree sums the products of one word, and the accumulator adds the two sums of the bin. The bin sum is rounded once and subtracted from the delayed raw bin with saturation. A bin that is not cancelled gets an estimate of exactly zero, so the output equals the input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (module)
+     - function
+   * - ``prach_input``
+     - PRACH port registers, edge decode, bin cadence, occasion start, ``s_prach_tready``
+   * - ``pusch_remodulator``
+     - PUSCH port registers, mapper, complex multiply by H, rounding
+   * - ``buffer_writer``
+     - bank and address of each RE, set clearing, pipelined write bus to the 16 bank macros
+   * - ``kernel_table``
+     - two 256x128 macros, read slots, command slots
+   * - ``projection_lane`` (x ``LANES``)
+     - base plus offset, bank read and set select, complex multiply
+   * - ``adder_tree``
+     - sum of the lane products, registered at every level
+   * - ``align_subtract``
+     - raw-bin delay line, accumulate, rounding, saturating subtraction
+   * - ``output_buffer``
+     - credit FIFO and ``m_clean`` output register
+   * - ``occasion_control``
+     - ownership of the two buffer sets, tags, base copies, swap and release
+   * - ``apb_bridge``
+     - APB3 slave on ``pclk`` and the request side of the handshake
+   * - ``control_registers``
+     - register file on ``clk`` and the response side of the handshake
+   * - ``sram_256x32``, ``sram_256x128``
+     - macro wrappers, each with its own clock gate and port multiplexer
+   * - ``clock_gate``, ``synchronizer``, ``reset_synchronizer``
+     - cell wrappers
+
+Arithmetic
+----------
+
+Every step below is exact, and the reference model follows it bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - PRACH bin, cleaned bin, channel estimate H
+     - 16-bit I and Q, Q1.15
+   * - constellation point d
+     - 16-bit I and Q, Q2.14
+   * - RE in the buffer
+     - 16-bit I and Q, Q3.13
+   * - kernel coefficient c
+     - 12-bit I and Q, Q1.11
+   * - lane product
+     - 29 bits a part, Q5.24
+   * - bin sum of 16 taps
+     - 33 bits a part, Q9.24
+   * - estimate
+     - (sum + 2^8) >>> 9, 24 bits a part
+   * - cleaned bin
+     - raw minus estimate, saturated to 16 bits a part
+
+Constellation
+~~~~~~~~~~~~~
+
+The I level comes from the even bits b0, b2, b4, b6 and the Q level from the odd bits b1, b3, b5, b7, with bit i of ``bits`` as b(i). Bits that the modulation does not use are ignored. With s(x) = 1 - 2x:
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - I level (Q alike with the odd bits)
+     - N
+   * - QPSK
+     - s(b0)
+     - 2
+   * - 16QAM
+     - s(b0) (2 - s(b2))
+     - 10
+   * - 64QAM
+     - s(b0) (4 - s(b2) (2 - s(b4)))
+     - 42
+   * - 256QAM
+     - s(b0) (8 - s(b2) (4 - s(b4) (2 - s(b6))))
+     - 170
+
+A level of magnitude L becomes the Q2.14 value of the same sign and magnitude round(L 2^14 / sqrt(N)):
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - L = 1
+     - 3
+     - 5
+     - 7
+     - 9
+     - 11
+     - 13
+     - 15
+   * - QPSK
+     - 11585
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 16QAM
+     - 5181
+     - 15543
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 64QAM
+     - 2528
+     - 7584
+     - 12641
+     - 17697
+     -
+     -
+     -
+     -
+   * - 256QAM
+     - 1257
+     - 3770
+     - 6283
+     - 8796
+     - 11309
+     - 13823
+     - 16336
+     - 18849
+
+Re-modulated RE
+~~~~~~~~~~~~~~~
+
+With d and H as signed integers, the RE is
+
+| x_i = (d_i h_i - d_q h_q + 2^15) >>> 16
+| x_q = (d_i h_q + d_q h_i + 2^15) >>> 16
+
+where >>> is an arithmetic shift (floor). Each product is at most 18849 x 32768 in magnitude, so each part stays below 18849 + 1 in magnitude after the shift and fits Q3.13 without saturation. Note that H is given as two independent Q1.15 parts, so |H| can reach 1.41 and a part of d H can reach 2.30. Q3.13 holds it, where Q2.14 would clip.
+
+Estimate and cleaned bin
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For tap k = 0 to 15 of edge bin e on antenna a, word w = 2e + k / 8 and entry j = k mod 8 give the coefficient c_k and the offset o_k. The tap reads bank j of the read set at address (B_a + o_k) mod 256, where B_a is the read set's copy of ``BASE[a]``, and finds x_k (zero where the occasion wrote nothing). Then
+
+| p_i,k = c_i,k x_i,k - c_q,k x_q,k
+| p_q,k = c_i,k x_q,k + c_q,k x_i,k
+| S = sum of p_k over k = 0 to 15, at full precision
+| E = (S + 2^8) >>> 9
+| y = sat16(r - E), for each part of the raw bin r
+
+where sat16 limits to -32768 and 32767. The sum cannot overflow 33 bits, since each product part is below 2^27 in magnitude. A bin that is not cancelled has E = 0.
+
+Pipeline and latency
+--------------------
+
+A bin is held for 16 / ``LANES`` cycles, and the tap group counter steps each cycle. At ``LANES`` = 8 the two kernel words of a bin are read on consecutive cycles. The table counts ``clk`` edges after the edge that accepts the bin (edge 0), for the first tap group. The second group runs one edge behind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - place
+   * - 0
+     - PRACH port registers
+     - west
+   * - 1
+     - kernel macros capture the word address
+     - centre
+   * - 2
+     - kernel word registered beside the macros, base of the bin's antenna registered
+     - centre
+   * - 3
+     - lane adds base and offset, bank macro captures the address
+     - lanes
+   * - 4
+     - bank word registered in the lane
+     - lanes
+   * - 5, 6
+     - complex multiply in two stages
+     - lanes
+   * - 7, 8, 9
+     - adder tree, one level an edge, root at the centre
+     - lanes to centre
+   * - 10, 11
+     - accumulate beside the root, the second group one edge behind
+     - centre
+   * - 12
+     - bin sum registered in the east zone
+     - east
+   * - 13
+     - round, subtract and saturate
+     - east
+   * - 14
+     - ``m_clean`` output register
+     - east
+
+The bin is transferred on ``m_clean`` at edge 15 when ``m_clean_tready`` is high, so the latency is 15 cycles against the limit of 17. The raw bin, its user field, its last flag and its cancel flag travel alongside in the delay line. At ``LANES`` = 4 each lane works through four taps of a bin on consecutive cycles, and the accumulator adds four group sums, which puts the bin sum two edges later (latency 17).
+
+Units
+-----
+
+Each unit is one module in its own file, and the top ``leakage_canceller`` instantiates them. Every signal below is on ``clk``, active high, and registered at its source unless stated otherwise. ``core_reset`` is the synchronized core reset.
+
+Occasion start
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``prach_start``, ``prach_start_tag[1:0]``
+     - ``prach_input``
+     - ``occasion_control``
+     - the bin in the PRACH port registers starts an occasion (decoded from the port registers, one cycle)
+   * - ``read_set``, ``read_valid``, ``read_base[127:0]``
+     - ``occasion_control``
+     - ``prach_input``
+     - read set, whether the current occasion has one, and its 16 captured bases (antenna a in bits 8a+7:8a); they change at the edge that ends the ``prach_start`` cycle and hold for the occasion
+
+``occasion_control`` frees the previous read set 16 cycles after ``prach_start``, by which time the last bank read of the previous occasion has happened.
+
+Bank macros
+~~~~~~~~~~~
+
+Bank b of set s is macro ``u_buffer_<s>_<b>``, index i = 8s + b below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - ``bank_write_enable[i]``, ``bank_write_address[8i+7:8i]``, ``bank_write_data[32i+31:32i]``
+     - ``buffer_writer``
+     - write of an RE or of a cleared word
+   * - ``bank_read_enable[i]``, ``bank_read_address[8i+7:8i]``
+     - lanes
+     - read of bank b of set s
+   * - ``bank_read_data[32i+31:32i]``
+     - ``sram_256x32``
+     - word read, valid in the cycle after the read
+
+A set is written, cleared or read, never two of these at once, so the wrapper selects the read address whenever its read enable is high.
+
+Kernel commands
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - ``kernel_command_valid``, ``kernel_command_read``, ``kernel_command_word[7:0]``
+     - ``control_registers``
+     - a command is pending; held until done
+   * - ``kernel_holding[255:0]``
+     - ``control_registers``
+     - the eight ``KERNEL_DATA`` entries, entry j in bits 32j+31:32j
+   * - ``kernel_command_done``
+     - ``kernel_table``
+     - one-cycle pulse when the command has been executed
+   * - ``kernel_read_word[255:0]``
+     - ``kernel_table``
+     - the word read by a read command, valid with ``kernel_command_done``
+
+``prach_input`` holds ``s_prach_tready`` low while ``kernel_command_valid`` is high. The kernel table executes the command in the first cycle in which no bin reads it. Entries 0 to 3 of a word are in ``u_kernel_0`` and entries 4 to 7 in ``u_kernel_1``.
+
+Control and status
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``cancel_enable``
+     - ``control_registers``
+     - ``prach_input``
+     - ``CONTROL.ENABLE``
+   * - ``base[127:0]``
+     - ``control_registers``
+     - ``occasion_control``
+     - ``BASE[0..15]``, antenna a in bits 8a+7:8a
+   * - ``bin_range_error``
+     - ``prach_input``
+     - ``control_registers``
+     - pulse: a bin 839 to 1023 was accepted
+   * - ``occasion_bypassed``, ``occasion_cancelled``
+     - ``occasion_control``
+     - ``control_registers``
+     - pulses at each occasion start
+   * - ``status[5:0]``
+     - ``occasion_control``
+     - ``control_registers``
+     - the ``STATUS`` fields
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - relation
+   * - ``clk``
+     - 678 ps (1474.56 MHz)
+     - core
+   * - ``pclk``
+     - 10 ns
+     - asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - ``clk`` 678 ps, ``pclk`` 10 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``clk`` and ``pclk`` 10 ns from one tester source
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+ASAP7 scan flip-flops have no asynchronous reset, so both resets are synchronous inside. ``rst_n`` and ``presetn`` each pass a two-flop ``reset_synchronizer``. The synchronized core reset is ORed into every clock gate's enable, so every register with a reset sees it.
+
+APB handshake
+~~~~~~~~~~~~~
+
+The bridge holds the address, write data and direction of an access and flips a request toggle. The core side synchronizes the toggle, executes the access when it differs from its acknowledge toggle, holds the read data and error flag, and sets its acknowledge toggle equal to the request. The bridge synchronizes the acknowledge toggle and completes the access when it equals the request. Each side also synchronizes the other side's reset. The toggles follow these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - request toggle (bridge)
+     - acknowledge toggle (core)
+   * - own reset, other side seen in reset
+     - cleared
+     - cleared
+   * - own reset, other side running
+     - held
+     - held
+   * - first cycle after own reset
+     - loaded from the synchronized acknowledge
+     - loaded from the synchronized request
+   * - running, other side seen in reset
+     - held; a new or waiting access completes with ``PSLVERR``
+     - follows the synchronized request, and no access is executed
+   * - running
+     - flips for each access
+     - set equal to the request once the access is executed
+
+The bridge starts an access only when the acknowledge equals the request and the core is seen out of reset. A side holds its toggle while it is in reset alone, so the other side never sees a change caused by a reset, and a side that leaves its reset takes the other side's toggle and sees no access to execute or complete. A pclk cycle is 14.7 ``clk`` cycles, so either synchronized reset flag is seen well before a toggle that follows it. The reset minimum lengths in the interface specification are long enough for each side to see the other's reset.
+
+Every crossing (request and acknowledge toggles, held data, reset flags) is bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with ``set_false_path -hold``. No other timing exception is used.
+
+Scan and clock gating
+---------------------
+
+There are 16 scan chains, stitched by location and balanced within 5%. The ``pclk`` flip-flops form one chain behind a lockup latch. No chain ends on a synchronizer's first stage. Register groups with an enable sit behind a ``clock_gate`` (ICG, test enable on ``scan_en``), with a gate instance in each lane for each lane stage. Every macro has its own ``clock_gate``, enabled by its access, because the macro Liberty charges 1.345 pJ on each clock edge (3.97 mW a macro at 1474.56 MHz if free-running). The port registers on the west and east edges are never gated. They hold with a multiplexer on D, so that they stay at the mean clock arrival. Every macro's ``ce_in`` is held low while ``test_mode`` is high.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - count
+     - contents
+   * - ``u_buffer_<s>_<b>`` (set s = 0, 1; bank b = 0 to 7)
+     - ``fakeram7_256x32``
+     - 16
+     - RE r of antenna a at bank r mod 8, address (B_a + r / 8) mod 256, {x_q, x_i}
+   * - ``u_kernel_0``, ``u_kernel_1``
+     - ``fakeram_256x128``
+     - 2
+     - entries 0 to 3 and 4 to 7 of each kernel word
+
+Every macro is single-port with one cycle of read latency, and gives an undefined word when ``ce_in`` is low, so every product is qualified by a valid bit. The macro Liberty is typical-only, so every figure that rests on it is an estimate.
