@@ -1,0 +1,21 @@
+// Two-flop synchronizer
+
+module synchronizer #(
+  parameter WIDTH = 1
+) (
+  input  wire             clk,
+  input  wire [WIDTH-1:0] data_in,
+  output wire [WIDTH-1:0] data_out
+);
+
+  reg [WIDTH-1:0] stage_1;
+  reg [WIDTH-1:0] stage_2;
+
+  always @(posedge clk) begin
+    stage_1 <= data_in;
+    stage_2 <= stage_1;
+  end
+
+  assign data_out = stage_2;
+
+endmodule
