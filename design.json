@@ -21,24 +21,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.678, "target_ns": 0.678},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "leakage_canceller_tb",
-    "files": ["model/leakage_canceller_model.sv", "tb/leakage_canceller_tb.sv"],
+    "files": [
+      "model/leakage_canceller_model.sv",
+      "tb/leakage_canceller_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=occasions +seed=2",
+      "+test=resets +seed=3",
+      "+test=apb +seed=4",
+      "+test=kernel +seed=5",
+      "+test=remodulate +seed=6",
+      "+test=stalls +seed=7",
+      "+test=edges +seed=8",
+      "+test=stalls +seed=9",
+      "+test=occasions +seed=10",
+      "+test=resets +seed=11",
+      "+test=kernel +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/leakage_canceller_model.sv",
-  "macros": ["fakeram7_256x32", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/leakage_canceller/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_bin", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/leakage_canceller/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_bin",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
