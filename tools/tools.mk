@@ -1,0 +1,24 @@
+# Tool command lines
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Pin every tool run to its share of the machine
+THREADS ?= 8
+CPUS ?= 0-7
+PIN_CPUS = taskset -c $(CPUS)
+
+# Synthesis: tools/synth.tcl reads its settings from the environment
+SYNTHESIZE = $(PIN_CPUS) $(GATESYN) tools/synth.tcl
+
+# Print the cell count and the timing estimate of a synthesis log
+SYNTH_SUMMARY = grep -E "FLOW-040|FLOW-046"
+
+# Place and route: one script a stage, run to its end
+RUN_STAGE = $(PIN_CPUS) $(LAYPNR) -exit
+
+# Simulation and equivalence
+SIMULATE = $(PIN_CPUS) $(POPPY) sim
+PROVE = $(PIN_CPUS) $(EQCHECK) --config
