@@ -1,0 +1,131 @@
+# Leakage canceller build
+
+include tools/tools.mk
+
+DESIGN := leakage_canceller
+LANES ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build/flow
+FLOW := flow/$(DESIGN)
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_FILES := $(wildcard constraints/*.sdc)
+SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+
+export PLATFORM_DIR THREADS
+export DESIGN_TOP := $(DESIGN)
+export FLOW_DIR := $(FLOW)
+
+.PHONY: all synth floorplan pdn scan place cts grt route final gds views checks clean FORCE
+.DELETE_ON_ERROR:
+
+all: views
+
+# Stage order and what each stage reads besides the database before it
+STAGES := floorplan pdn scan place cts grt route final
+STAGE_SCRIPT_floorplan := floorplan.tcl
+STAGE_SCRIPT_final := finish.tcl
+previous_floorplan := synth/$(DESIGN)
+previous_pdn := floorplan
+previous_scan := pdn
+previous_place := scan
+previous_cts := place
+previous_grt := cts
+previous_route := grt
+previous_final := route
+extra_floorplan := $(FLOW)/pins.tcl
+extra_place := $(FLOW)/scan.tcl $(FLOW)/report.tcl
+extra_cts := $(FLOW)/report.tcl
+extra_grt := $(FLOW)/report.tcl
+extra_route := $(FLOW)/report.tcl
+extra_final := $(FLOW)/report.tcl $(FLOW)/ir.tcl
+
+stage_script = $(FLOW)/$(or $(STAGE_SCRIPT_$(1)),$(1).tcl)
+stage_input = $(if $(filter floorplan,$(1)),$(SYNTH_NETLIST),$(BUILD)/$(previous_$(1)).odb)
+stage_inputs = $(call stage_input,$(1)) $(call stage_script,$(1)) $(extra_$(1)) \
+  $(FLOW)/setup.tcl $(FLOW)/config.tcl $(SDC_FILES)
+
+# Record the content of a stage's inputs; the record only changes, and so reruns the stage, when a hash does
+$(BUILD)/hash/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@echo "settings $(SETTINGS_$*)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+INPUTS_synth = $(RTL_FILES) tools/synth.tcl $(SDC_FILES) tools/tools.mk
+SETTINGS_synth = LANES=$(LANES)
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(BUILD)/hash/synth.sha256
+	@mkdir -p $(@D)
+	DESIGN_TOP=$(DESIGN) LANES=$(LANES) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc \
+	  SYNTH_DIR=$(@D) SYNTH_NETLIST=$@ $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@$(SYNTH_SUMMARY) $(@D)/synth.log
+
+# Layout stages, each from the database of the one before
+# A stage waits for the database before it, but reruns only when the hash record of its inputs changes.
+define layout_stage
+INPUTS_$(1) = $$(call stage_inputs,$(1))
+$(1): $$(BUILD)/$(1).odb
+$$(BUILD)/hash/$(1).sha256: | $$(call stage_input,$(1))
+$$(BUILD)/$(1).odb: $$(BUILD)/hash/$(1).sha256 | $$(call stage_input,$(1))
+	@mkdir -p $$(@D)
+	STAGE_INPUT=$$(if $$(filter floorplan,$(1)),netlist,$$(call stage_input,$(1))) SYNTH_NETLIST=$$(SYNTH_NETLIST) \
+	  STAGE_OUTPUT=$$(BUILD)/$(1) $$(RUN_STAGE) $$(call stage_script,$(1)) > $$(BUILD)/$(1).log 2>&1 || (tail -20 $$(BUILD)/$(1).log; exit 1)
+	@test -f $$@
+	@if [ -f $$(BUILD)/$(1).summary.rpt ]; then cat $$(BUILD)/$(1).summary.rpt; fi
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+gds: final
+
+# ECO on the final database: ECO_EDITS names a script of edits, else timing is repaired
+ECO_EDITS ?=
+.PHONY: eco
+eco: $(BUILD)/final.odb
+	STAGE_INPUT=$(BUILD)/final.odb ECO_SPEF=$(BUILD)/final.spef ECO_EDITS=$(ECO_EDITS) STAGE_OUTPUT=$(BUILD)/eco \
+	  $(RUN_STAGE) $(FLOW)/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
+	@cat $(BUILD)/eco.summary.rpt
+
+# Views for integration, named as the sign-off configuration expects
+views: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/final
+	cp $(BUILD)/final.def $(BUILD)/final/$(DESIGN).def
+	cp $(BUILD)/final.gds $(BUILD)/final/$(DESIGN).gds
+	cp $(BUILD)/final.v $(BUILD)/final/$(DESIGN).v
+	cp $(BUILD)/final.spef $(BUILD)/final/$(DESIGN).spef
+
+# Layout checks
+OPENROAD ?= openroad
+PYTHON ?= python3
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) QT_QPA_PLATFORM=offscreen
+CHECK_MODES := func shift
+CHECK_CORNERS := SS TT FF
+
+.PHONY: check-floorplan check-clock check-mirror check-vt test-checks
+checks: check-floorplan check-clock check-mirror check-vt
+
+check-floorplan: $(BUILD)/floorplan.odb $(BUILD)/place.odb $(BUILD)/final.odb
+	$(CHECK_ENV) LAYOUT_DEF=$(BUILD)/floorplan.def CHECK_STAGE=floorplan $(OPENROAD) -exit scripts/check_floorplan.tcl
+	$(CHECK_ENV) LAYOUT_DEF=$(BUILD)/place.def CHECK_STAGE=placed $(OPENROAD) -exit scripts/check_floorplan.tcl
+	$(CHECK_ENV) LAYOUT_DEF=$(BUILD)/final.def CHECK_STAGE=final $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+check-clock: $(BUILD)/final.odb
+	@for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  log=$(BUILD)/check_clock_$${mode}_$${corner}.log; \
+	  $(CHECK_ENV) LAYOUT_DEF=$(BUILD)/final.def LAYOUT_SPEF=$(BUILD)/final.spef CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    $(OPENROAD) -exit scripts/check_clock.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^(clock check|FAIL|Error)" $$log; test $$status -eq 0 || exit 1; \
+	done; done
+
+check-mirror: $(BUILD)/final.odb
+	$(PYTHON) scripts/check_pin_mirror.py $(BUILD)/final.def
+
+check-vt: $(BUILD)/final.odb
+	$(PYTHON) scripts/check_vt_share.py $(BUILD)/final.def
+
+# Each check must fail on a copy of the layout that the test spoils itself
+test-checks: $(BUILD)/place.odb $(BUILD)/cts.odb
+	$(CHECK_ENV) OPENROAD=$(OPENROAD) $(PYTHON) scripts/test_layout_checks.py $(BUILD)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,43 @@
+# Flow settings of leakage_canceller
+
+# Floorplan
+# The outline is sized once, from the cell area of the first synthesis of the RTL (39,148 cells), and then stays.
+set core_utilization 0.62
+set sizing_cell_area 5559.9
+set kernel_gap 0.540
+set kernel_channel 10.0
+set bank_channel 4.0
+set lane_gap 0.5
+set macro_halo 1.0
+set pin_channel_depth 3.0
+set pin_channel_density 50
+
+# Supply straps, which pin placement keeps clear of
+array set grid {
+  M5 {offset 0.300 pitch 5.400 width 0.120 spacing 0.072}
+  M6 {offset 0.513 pitch 5.400 width 0.288 spacing 0.096}
+  M7 {offset 5.400 pitch 10.800 width 0.544 spacing 0.256}
+}
+
+# Placement
+set place_density 0.60
+set setup_margin 0
+set scan_enable_fanout 48
+
+# Clock tree
+set cts_max_skew 40
+set macro_clock_gate ICGx4_ASAP7_75t_L
+set gate_skew_allowance 10
+set hold_margin 10
+
+# Routing
+set routing_adjustment 0.10
+set routed_setup_margin 5
+
+# Power and static IR drop
+set supply_volts 0.63
+set chip_m8_pitch 19.2
+set chip_m8_width 1.6
+set macro_extra_mw {fakeram7_256x32 1.2 fakeram_256x128 3.5}
+set macro_clock_mw 3.97
+set ir_drop_limit_pct 2.0

@@ -1,0 +1,41 @@
+# Stage reports
+
+proc report_stage {prefix} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+
+  # Count cells by threshold voltage
+  set counts {L 0 R 0 SL 0}
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+
+  set summary [open $prefix.summary.rpt w]
+  puts $summary [format "cells %d" $cells]
+  puts $summary [format "cell_area_um2 %.1f" $area]
+  dict for {vt count} $counts {
+    puts $summary [format "vt_%s %d %.1f%%" $vt $count [expr {100.0 * $count / max(1, $cells)}]]
+  }
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    puts $summary [format "%s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  close $summary
+
+  # Worst paths of each clock at the slow corner
+  report_checks -path_delay max -scenes func_slow -group_path_count 20 -format end > $prefix.setup_ends.rpt
+  report_checks -path_delay max -scenes func_slow -group_path_count 5 -fields {slew cap fanout} > $prefix.setup_paths.rpt
+  report_checks -path_delay min -scenes func_fast -group_path_count 20 -format end > $prefix.hold_ends.rpt
+  report_wns > $prefix.wns.rpt
+  report_tns >> $prefix.wns.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
+}

@@ -1,0 +1,93 @@
+# Libraries, netlist and timing setup
+
+source $::env(FLOW_DIR)/config.tcl
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+
+# Technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_256x32 fakeram_256x128} {
+  read_lef $platform/lef/$macro.lef
+}
+
+# Liberty views of one corner
+proc corner_libraries {corner} {
+  set directory $::env(PLATFORM_DIR)/lib/NLDM
+  set files {}
+  foreach vt {L R SL} {
+    lappend files $directory/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    lappend files $directory/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+    foreach group {SIMPLE AO OA} {
+      lappend files $directory/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
+    }
+  }
+  return $files
+}
+
+# Liberty of both corners, slow first so that it links the design
+foreach corner {SS FF} {
+  foreach file [corner_libraries $corner] {
+    read_liberty $file
+  }
+}
+set macro_libraries [lmap macro {fakeram7_256x32 fakeram_256x128} { file join $platform lib NLDM $macro.lib }]
+foreach file $macro_libraries {
+  read_liberty $file
+}
+
+# Read the design, or the database of the stage before
+if {$::env(STAGE_INPUT) eq "netlist"} {
+  read_verilog $::env(SYNTH_NETLIST)
+  link_design $::env(DESIGN_TOP)
+} else {
+  read_db $::env(STAGE_INPUT)
+}
+
+# Define modes and corners
+foreach mode {func shift} {
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty [concat [corner_libraries SS] $macro_libraries]
+  define_scene ${mode}_fast -mode $mode -liberty [concat [corner_libraries FF] $macro_libraries]
+}
+
+# Wire parasitics
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Cells kept out of the layout
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DHL* ICG*DC* *x24*}
+
+# Route signals and clocks on M2 to M7 once tracks exist
+if {[llength [[ord::get_db_block] getTrackGrids]]} {
+  set_routing_layers -signal M2-M7 -clock M2-M7
+}
+
+# Supply connections of every cell
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+
+# Join every cell's supplies and save the stage
+proc save_stage {prefix} {
+  global_connect
+  write_db $prefix.odb
+  write_def $prefix.def
+}
+
+# Read both modes' constraints
+proc read_constraints {} {
+  foreach mode {func shift} {
+    read_sdc -mode $mode constraints/$mode.sdc
+  }
+
+  # Free scan enable in shift, since the timer passes no edge through a clock gate whose SE is held at 1
+  # Without this the gated registers' shift paths would get no hold repair.
+  set_mode shift
+  unset_case_analysis [get_ports scan_en]
+  set_mode func
+}
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  read_constraints
+}

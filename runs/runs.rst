@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL of the day, at full size. Slack is
+in ps: setup at the slow corner (SS) and hold at the fast corner (FF) in
+functional mode, with 5% derates on cells and nets, 10% on the macros and
+the clock uncertainty of the constraints. Placed figures use ideal clocks,
+routed figures extracted wires. Overflow counts global-route edges over the
+derated capacity, DRC the router's violations. Area is the standard-cell
+area without macros, taps and fill.
+
+=================== =============== ========== ====== ====== ============= ===== ======== =====================
+Run                 Stage reached   Cells      WNS    TNS    Hold (FF)     Ovfl. DRC      Area (um2)
+=================== =============== ========== ====== ====== ============= ===== ======== =====================
+first_synthesis     synthesis       39,148     -21    n/a    n/a           n/a   n/a      5,389 (synthesis)
+first_placement     placement       40,923     +21.2  0      n/a           n/a   n/a      6,174.4
+first_route         GDS             47,553     +8.9   0      +11.8         1     0        6,797.7
+early_shift_budgets early sign-off  40,923     n/a    n/a    n/a           n/a   n/a      n/a
+supply_feeds        GDS, IR over    not kept   n/k    n/k    n/k           3     0        not kept
+frozen_outline      GDS             46,455     +6.0   0      +12.3         1     0        6,685.6
+gated_clocks        GDS             46,362     +6.7   0      +11.8         1     0        6,674.1
+=================== =============== ========== ====== ====== ============= ===== ======== =====================
+
+The first synthesis slack is the synthesis tool's own layout estimate. The
+RTL changed between ``first_route`` and ``supply_feeds``, and the later runs
+build from it. The reports of ``supply_feeds`` were overwritten by the next
+run, so only the figures quoted in its record remain (n/k: not kept).
