@@ -129,3 +129,37 @@ test-checks: $(BUILD)/place.odb $(BUILD)/cts.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Routed layout gate: what must be zero, and what signoff/pending may hold
+.PHONY: check-gate test-gate
+checks: check-gate
+check-gate: $(BUILD)/final.odb
+	$(PYTHON) scripts/check_layout_gate.py $(BUILD) signoff/pending
+
+test-gate: $(BUILD)/final.odb
+	bash scripts/test_layout_gate.sh $(BUILD)
+
+# Sign-off
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-function signoff-early feeds
+feeds: $(BUILD)/final.odb
+	$(PYTHON) scripts/feed_points.py $(BUILD)/final.VDD.feeds.csv $(BUILD)/final.VSS.feeds.csv signoff/$(DESIGN).feeds.toml
+
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff-function
+
+signoff-early: $(BUILD)/place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff-early
+
+signoff: views checks project-checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# Project checks of simulation and equivalence
+include tests/checks.mk
+
+# Continuous integration: the test command of the README
+.PHONY: ci
+ci: signoff-function views signoff-early checks test-checks test-gate project-checks project-checks-selftest

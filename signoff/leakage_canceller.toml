@@ -1,5 +1,5 @@
 # Leakage canceller sign-off
-include = "signoff/leakage_canceller.limits.toml"
+include = ["signoff/leakage_canceller.limits.toml", "signoff/leakage_canceller.feeds.toml"]
 design = "design.json"
 patience = 3
 
@@ -32,7 +32,7 @@ name = "*"
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
+load_ff = 3
 
 # Resets
 [[crossing]]
@@ -51,4 +51,4 @@ reason = "scan flip-flops are swapped in and stitched after the floorplan"
 # Power
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"

@@ -14,6 +14,35 @@ check_placement -verbose
 check_wiring
 drt::check_drc -output_file $::env(STAGE_OUTPUT).drc.rpt
 
+# Count what must be zero before hand-off
+set block [ord::get_db_block]
+set unplaced 0
+set open_supplies 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} { incr unplaced }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open_supplies }
+  }
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+set markers 0
+set report [open $::env(STAGE_OUTPUT).drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} { incr markers }
+}
+close $report
+set gate [open $::env(STAGE_OUTPUT).gate.rpt w]
+puts $gate "unplaced_instances $unplaced"
+puts $gate "unconnected_supply_pins $open_supplies"
+puts $gate "unrouted_nets $unrouted"
+puts $gate "router_violations $markers"
+close $gate
+
 save_stage $::env(STAGE_OUTPUT)
 write_verilog $::env(STAGE_OUTPUT).v
 

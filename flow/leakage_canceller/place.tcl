@@ -45,6 +45,9 @@ foreach blockage $pin_channels {
   odb::dbBlockage_destroy $blockage
 }
 
+# Put a buffer on every switching port, as the chip's wires reach the block through one
+buffer_ports -inputs -outputs
+
 # Repair slew, load and timing at the slow corner, then legalize
 estimate_parasitics -placement
 repair_design

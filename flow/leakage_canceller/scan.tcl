@@ -179,7 +179,7 @@ proc stitch_scan_chains {} {
         set previous [[$inst findITerm QN] getNet]
       }
       set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_$chain"]
-      set latched [odb::dbNet_create $block "scan_lockup_$chain"]
+      set latched [odb::dbNet_create $block "scan_lockup_out_$chain"]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect [port_net pclk]
       [$latch findITerm Q] connect $latched

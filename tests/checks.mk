@@ -1,0 +1,112 @@
+# Project checks
+
+include tools/checks-tools.mk
+
+CHECKS ?= build/checks
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_SEED ?= 1
+LANES ?= 8
+CHECK_PYTHON ?= python3
+SIM_LIMIT ?= 300
+FLOW_BUILD ?= build/flow
+GATE_NETLIST ?= $(FLOW_BUILD)/synth/leakage_canceller.v
+STITCHED_NETLIST ?= $(FLOW_BUILD)/final.v
+CELL_MODELS_KIT ?= $(PLATFORM_DIR)/verilog/stdcell
+CHECK_RTL_FILES ?= $(shell $(CHECK_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+MACRO_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeram_256x128.v
+RTL_MODELS := tb/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS)
+RUN_CHECK := tests/run_check.sh
+
+# Stop unless every file exists
+require = @for file in $(1); do test -f $$file || { echo "$@: FAIL, missing input $$file"; exit 1; }; done
+
+# Write a file list, one path a line
+file_list = @mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
+
+# Write the cell models for every Vt and a file list that ends with the given files
+cell_models = $(CHECK_PYTHON) tests/cell_models.py --kit $(CELL_MODELS_KIT) --out $(CHECKS)/cells --list $(1) \
+  --extra $(MACRO_MODELS) $(2)
+
+.PHONY: xcheck xcheck-selftest scan-sim scan-sim-selftest equivalence equivalence-selftest equivalence-selftest-datapath
+.PHONY: project-checks project-checks-selftest
+
+# Run one check at a time, each on its four threads
+.NOTPARALLEL: project-checks project-checks-selftest
+project-checks: xcheck scan-sim equivalence
+project-checks-selftest: xcheck-selftest scan-sim-selftest equivalence-selftest
+
+# Power-up from unknown values, on the RTL and on the synthesized netlist
+xcheck:
+	$(call require,$(CHECK_RTL_FILES) $(RTL_MODELS) $(GATE_NETLIST) tests/power_up_tb.sv)
+	$(call file_list,$(CHECKS)/xcheck/rtl.f,$(CHECK_RTL_FILES) $(RTL_MODELS) tests/power_up_tb.sv)
+	$(RUN_CHECK) xcheck-rtl $(SIM_LIMIT) $(CHECKS)/xcheck/rtl.log '^power-up: PASS$$' -- \
+	  $(call simulate,$(CHECKS)/xcheck/rtl.f,power_up_tb,$(CHECK_SEED))
+	$(call cell_models,$(CHECKS)/xcheck/netlist.f,$(GATE_NETLIST) tests/power_up_tb.sv)
+	$(RUN_CHECK) xcheck-netlist $(SIM_LIMIT) $(CHECKS)/xcheck/netlist.log '^power-up: PASS$$' -- \
+	  $(call simulate,$(CHECKS)/xcheck/netlist.f,power_up_tb,$(CHECK_SEED),$(SIM_GATE_LEVEL))
+
+# BASE[3] without its reset must show as unknown
+xcheck-selftest:
+	$(call require,$(CHECK_RTL_FILES) $(RTL_MODELS) tests/power_up_tb.sv)
+	$(CHECK_PYTHON) tests/spoil.py base-reset rtl/control_registers.v $(CHECKS)/xcheck-selftest/control_registers.v
+	$(call file_list,$(CHECKS)/xcheck-selftest/rtl.f,$(patsubst rtl/control_registers.v,$(CHECKS)/xcheck-selftest/control_registers.v,$(CHECK_RTL_FILES)) $(RTL_MODELS) tests/power_up_tb.sv)
+	$(RUN_CHECK) --expect-exit $(SIM_FAILED_EXIT) xcheck-selftest $(SIM_LIMIT) $(CHECKS)/xcheck-selftest/rtl.log \
+	  '^power-up: FAIL at .*BASE\[3\] read' -- \
+	  $(call simulate,$(CHECKS)/xcheck-selftest/rtl.f,power_up_tb,$(CHECK_SEED))
+
+# Shift through every chain of the stitched netlist
+scan-sim:
+	$(call require,$(STITCHED_NETLIST) $(MACRO_MODELS) tests/scan_shift_tb.sv)
+	@mkdir -p $(CHECKS)/scan
+	$(CHECK_PYTHON) tests/scan_chains.py $(STITCHED_NETLIST) --include $(CHECKS)/scan/scan_chains.svh \
+	  --table $(CHECKS)/scan/chains.txt
+	$(call cell_models,$(CHECKS)/scan/netlist.f,$(STITCHED_NETLIST) tests/scan_shift_tb.sv)
+	$(RUN_CHECK) scan-sim $(SIM_LIMIT) $(CHECKS)/scan/shift.log '^scan shift: PASS$$' -- \
+	  $(call simulate,$(CHECKS)/scan/netlist.f,scan_shift_tb,$(CHECK_SEED),$(SIM_GATE_LEVEL) $(SIM_INCLUDE)$(CHECKS)/scan)
+
+# A swapped pair and a cut chain must each fail the trace, and the shift against the real chains
+SCAN_SPOILS := swap-scan:0 cut-scan:5
+scan-sim-selftest:
+	$(call require,$(STITCHED_NETLIST) $(MACRO_MODELS) tests/scan_shift_tb.sv)
+	@mkdir -p $(CHECKS)/scan-selftest
+	$(CHECK_PYTHON) tests/scan_chains.py $(STITCHED_NETLIST) --include $(CHECKS)/scan-selftest/scan_chains.svh \
+	  --table $(CHECKS)/scan-selftest/chains.txt
+	@set -e; for spoil in $(SCAN_SPOILS); do \
+	  action=$${spoil%:*}; chain=$${spoil#*:}; folder=$(CHECKS)/scan-selftest/$$action; \
+	  mkdir -p $$folder; \
+	  $(CHECK_PYTHON) tests/spoil.py $$action $(STITCHED_NETLIST) $$folder/netlist.v; \
+	  $(RUN_CHECK) --expect-exit 1 scan-trace-$$action 60 $$folder/trace.log '^scan chains: FAIL' -- \
+	    $(CHECK_PYTHON) tests/scan_chains.py $$folder/netlist.v --include $$folder/scan_chains.svh --table $$folder/chains.txt; \
+	  $(call cell_models,$$folder/netlist.f,$$folder/netlist.v tests/scan_shift_tb.sv); \
+	  $(RUN_CHECK) --expect-exit $(SIM_FAILED_EXIT) scan-sim-$$action $(SIM_LIMIT) $$folder/shift.log \
+	    "^scan shift: FAIL chain $$chain " -- \
+	    $(call simulate,$$folder/netlist.f,scan_shift_tb,$(CHECK_SEED),$(SIM_GATE_LEVEL) $(SIM_INCLUDE)$(CHECKS)/scan-selftest); \
+	done
+
+# The stitched netlist against the RTL, with scan held off and the scan outputs taken off both
+equivalence:
+	$(call require,$(STITCHED_NETLIST) $(CHECK_RTL_FILES))
+	$(CHECK_PYTHON) tests/netlist_copy.py $(STITCHED_NETLIST) $(CHECKS)/equivalence/netlist.v \
+	  --remove-output scan_out --drop-physical
+	$(RUN_CHECK) equivalence $(EQUIVALENCE_LIMIT) $(CHECKS)/equivalence/run.log '$(EQUIVALENT_LINE)' -- \
+	  $(call prove,$(CHECKS)/equivalence/work,$(CHECKS)/equivalence/netlist.v)
+
+# One gate of another function must be found
+# An inverter on an output turned into a buffer, and an XOR of the datapath turned into an XNOR
+equivalence-selftest: $(CHECKS)/equivalence-selftest/copy.v
+	$(call equivalence_spoiled,output-inverter)
+
+equivalence-selftest-datapath: $(CHECKS)/equivalence-selftest/copy.v
+	$(call equivalence_spoiled,gate-function)
+
+.PHONY: $(CHECKS)/equivalence-selftest/copy.v
+$(CHECKS)/equivalence-selftest/copy.v:
+	$(call require,$(STITCHED_NETLIST) $(CHECK_RTL_FILES))
+	$(CHECK_PYTHON) tests/netlist_copy.py $(STITCHED_NETLIST) $@ --remove-output scan_out --drop-physical
+
+define equivalence_spoiled
+$(CHECK_PYTHON) tests/spoil.py $(1) $(CHECKS)/equivalence-selftest/copy.v $(CHECKS)/equivalence-selftest/$(1)/netlist.v
+$(RUN_CHECK) --expect-exit $(DIFFERENT_EXIT) equivalence-selftest-$(1) $(EQUIVALENCE_LIMIT) \
+  $(CHECKS)/equivalence-selftest/$(1)/run.log '$(DIFFERENT_LINE)' -- \
+  $(call prove,$(CHECKS)/equivalence-selftest/$(1)/work,$(CHECKS)/equivalence-selftest/$(1)/netlist.v)
+endef

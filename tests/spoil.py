@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+"""Spoiled inputs for the check self-tests"""
+
+import argparse
+import pathlib
+import re
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).parent))
+import scan_chains  # noqa: E402
+
+
+def statement(text, name):
+    """Span of an instance statement in a netlist."""
+    pattern = re.compile(r"^\s*\w+\s+" + re.escape(name) + r"\s*\(.*?\)\s*;", re.S | re.M)
+    matches = list(pattern.finditer(text))
+    if len(matches) != 1:
+        sys.exit(f"spoil: instance {name} found {len(matches)} times")
+    return matches[0].start(), matches[0].end()
+
+
+def set_pin(text, name, pin, net):
+    start, end = statement(text, name)
+    body, count = re.subn(r"\." + pin + r"\(\s*[^()]*?\s*\)", f".{pin}({net})", text[start:end])
+    if count != 1:
+        sys.exit(f"spoil: {name} has no pin {pin}")
+    return text[:start] + body + text[end:]
+
+
+def chain_flops(instances, drivers, chain):
+    source, path = scan_chains.trace_chain(chain, instances, drivers)
+    return [name for kind, name, _cell in path if kind == "flop"]
+
+
+def base_reset(source, target):
+    """Leave BASE[3] without its reset value."""
+    text = open(source).read()
+    old = "        if (core_reset)\n          value <= 8'd16 * a;"
+    if text.count(old) != 1:
+        sys.exit("spoil: the BASE reset is not where it was")
+    open(target, "w").write(text.replace(old, "        if (core_reset && a != 3)\n          value <= 8'd16 * a;"))
+    print("spoil: BASE[3] keeps its power-up value through the core reset")
+
+
+def swap_scan(source, target):
+    """Swap the scan inputs of flops 100 and 200 of chain 0."""
+    text = open(source).read()
+    instances = scan_chains.parse_netlist(source)
+    drivers = scan_chains.build_drivers(instances)
+    flops = chain_flops(instances, drivers, 0)
+    first, second = flops[100], flops[200]
+    first_net = instances[first][1]["SI"]
+    second_net = instances[second][1]["SI"]
+    text = set_pin(text, first, "SI", second_net)
+    text = set_pin(text, second, "SI", first_net)
+    open(target, "w").write(text)
+    print(f"spoil: chain 0 has the scan inputs of {first} and {second} swapped")
+
+
+def cut_scan(source, target):
+    """Tie the scan input of flop 200 of chain 5 low."""
+    text = open(source).read()
+    instances = scan_chains.parse_netlist(source)
+    drivers = scan_chains.build_drivers(instances)
+    flop = chain_flops(instances, drivers, 5)[200]
+    open(target, "w").write(set_pin(text, flop, "SI", "1'b0"))
+    print(f"spoil: chain 5 is cut at {flop}")
+
+
+def gate_function(source, target):
+    """Turn the first XOR2 of the core logic into an XNOR2."""
+    text = open(source).read()
+    pattern = re.compile(r"^(\s*)XOR2x2_ASAP7_75t_(R|L|SL)(\s+)(\S+)(\s*\()", re.M)
+    for match in pattern.finditer(text):
+        if match.group(4).startswith("scan"):
+            continue
+        replacement = f"{match.group(1)}XNOR2x2_ASAP7_75t_{match.group(2)}{match.group(3)}{match.group(4)}{match.group(5)}"
+        open(target, "w").write(text[:match.start()] + replacement + text[match.end():])
+        print(f"spoil: {match.group(4)} is an XNOR2 instead of an XOR2")
+        return
+    sys.exit("spoil: no XOR2 in the netlist")
+
+
+def output_inverter(source, target):
+    """Turn the inverter behind pslverr into a buffer."""
+    text = open(source).read()
+    instances = scan_chains.parse_netlist(source)
+    drivers = scan_chains.build_drivers(instances)
+    net = "pslverr"
+    while True:
+        if net not in drivers:
+            sys.exit(f"spoil: nothing drives {net}")
+        name, _pin = drivers[net]
+        cell, pins = instances[name]
+        if not scan_chains.BUFFER.match(cell):
+            break
+        net = pins["A"]
+    match = re.match(r"^INVx\d+_ASAP7_75t_(R|L|SL)$", cell)
+    if not match:
+        sys.exit(f"spoil: pslverr comes from {name} ({cell}), not from an inverter")
+    start, end = statement(text, name)
+    body = text[start:end].replace(cell, f"BUFx2_ASAP7_75t_{match.group(1)}", 1)
+    open(target, "w").write(text[:start] + body + text[end:])
+    print(f"spoil: {name}, behind pslverr, is a buffer instead of an inverter")
+
+
+def main():
+    actions = {"base-reset": base_reset, "swap-scan": swap_scan, "cut-scan": cut_scan, "gate-function": gate_function,
+               "output-inverter": output_inverter}
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=sorted(actions))
+    parser.add_argument("source")
+    parser.add_argument("target")
+    arguments = parser.parse_args()
+    pathlib.Path(arguments.target).parent.mkdir(parents=True, exist_ok=True)
+    actions[arguments.action](arguments.source, arguments.target)
+
+
+if __name__ == "__main__":
+    main()
