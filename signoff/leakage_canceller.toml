@@ -41,7 +41,41 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through a two-flop reset synchronizer"
 
+# APB handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request_toggle", "u_control_registers.acknowledge_toggle"]
+reason = "request and acknowledge toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset.stage_2", "u_core_reset.stage_2"]
+reason = "each domain's synchronized reset, seen by the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_write", "u_apb_bridge.request_data", "u_apb_bridge.request_address"]
+to = ["u_control_registers.access_write", "u_control_registers.access_data", "u_control_registers.access_address"]
+reason = "held by the bridge from the request toggle until the acknowledge returns, taken when the synchronized request toggle differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_registers.response_error", "u_control_registers.response_data"]
+to = ["u_apb_bridge.pslverr", "u_apb_bridge.prdata"]
+reason = "held by the register file before the acknowledge toggle flips, taken when the synchronized acknowledge equals the request"
+
+# Inputs that the function ignores
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "s_pusch_tdata[42]", "s_pusch_tdata[43]", "s_pusch_tdata[44]", "s_pusch_tdata[45]", "s_pusch_tdata[46]", "s_pusch_tdata[47]", "s_pusch_tdata[48]", "s_pusch_tdata[49]", "s_pusch_tdata[50]", "s_pusch_tdata[51]", "s_pusch_tdata[52]", "s_pusch_tdata[53]", "s_pusch_tdata[54]", "s_pusch_tdata[55]", "s_pusch_tdata[56]", "s_pusch_tdata[57]", "s_pusch_tdata[58]", "s_pusch_tdata[59]", "s_pusch_tdata[60]", "s_pusch_tdata[61]", "s_pusch_tdata[62]", "s_pusch_tdata[63]"]
+reason = "APB byte address bits below the word, and the reserved field of the PUSCH beat"
+
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch between the pclk flops and the clk flops of one scan chain"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
