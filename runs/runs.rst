@@ -19,9 +19,14 @@ early_shift_budgets early sign-off  40,923     n/a    n/a    n/a           n/a  
 supply_feeds        GDS, IR over    not kept   n/k    n/k    n/k           3     0        not kept
 frozen_outline      GDS             46,455     +6.0   0      +12.3         1     0        6,685.6
 gated_clocks        GDS             46,362     +6.7   0      +11.8         1     0        6,674.1
+signoff_first       sign-off        46,362     +10.4  0      +11.4         1     0        6,674.1
+signoff_second      sign-off        46,909     +10.5  0      +11.5         1     0        6,722.9
 =================== =============== ========== ====== ====== ============= ===== ======== =====================
 
 The first synthesis slack is the synthesis tool's own layout estimate. The
 RTL changed between ``first_route`` and ``supply_feeds``, and the later runs
 build from it. The reports of ``supply_feeds`` were overwritten by the next
 run, so only the figures quoted in its record remain (n/k: not kept).
+
+The two sign-off rows give sign-off's own figures, read from its extraction
+at SS (setup) and FF (hold).
