@@ -4,7 +4,6 @@
 module leakage_canceller_tb;
   import leakage_canceller_model::*;
 
-  localparam int LATENCY = 15;
   localparam int MAX_FAILURES = 20;
 
   typedef struct {
@@ -12,7 +11,6 @@ module leakage_canceller_tb;
     bit [15:0] user;
     bit last;
     bit first;
-    int gap;
   } prach_item_t;
 
   typedef struct {
@@ -20,7 +18,6 @@ module leakage_canceller_tb;
     bit [12:0] user;
     bit last;
     bit first;
-    int gap;
     int wait_start;
     int wait_cycles;
   } pusch_item_t;
@@ -105,7 +102,6 @@ module leakage_canceller_tb;
       planned_starts = 0;
     endfunction
 
-    // Stimulus
     function int pick_edge_bin();
       int e = edge_list[$urandom_range(edge_list.size() - 1)];
       return e < 64 ? e : e + 711;
@@ -117,13 +113,12 @@ module leakage_canceller_tb;
       return {q[15:0], i[15:0]};
     endfunction
 
-    function void push_prach(bit [31:0] data, int tag, int antenna, int bin, bit last, bit first, int gap);
+    function void push_prach(bit [31:0] data, int tag, int antenna, int bin, bit last, bit first);
       prach_item_t item;
       item.data = data;
       item.user = {tag[1:0], antenna[3:0], bin[9:0]};
       item.last = last;
       item.first = first;
-      item.gap = gap;
       prach_queue.push_back(item);
     endfunction
 
@@ -132,7 +127,7 @@ module leakage_canceller_tb;
       for (int i = 0; i < bin_count; i++) begin
         int bin = ($urandom_range(99) < edge_percent) ? pick_edge_bin() : $urandom_range(774, 64);
         int scale = ($urandom_range(3) == 0) ? 32767 : 12000;
-        push_prach(raw_bin(scale), tag, $urandom_range(antennas - 1), bin, i == bin_count - 1, i == 0, 0);
+        push_prach(raw_bin(scale), tag, $urandom_range(antennas - 1), bin, i == bin_count - 1, i == 0);
       end
       planned_starts++;
       return planned_starts;
@@ -165,7 +160,6 @@ module leakage_canceller_tb;
           int m = modulation >= 0 ? modulation : $urandom_range(3);
           item.data = pusch_data(m, 8'($urandom), random_h(), random_h());
           item.user = {tag[1:0], a[3:0], order[n][6:0]};
-          item.gap = 0;
           item.wait_start = -1;
           item.wait_cycles = 0;
           item.first = 0;
@@ -216,6 +210,9 @@ module leakage_canceller_tb;
   // Run state
   string test_name = "workload";
   int seed = 1;
+  int lanes = 8;
+  int bin_cycles = 2;
+  int latency_expected = 15;
   real period_ns = 0.678;
   longint cycle = 0;
   bit checking = 0;
@@ -225,9 +222,7 @@ module leakage_canceller_tb;
   // Core reset tracking
   int reset_low_edges = 0;
   longint reset_fall_cycle = 0;
-  longint reset_rise_cycle = 0;
   bit model_in_reset = 1;
-  realtime core_reset_rise_time = 0;
   int bridge_low_edges = 0;
 
   // Stream drivers
@@ -240,7 +235,6 @@ module leakage_canceller_tb;
   longint pusch_present_cycle = 0;
   bit pusch_overdue_reported = 0;
   bit prach_start_pending = 0;
-  bit gate_starts = 1;
   int prach_gap_percent = 0;
   int pusch_gap_percent = 0;
   longint last_start_cycle = -1000;
@@ -261,6 +255,7 @@ module leakage_canceller_tb;
   expected_bin expected [$];
   int clean_beats = 0;
   int cancelled_beats = 0;
+  bit [31:0] clean_digest = 32'h811C9DC5;
   bit clean_waiting = 0;
   bit [31:0] held_data = 0;
   bit [15:0] held_user = 0;
@@ -270,6 +265,8 @@ module leakage_canceller_tb;
   bit measuring = 0;
   longint valid_cycles = 0;
   longint accepted_bins = 0;
+  longint last_accept_cycle = 0;
+  bit valid_held = 0;
   int latency_min = 1000000;
   int latency_max = 0;
 
@@ -327,7 +324,6 @@ module leakage_canceller_tb;
     end else begin
       if (model_in_reset && reset_low_edges == 0 && reset_fall_cycle != 0) begin
         model.core_reset_end(cycle);
-        reset_rise_cycle = cycle;
         model_in_reset = 0;
       end
       reset_low_edges = 0;
@@ -342,11 +338,19 @@ module leakage_canceller_tb;
         fail($sformatf("core in reset but s_prach_tready %0b s_pusch_tready %0b m_clean_tvalid %0b",
                        s_prach_tready, s_pusch_tready, m_clean_tvalid));
 
-      // Take PRACH bins
+      // Take PRACH bins, and check the cadence while the source holds TVALID high
       if (measuring && s_prach_tvalid && accepted_bins > 0)
         valid_cycles++;
+      if (!s_prach_tvalid)
+        valid_held = 0;
+      if (measuring && s_prach_tvalid && s_prach_tready && accepted_bins > 0 && valid_held
+          && cycle - last_accept_cycle != bin_cycles)
+        fail($sformatf("bin accepted %0d cycles after the one before with s_prach_tvalid held high, expected %0d",
+                       cycle - last_accept_cycle, bin_cycles));
       if (s_prach_tvalid && s_prach_tready) begin
         expected_bin e = model.prach_beat(cycle, s_prach_tdata, s_prach_tuser, s_prach_tlast);
+        last_accept_cycle = cycle;
+        valid_held = 1;
         expected.push_back(e);
         prach_accepted = 1;
         prach_bins_total++;
@@ -428,11 +432,11 @@ module leakage_canceller_tb;
       fail($sformatf("cleaned beat %0d antenna %0d bin %0d occasion %0d %s: tdata %08h, expected %s",
                      clean_beats, e.user[13:10], e.user[9:0], e.user[15:14],
                      e.cancelled ? "cancelled" : "passed", m_clean_tdata, wanted));
-    if (latency < LATENCY)
-      fail($sformatf("cleaned beat %0d left after %0d cycles, below %0d", clean_beats, latency, LATENCY));
-    else if (latency != LATENCY && last_stall_cycle < e.accept_cycle - 256)
+    if (latency < latency_expected)
+      fail($sformatf("cleaned beat %0d left after %0d cycles, below %0d", clean_beats, latency, latency_expected));
+    else if (latency != latency_expected && last_stall_cycle < e.accept_cycle - 256)
       fail($sformatf("cleaned beat %0d left after %0d cycles with m_clean_tready high, expected %0d",
-                     clean_beats, latency, LATENCY));
+                     clean_beats, latency, latency_expected));
     if (measuring) begin
       if (latency < latency_min)
         latency_min = latency;
@@ -441,6 +445,8 @@ module leakage_canceller_tb;
     end
     if (e.cancelled)
       cancelled_beats++;
+    clean_digest = (clean_digest ^ m_clean_tdata) * 32'd16777619;
+    clean_digest = (clean_digest ^ {15'd0, m_clean_tlast, m_clean_tuser}) * 32'd16777619;
     clean_beats++;
     progress_cycle = cycle;
   endtask
@@ -469,13 +475,12 @@ module leakage_canceller_tb;
       end
       item = stim.prach_queue.pop_front();
       prach_presenting = 1;
-      if (item.gap > 0 || prach_gap_percent > 0) begin
+      if (prach_gap_percent > 0) begin
         s_prach_tvalid = 0;
-        repeat (item.gap) @(negedge clk);
         while ($urandom_range(99) < prach_gap_percent)
           @(negedge clk);
       end
-      if (item.first && gate_starts) begin
+      if (item.first) begin
         if (!prach_start_pending) begin
           s_prach_tvalid = 0;
           prach_start_pending = 1;
@@ -492,7 +497,7 @@ module leakage_canceller_tb;
       s_prach_tdata = item.data;
       s_prach_tuser = item.user;
       s_prach_tlast = item.last;
-      if (gate_starts && item.last && stim.prach_queue.size() > 0)
+      if (item.last && stim.prach_queue.size() > 0)
         prach_start_pending = 1;
       prach_accepted = 0;
       do
@@ -515,23 +520,22 @@ module leakage_canceller_tb;
       end
       item = stim.pusch_queue.pop_front();
       pusch_presenting = 1;
-      if (item.gap > 0 || pusch_gap_percent > 0 || item.wait_start >= 0) begin
+      if (pusch_gap_percent > 0 || item.wait_start >= 0) begin
         s_pusch_tvalid = 0;
         if (item.wait_start >= 0) begin
           while (model.prach_start_count < item.wait_start)
             @(negedge clk);
           repeat (item.wait_cycles) @(negedge clk);
         end
-        repeat (item.gap) @(negedge clk);
         while ($urandom_range(99) < pusch_gap_percent)
           @(negedge clk);
       end
-      if (gate_starts && item.first && !item.last) begin
+      if (item.first && !item.last) begin
         s_pusch_tvalid = 0;
         while (prach_start_pending || cycle - last_start_cycle < 40)
           @(negedge clk);
       end
-      if (gate_starts && item.last && !item.first) begin
+      if (item.last && !item.first) begin
         s_pusch_tvalid = 0;
         while (prach_start_pending)
           @(negedge clk);
@@ -709,7 +713,6 @@ module leakage_canceller_tb;
     rst_n = 0;
     repeat (cycles) @(negedge clk);
     rst_n = 1;
-    core_reset_rise_time = $realtime;
   endtask
 
   task automatic bridge_reset_pulse(int cycles);
@@ -749,23 +752,15 @@ module leakage_canceller_tb;
       @(negedge clk);
   endtask
 
-
-
-
-
-
-
-
   // Single-beat occasions before the streams are taken
   task automatic prime_streams();
     pusch_item_t item;
-    stim.push_prach(stim.raw_bin(1000), 3, 0, 100, 0, 0, 0);
-    stim.push_prach(stim.raw_bin(1000), 3, 1, 700, 1, 0, 0);
+    stim.push_prach(stim.raw_bin(1000), 3, 0, 100, 0, 0);
+    stim.push_prach(stim.raw_bin(1000), 3, 1, 700, 1, 0);
     item.data = stim.pusch_data(0, 8'h00, 0, 0);
     item.user = 13'h0;
     item.last = 1;
     item.first = 1;
-    item.gap = 0;
     item.wait_start = -1;
     item.wait_cycles = 0;
     stim.pusch_queue.push_back(item);
@@ -774,7 +769,6 @@ module leakage_canceller_tb;
     next_tag = 0;
     stim.planned_starts = model.prach_start_count;
   endtask
-
 
   task automatic load_word(int word, bit [31:0] entries [8]);
     int order [8] = '{0, 1, 2, 3, 4, 5, 6, 7};
@@ -863,11 +857,13 @@ module leakage_canceller_tb;
     $display("[%s] %0d bins accepted over %0d cycles with s_prach_tvalid high", test_name, accepted_bins, valid_cycles);
     $display("FIGURE cycles_per_bin %0.3f", per_bin);
     $display("FIGURE latency_cycles %0d", latency_max);
-    if (valid_cycles > 2 * (accepted_bins - 1))
-      fail($sformatf("%0d cycles for %0d bins from a source that was always valid, expected 2 a bin",
-                     valid_cycles, accepted_bins));
+    if (valid_cycles != bin_cycles * (accepted_bins - 1))
+      fail($sformatf("%0d cycles for %0d bins from a source that was always valid, expected %0d a bin",
+                     valid_cycles, accepted_bins, bin_cycles));
     if (latency_min != latency_max)
       fail($sformatf("latency varies from %0d to %0d cycles", latency_min, latency_max));
+    else if (latency_max != latency_expected)
+      fail($sformatf("latency is %0d cycles, expected %0d at LANES = %0d", latency_max, latency_expected, lanes));
     expect_outcomes("workload", first, 1, 9);
     check_counters();
   endtask
@@ -1064,9 +1060,36 @@ module leakage_canceller_tb;
     wait_prach_idle();
     expect_outcomes("both resets", s[1] - 1, 1, 1);
 
+    short_occasions_after_reset();
     queue_in_time(2, 300, 50, 16, 8, 12);
     wait_drained();
     check_all_registers();
+  endtask
+
+  // Short occasions after a core reset
+  // PUSCH k+2 must claim the second set as soon as PRACH k+1 starts, long before the first set is released.
+  task automatic short_occasions_after_reset();
+    int k;
+    int s [3];
+    wait_drained();
+    $display("[%s] rst_n with both streams idle at cycle %0d", test_name, cycle);
+    core_reset_pulse(64);
+    write_after_reset(ADDR_CONTROL, 1);
+    prime_streams();
+    while (cycle < model.reset_end_cycle + CLAIM_LIMIT)
+      @(negedge clk);
+
+    // Queue three occasions of 40 bins, each PUSCH set short enough to end within its PRACH occasion
+    k = next_tag;
+    s[0] = stim.queue_prach(k, 40, 80, 2);
+    s[1] = stim.queue_prach(k + 1, 40, 80, 2);
+    s[2] = stim.queue_prach(k + 2, 40, 80, 2);
+    stim.queue_pusch(k + 1, 2, 6, -1, s[0], 0, -1, 0);
+    stim.queue_pusch(k + 2, 2, 6, -1, s[1], 0, -1, 0);
+    next_tag = k + 3;
+    wait_prach_idle();
+    expect_outcomes("short occasions after reset", s[0] - 1, 1, 2);
+    check_counters();
   endtask
 
   // APB access that starts its setup phase in the current pclk cycle
@@ -1140,7 +1163,7 @@ module leakage_canceller_tb;
       read_expect(ADDR_STATUS);
     if (bridge && !core) begin
       write_checked(ADDR_ERROR, 1);
-      stim.push_prach(stim.raw_bin(1000), 0, 0, 1000, 1, 0, 0);
+      stim.push_prach(stim.raw_bin(1000), 0, 0, 1000, 1, 0);
       wait_prach_idle();
       wait_cycles(30);
     end else begin
@@ -1280,8 +1303,8 @@ module leakage_canceller_tb;
     // ERROR is write-one-to-clear
     for (int j = 0; j < 16; j++)
       write_checked(ADDR_BASE + 12'(4 * j), 16 * j);
-    stim.push_prach(stim.raw_bin(1000), 1, 2, 839, 0, 0, 0);
-    stim.push_prach(stim.raw_bin(1000), 1, 2, 1023, 1, 0, 0);
+    stim.push_prach(stim.raw_bin(1000), 1, 2, 839, 0, 0);
+    stim.push_prach(stim.raw_bin(1000), 1, 2, 1023, 1, 0);
     wait_drained();
     read_expect(ADDR_ERROR);
     write_checked(ADDR_ERROR, 0);
@@ -1435,7 +1458,6 @@ module leakage_canceller_tb;
       check_re(modulation, bits, h_i, h_q);
       item.data = stim.pusch_data(modulation, bits, h_i, h_q);
       item.user = {tag[1:0], 4'(p / 16), 7'(p % 16)};
-      item.gap = 0;
       item.wait_start = -1;
       item.wait_cycles = 0;
       item.first = 0;
@@ -1458,7 +1480,6 @@ module leakage_canceller_tb;
       int antenna = n < 256 ? n / 16 : $urandom_range(15);
       item.data = stim.raw_bin(8000);
       item.user = {tag[1:0], antenna[3:0], bin[9:0]};
-      item.gap = 0;
       item.first = 0;
       item.last = 0;
       occasion.push_back(item);
@@ -1524,7 +1545,7 @@ module leakage_canceller_tb;
     int chosen [12] = '{0, 63, 775, 838, 64, 774, 839, 840, 1023, 0, 838, 400};
     for (int n = 0; n < 300; n++) begin
       int bin = ($urandom_range(3) == 0) ? stim.pick_edge_bin() : chosen[$urandom_range(11)];
-      stim.push_prach(stim.raw_bin(32767), tag, $urandom_range(15), bin, n == 299, n == 0, 0);
+      stim.push_prach(stim.raw_bin(32767), tag, $urandom_range(15), bin, n == 299, n == 0);
     end
     stim.planned_starts++;
   endtask
@@ -1567,8 +1588,17 @@ module leakage_canceller_tb;
     int misses;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
     void'($urandom(seed));
-    $display("[%s] seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    $display("[%s] seed %0d, clk period %0.3f ns, LANES %0d expected", test_name, seed, period_ns, lanes);
+
+    // Set the cadence and latency of the build under test
+    if (lanes == 4) begin
+      bin_cycles = 4;
+      latency_expected = 17;
+    end else if (lanes != 8) begin
+      fail($sformatf("+lanes=%0d, the block is built with 4 or 8 lanes", lanes));
+    end
     misses = constellation::self_check();
     if (misses != 0)
       fail($sformatf("constellation table differs from round(L 2^14 / sqrt(N)) in %0d places", misses));
@@ -1587,6 +1617,7 @@ module leakage_canceller_tb;
     $display("[%s] %0d PRACH bins, %0d PUSCH beats, %0d cleaned beats (%0d cancelled), %0d occasions, %0d APB accesses, %0d cycles",
              test_name, prach_bins_total, pusch_beats_total, clean_beats, cancelled_beats,
              model.occasions.size(), apb_accesses, cycle);
+    $display("[%s] digest of the cleaned beats %08h", test_name, clean_digest);
     if (failures == 0 && cancelled_beats == 0 && test_name != "apb")
       fail("no bin was cancelled in this run");
     $display("FIGURE cycles %0d", cycle);
