@@ -1,0 +1,49 @@
+# Hand-off views of the final layout
+
+source $::env(FLOW_DIR)/config.tcl
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+set output $::env(STAGE_OUTPUT)
+set design $::env(DESIGN_TOP)
+
+# Technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_256x32 fakeram_256x128} {
+  read_lef $platform/lef/$macro.lef
+}
+
+# Liberty of one corner only
+# A session with several corners loaded gives every model the slow clock-to-output, so each corner runs alone.
+set corner $::env(VIEW_CORNER)
+set directory $platform/lib/NLDM
+foreach vt {L R SL} {
+  read_liberty $directory/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  read_liberty $directory/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+  foreach group {SIMPLE AO OA} {
+    read_liberty $directory/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
+  }
+}
+foreach macro {fakeram7_256x32 fakeram_256x128} {
+  read_liberty $directory/$macro.lib
+}
+
+# Final database and its extracted wires
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_spef $::env(VIEW_SPEF)
+
+# Write the abstract and the hand-off constraints
+if {$::env(VIEW_KIND) eq "abstract"} {
+  read_sdc constraints/func.sdc
+  write_abstract_lef $output/$design.lef
+  write_sdc -digits 4 $output/$design.sdc
+  exit
+}
+
+# Write the timing model of this corner
+# The constraints here carry no driving cell, because the writer counts the clock port's driver into every arc.
+read_sdc $::env(VIEW_SDC)
+write_timing_model -library_name ${design}_$corner -cell_name $design $output/${design}_$corner.lib
