@@ -18,7 +18,7 @@ package leakage_canceller_model;
   localparam bit [11:0] ADDR_KERNEL_CMD   = 12'h0C0;
 
   typedef enum int {SET_FREE, SET_FILLING, SET_READY, SET_READ} set_state_t;
-  typedef enum int {BEAT_DROPPED, BEAT_WRITTEN, BEAT_ERROR} beat_result_t;
+  typedef enum int {BEAT_DROPPED, BEAT_WRITTEN} beat_result_t;
 
   function automatic int signed16(bit [15:0] value);
     logic signed [15:0] wide = value;
@@ -252,7 +252,6 @@ package leakage_canceller_model;
     longint cycle;
     int tag;
     bit cancelled;
-    int claim_number;
   } occasion_record_t;
 
   class canceller_model;
@@ -294,8 +293,6 @@ package leakage_canceller_model;
     bit pusch_taken;
     bit pusch_in_occasion;
     int pusch_fill_set;
-    int claim_count;
-    int set_claim_number [2];
     occasion_record_t occasions [$];
 
     string errors [$];
@@ -304,9 +301,9 @@ package leakage_canceller_model;
     function new();
       sets[0] = new();
       sets[1] = new();
-      foreach (kernel[w]) begin
+      for (int w = 0; w < 256; w++) begin
         kernel_written[w] = 0;
-        foreach (kernel[w][j])
+        for (int j = 0; j < 8; j++)
           kernel[w][j] = 0;
       end
       status_history = new();
@@ -318,8 +315,6 @@ package leakage_canceller_model;
       pending_data = 0;
       pending_cycle = 0;
       last_reset_cycle = -1;
-      claim_count = 0;
-      set_claim_number = '{0, 0};
       prach_start_count = 0;
       occasions.delete();
       core_reset(0);
@@ -416,7 +411,6 @@ package leakage_canceller_model;
       record.cycle = cycle;
       record.tag = tag;
       record.cancelled = found >= 0;
-      record.claim_number = found >= 0 ? set_claim_number[found] : -1;
       occasions.push_back(record);
       if (found >= 0) begin
         sets[found].state = SET_READ;
@@ -545,8 +539,6 @@ package leakage_canceller_model;
             sets[chosen].state = SET_FILLING;
             sets[chosen].tag = tag;
             sets[chosen].base = base;
-            set_claim_number[chosen] = claim_count;
-            claim_count++;
             pusch_fill_set = chosen;
           end
         end
@@ -612,28 +604,6 @@ package leakage_canceller_model;
         end
         default: return 1;
       endcase
-    endfunction
-
-    // Current register value, for a behavioural stand-in of the block
-    function bit [31:0] read_value(bit [11:0] address);
-      bit [11:0] a = {address[11:2], 2'b00};
-      if (a == ADDR_CONTROL)
-        return {31'd0, enable};
-      if (a == ADDR_STATUS)
-        return 32'(status_history.current());
-      if (a == ADDR_ERROR)
-        return 32'(error_history.current());
-      if (a == ADDR_BYPASS_COUNT)
-        return 32'(bypass_count);
-      if (a == ADDR_CANCEL_COUNT)
-        return 32'(cancel_count);
-      if (a >= ADDR_BASE && a < ADDR_KERNEL_DATA)
-        return {24'd0, base[(a - ADDR_BASE) / 4]};
-      if (a >= ADDR_KERNEL_DATA && a < ADDR_KERNEL_DATA + 32)
-        return kernel_data[(a - ADDR_KERNEL_DATA) / 4];
-      if (a == ADDR_KERNEL_CMD)
-        return {23'd0, kernel_command};
-      return 0;
     endfunction
 
     // APB accesses as seen by the register file
