@@ -4,6 +4,10 @@ include tools/tools.mk
 
 DESIGN := leakage_canceller
 LANES ?= 8
+
+# The ASAP7 platform of OpenROAD-flow-scripts, where the machine installs it unless FLOW_HOME says otherwise
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build/flow
 FLOW := flow/$(DESIGN)

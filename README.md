@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Figures come from the whole sign-off run on commit FIGURES_COMMIT (`make signoff`), unless the source column names another check. Figures that rest on the macro Liberty, which is typical-only, are estimates.
+The design is signed off: the whole sign-off run on commit 03b548f gave SIGNOFF PASS (28 checks passed, the rest not applicable), and the project's own checks passed on the same final database. Figures come from that run unless the source column names another check. Figures that rest on the macro Liberty, which is typical-only, are estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -19,6 +19,7 @@ Figures come from the whole sign-off run on commit FIGURES_COMMIT (`make signoff
 | clock skew | 60 ps | 43 ps (SS) | sign-off clocks |
 | port registers from the mean arrival | 30 ps | 14 ps | sign-off clocks |
 | SLVT share of cells | 35% | 12.7% | `make check-vt` |
+| Liberty models against flat timing, SS, TT and FF | 3% or 5 ps an arc | 964 arcs a corner within, worst 4.81 ps (SS) | `make check-models` |
 | static IR drop per rail | 2% | 1.24% (estimate) | sign-off ir |
 | outline | 2.5:1, long side east-west | 240.976 x 96.390 um | floorplan |
 | starting utilization | 62% | 62.2% (68.2% final) | floorplan, sign-off placement |
@@ -34,7 +35,9 @@ The design is smaller than the planned 80,000 cells. `LANES` is at the top of it
 
 Closed: RTL, the reference model and the self-checking testbench (12 runs, mutants, coverage above 99% of lines and 98% of branches), constraints for both modes, the flow to GDS with scan, clock tree, routing and fill, and every sign-off check listed in the table above. The project's own checks (four-state power-up, scan shift through every chain, netlist equivalence, floorplan and scan targets, clock insertion and skew at SS, TT and FF, pin mirror, SLVT share, routed-layout gate) pass and are each seen to fail on a spoiled input.
 
-Open items stand in signoff/pending with their reasons. The level is flat, so flat timing across a hierarchy does not apply.
+Open items stand in signoff/pending with their reasons. One is listed: the netlist proof gives no answer, rather than a counterexample, on one of its two spoiled netlists. Two mutants of the sign-off draw survive because they change only when data registers without a reset are clocked, which no port can see (tests/README.rst). The level is flat, so flat timing across a hierarchy does not apply.
+
+RTL freeze was declared at commit af7046d, and the RTL has not changed since. A later RTL change needs a reason from a report, a review or a failing test, written in its commit and in runs/.
 
 ## Using the repository
 
