@@ -154,7 +154,7 @@ With d and H as signed integers, the RE is
 | x_i = (d_i h_i - d_q h_q + 2^15) >>> 16
 | x_q = (d_i h_q + d_q h_i + 2^15) >>> 16
 
-where >>> is an arithmetic shift (floor). Each product is at most 18849 x 32768 in magnitude, so each part stays below 18849 + 1 in magnitude after the shift and fits Q3.13 without saturation. Note that H is given as two independent Q1.15 parts, so |H| can reach 1.41 and a part of d H can reach 2.30. Q3.13 holds it, where Q2.14 would clip.
+where >>> is an arithmetic shift (floor). Each product is at most 18849 x 32768 in magnitude, so each part stays within 18849 in magnitude after the shift and fits Q3.13 without saturation. Note that H is given as two independent Q1.15 parts, so |H| can reach 1.41 and a part of d H can reach 2.30. Q3.13 holds it, where Q2.14 would clip.
 
 Estimate and cleaned bin
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,3 +407,68 @@ Memories
      - entries 0 to 3 and 4 to 7 of each kernel word
 
 Every macro is single-port with one cycle of read latency, and gives an undefined word when ``ce_in`` is low, so every product is qualified by a valid bit. The macro Liberty is typical-only, so every figure that rests on it is an estimate.
+
+Floorplan
+---------
+
+The data flows west to east. The die is sized once, from the first synthesis of the complete RTL at ``LANES`` = 8 (39,148 cells). Its standard cells take 5,559.9 um2 by LEF and the 18 macros 8,426.9 um2, so 62% starting utilization needs a core of 22,559 um2, which at 2.5:1 is about 237.5 x 95.0 um. Snapped to rows and sites, the core is 238.788 x 94.230 um inside a die of 240.976 x 96.390 um (62.2%). The outline then stays fixed, so later RTL changes leave it in place. The plan expected about 265 x 106 um for 80,000 cells. The design has about half that count with ``LANES`` at the top of its range, which is the size nearer the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - contents
+   * - west edge
+     - PRACH and PUSCH pins, their port registers, edge decode, re-modulator
+   * - centre
+     - ``u_kernel_0`` (R0, pins west) and ``u_kernel_1`` (MY, pins east) back to back, 0.54 um apart, with 10 um pin channels; adder tree root and accumulator beside them; APB logic to the north
+   * - west and east halves
+     - lanes 0 to 3 and 4 to 7, lanes 0 and 1 nearest the centre; each lane's two bank macros side by side on the north edge (even lanes) or the south edge (odd lanes), staggered, pins facing the centre and read data facing the middle of the core
+   * - middle row
+     - the write bus and the raw-bin delay line, running east-west between the bank macros
+   * - east edge
+     - bin sum register, rounding and subtraction, output buffer, ``m_clean`` pins
+
+A bank macro is 8.36 x 42 um and a kernel macro 16.72 x 84 um. The 42 um macros on the north and south edges leave 10.2 um of rows between them in the 94.23 um core. Each half holds eight bank macros, 66.9 um of macro width in 119.4 um, four on each edge. No column holds two macros above each other, so every column of rows runs from edge to edge somewhere.
+
+Pins on the west and east edges are on M4 and M6, and pins on the north edge on M5 and M7. The ``m_clean`` pins repeat the ``s_prach`` offsets and layers exactly. Signals and clocks route on M2 to M7.
+
+Clock tree and power grid
+-------------------------
+
+The clock enters at the north centre. The tree builder builds the whole tree over the clock gates, bounded by a skew setting of 40 ps, with clock wires estimated on M5 and a non-default rule on the trunk. The macros' clock pins (behind their gates) are detached before the tree is built and joined again afterwards. Each macro's gate is then resized to ``ICGx4`` and moved beside the macro, and every gate is moved up the tree until what it clocks meets the registers' mean arrival. The plan allows 330 ps of insertion and 40 ps of skew against the limits of 380 ps and 60 ps. The port registers on both short edges are ungated and so sit at the mean arrival.
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, a macro grid over every SRAM's M4 supply pins, and M7 straps of 0.544 um at a 10.8 um pitch as the block's supply pins. The chip's M8 straps are assumed 1.6 um wide at a 19.2 um pitch for each rail, and the block is fed where they cross the M7 straps. Static IR drop is judged within 2% a rail, with 1.2 mW for each 256x32 macro and 3.5 mW for each 256x128 macro on top of the Liberty power.
+
+Cells are mapped with LVT first, so that flip-flops and clock buffers are LVT, then RVT. SLVT enters only by timing repair, within 35% of cells.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - latency
+     - 15 cycles
+     - 14 register stages from the port register to ``m_clean``, plus the transfer edge; the 2 spare cycles against the limit of 17 are kept for timing fixes
+   * - output buffer
+     - 8 entries and the output register
+     - at one bin every 2 cycles and 15 cycles of latency, 7.5 bins are in flight, so a credit of 9 bins never throttles the input while ``m_clean_tready`` is high
+   * - readiness window
+     - 64 cycles
+     - the RE leaves the re-modulator 5 cycles after acceptance and the write bus takes 2 more, so a set is ready within 9 cycles of its TLAST; 64 leaves room for changes
+   * - claim after a release
+     - 300 cycles
+     - release 16 cycles after the occasion start, 256 cycles of clearing and a few cycles of hand-over (275 measured)
+   * - ``rst_n`` minimum
+     - 64 ``clk`` cycles (43.4 ns)
+     - the bridge must see the core reset: 3 ``pclk`` cycles of synchronizer and sampling, plus one
+   * - ``presetn`` minimum
+     - 4 ``pclk`` cycles (40 ns)
+     - the core sees the bridge reset within 3 ``clk`` cycles, and the APB master needs its own reset cycles
+   * - macro clock energy
+     - 1.345 pJ an edge
+     - 3.97 mW a macro at 1474.56 MHz if free-running, so every macro's clock is gated by its access
