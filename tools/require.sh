@@ -1,0 +1,11 @@
+#!/bin/bash
+# Tools that the build and checks need
+
+# Stop at once if one is missing
+for tool in signoff gatesyn laypnr poppy eqcheck openroad sta verilator yosys python3 make; do
+  if ! command -v $tool >/dev/null; then
+    echo "require: FAIL, $tool is not installed"
+    exit 1
+  fi
+done
+echo "require: every tool is installed"
