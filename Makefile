@@ -242,4 +242,10 @@ include tests/bench.mk
 
 # Continuous integration: the test command of the README
 .PHONY: ci
-ci: signoff-function test-lanes4 views signoff-early checks test-checks test-gate check-models test-models project-checks project-checks-selftest
+CI_STEPS := signoff-function test-lanes4 views signoff-early checks test-checks test-gate check-models test-models \
+  project-checks project-checks-selftest
+.PHONY: print-ci-steps
+ci: $(CI_STEPS)
+
+print-ci-steps:
+	@echo $(CI_STEPS)
