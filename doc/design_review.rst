@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R14 come from the first review of the plan, and rows S1 to S4 from a second one. The test names are runs of the top-level testbench (see the test plan in tests/README.rst), or flow runs recorded in runs/.
+The plan was reviewed from the requirements and the plan alone, working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R14 come from the first review of the plan, rows S1 to S4 from a second one, and S5 from the RTL since. The test names are runs of the top-level testbench (see the test plan), or flow runs with their records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -102,5 +102,10 @@ The plan was reviewed from the requirements and the plan alone, working concrete
      - serious
      - The 16 bases are copied when a set is claimed, and the copy serves every write to and read from the set.
      - ``test=occasions``
+   * - S5
+     - Found in the RTL since. The bridge loads its request toggle from the synchronized acknowledge when it leaves its reset. If the core were still executing the access at that moment, the load would flip the request and the core would execute the held access a second time.
+     - minor
+     - No change. A pending kernel command holds ``s_prach_tready`` low, so every access completes within a few ``clk`` cycles, far inside the minimum bridge reset of 4 ``pclk`` cycles (59 ``clk`` cycles).
+     - reasoning only; ``test=apb`` covers bridge resets with short accesses
 
 A residual limit stays open. The occasion tag is 2 bits wide at the ports, so a PUSCH stream that lags PRACH by two occasions cannot be told from one that leads by two. The interface specification requires the source to keep within one occasion.

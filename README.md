@@ -29,19 +29,19 @@ The design is signed off: the whole sign-off run on commit 03b548f gave SIGNOFF 
 | placed cells | about 80,000 | 46,909 at `LANES` = 8 | sign-off placement |
 | power on the workload | | 41.7 mW, 36.4 mW of it macros (estimate) | sign-off power |
 
-The design is smaller than the planned 80,000 cells. `LANES` is at the top of its range (4 or 8), which is the nearer to the plan, so the count stands as it is (see runs/first_synthesis.rst).
+The design is smaller than the planned 80,000 cells. `LANES` is at the top of its range (4 or 8), which is the nearer to the plan, so the count stands as it is (see the run record First synthesis).
 
 ## What is closed and what is open
 
 Closed: RTL, the reference model and the self-checking testbench (12 runs, mutants, coverage above 99% of lines and 98% of branches), constraints for both modes, the flow to GDS with scan, clock tree, routing and fill, and every sign-off check listed in the table above. The project's own checks (four-state power-up, scan shift through every chain, netlist equivalence, floorplan and scan targets, clock insertion and skew at SS, TT and FF, pin mirror, SLVT share, routed-layout gate) pass and are each seen to fail on a spoiled input.
 
-Open items stand in signoff/pending with their reasons. One is listed: the netlist proof gives no answer, rather than a counterexample, on one of its two spoiled netlists. Two mutants of the sign-off draw survive because they change only when data registers without a reset are clocked, which no port can see (tests/README.rst). The level is flat, so flat timing across a hierarchy does not apply.
+Open items stand in signoff/pending with their reasons. One is listed: the netlist proof gives no answer, rather than a counterexample, on one of its two spoiled netlists. Two mutants of the sign-off draw survive because they change only when data registers without a reset are clocked, which no port can see (see the test plan, section Mutants). The level is flat, so flat timing across a hierarchy does not apply.
 
 RTL freeze was declared at commit af7046d, and the RTL has not changed since. A later RTL change needs a reason from a report, a review or a failing test, written in its commit and in runs/.
 
 ## Using the repository
 
-You need the tools that the machine provides: the `signoff` command (the project's sign-off), the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, OpenROAD, Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
+You need the tools that the machine provides: the `signoff` command (the project's sign-off), the synthesis, place-and-route, simulation and equivalence tools that the Tools page in tools/ names with their versions, OpenROAD, Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
@@ -50,4 +50,4 @@ You need the tools that the machine provides: the `signoff` command (the project
 | `make signoff` | the flow, the project checks and the whole sign-off run |
 | `make test-lanes4` | the testbench against the RTL at `LANES` = 4 |
 
-`build/` is a scratch folder, and every result is rebuilt from the committed files. The documents are in doc/: the specification (doc/specification.rst), the interface (doc/interface.rst), the review table (doc/design_review.rst) and the integration notes (doc/integration.rst). The test plan is tests/README.rst, and the run records are in runs/.
+`build/` is a scratch folder, and every result is rebuilt from the committed files. The documents are in doc/: the leakage canceller specification, the interface specification, the design review table and the integration notes. The test plan is in tests/, and the run records, with their table, are in runs/.
