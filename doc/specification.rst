@@ -154,7 +154,7 @@ With d and H as signed integers, the RE is
 | x_i = (d_i h_i - d_q h_q + 2^15) >>> 16
 | x_q = (d_i h_q + d_q h_i + 2^15) >>> 16
 
-where >>> is an arithmetic shift (floor). Each product is at most 18849 x 32768 in magnitude, so each part stays within 18849 in magnitude after the shift and fits Q3.13 without saturation. Note that H is given as two independent Q1.15 parts, so |H| can reach 1.41 and a part of d H can reach 2.30. Q3.13 holds it, where Q2.14 would clip.
+where >>> is an arithmetic shift (floor). Each product is at most 18849 x 32768 in magnitude, so each part stays within 18849 in magnitude after the shift and fits Q3.13 without saturation. Note that H is given as two independent Q1.15 parts, so the magnitude of H can reach 1.41 and a part of d H can reach 2.30. Q3.13 holds it, where Q2.14 would clip.
 
 Estimate and cleaned bin
 ~~~~~~~~~~~~~~~~~~~~~~~~
