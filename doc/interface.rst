@@ -226,7 +226,9 @@ At the start of each PRACH occasion with tag p, each ready set is handled by d =
 
 If no ready set has d = 0, the occasion is bypassed and ``BYPASS_COUNT`` counts it. In every case the previous read set is freed. A freed set is cleared to zero (all eight banks over 256 cycles) before it can be filled, so an RE that an occasion did not send reads as zero.
 
-A set counts as ready for a PRACH occasion whose first bin is accepted at least 64 cycles after the set's ``s_pusch_tlast`` beat. With a shorter gap, the occasion is either cancelled with that set or bypassed, and the order is free. A freed set can be claimed at most 300 cycles after the occasion start that freed it.
+If two ready sets both have d = 0 (a duplicated PUSCH occasion while both sets were free), the one that became ready first is read and the other is freed. ``CANCEL_COUNT`` and ``STATUS.CANCELLING`` count an occasion that has a read set whatever ``CONTROL.ENABLE`` says.
+
+A set counts as ready for a PRACH occasion whose first bin is accepted at least 64 cycles after the set's ``s_pusch_tlast`` beat. With a shorter gap, the occasion is either cancelled with that set or bypassed, and the order is free. A freed set can be claimed at most 300 cycles after the occasion start that freed it. A first PUSCH beat that waits within 32 cycles of a PRACH occasion start may be judged against the old or the new tag p, and the order is free.
 
 PUSCH may lead PRACH by at most one occasion and lag it by at most one. The tag is 2 bits wide, so a PUSCH stream that lags by two occasions is taken as leading by two and waits, and is later used for the wrong occasion. The source must keep within one occasion.
 
@@ -292,7 +294,7 @@ Registers are 32 bits wide at word addresses. Bits not listed read as 0 and igno
      - 0
      - bits 7:0 ``WORD``, bit 8 ``READ``; a write runs the command
 
-``CONTROL.ENABLE`` is sampled for each bin at its acceptance.
+``CONTROL.ENABLE`` is sampled for each bin at its acceptance. A write to ``STATUS`` is ignored without ``PSLVERR``, ``prdata`` is 0 on a write, and ``KERNEL_CMD`` reads back the ``WORD`` and ``READ`` of the last command. If a counter counts in the cycle of a write that clears it, it reads 1 afterwards, and a bin range error in the cycle of a write-one-to-clear of ``ERROR`` leaves ``BIN_RANGE`` set.
 
 ``BASE[a]`` places antenna a in every bank: RE r of antenna a is held in bank r mod 8 at address (``BASE[a]`` + r / 8) mod 256. The 16 bases are copied when a PUSCH occasion claims a set, and that copy serves every write to the set and every read from it. A change of ``BASE`` therefore applies from the next claimed set, and a set that is already filled or being read is never moved. With the reset values, each antenna has its own 16 addresses in every bank.
 
@@ -333,7 +335,7 @@ The bridge passes each access to the core through a toggle handshake and holds t
 * An access in flight when ``rst_n`` falls completes either normally, if the core executed it before its reset, or with ``PSLVERR``. Because the core reset clears every register, the only effect that can remain is a completed kernel command.
 * An access in flight when ``presetn`` falls is abandoned. The core may still execute it if its request had reached the core, and never executes it twice.
 * An access whose setup phase starts in the first ``pclk`` cycle after ``presetn`` rises completes normally.
-* The bridge sees the end of a core reset up to four ``pclk`` cycles after ``rst_n`` rises. An access that starts before it completes with ``PSLVERR`` and no effect, and any later access completes normally.
+* The bridge sees the end of a core reset up to four ``pclk`` cycles after ``rst_n`` rises. It decides at the first edge of an access phase: an access whose access phase begins while the bridge still sees the core in reset completes with ``PSLVERR`` and no effect, and any later access completes normally.
 
 Test mode
 ---------
