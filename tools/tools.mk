@@ -17,7 +17,8 @@ SYNTHESIZE = $(PIN_CPUS) $(GATESYN) tools/synth.tcl
 SYNTH_SUMMARY = grep -E "FLOW-040|FLOW-046"
 
 # Place and route: one script a stage, run to its end
-RUN_STAGE = $(PIN_CPUS) $(LAYPNR) -exit
+# The stages reach the tool's own commands through the hooks
+RUN_STAGE = TOOL_HOOKS=tools/pnr_hooks.tcl $(PIN_CPUS) $(LAYPNR) -exit
 
 # Simulation and equivalence
 SIMULATE = $(PIN_CPUS) $(POPPY) sim

@@ -1,0 +1,22 @@
+# Place-and-route hooks
+
+# Even out a built clock tree within a skew bound, leaving timing repair to later steps
+proc balance_clock_tree {max_skew} {
+  repair_clock_tree -max_skew $max_skew -no_timing
+}
+
+# Repair setup and hold on the routed design from extracted wires, and route the changes
+proc repair_routed_design {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
+
+# Check that every routed net is connected
+proc check_routed_wiring {} {
+  check_wiring
+}
+
+# Stream out the layout with the cells' own layouts
+proc stream_layout {technology cells empty_pattern output} {
+  write_gds -tech $technology -cells $cells -allow_empty $empty_pattern $output
+}
