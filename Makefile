@@ -38,10 +38,10 @@ previous_route := grt
 previous_final := route
 extra_floorplan := $(FLOW)/pins.tcl
 extra_place := $(FLOW)/scan.tcl $(FLOW)/report.tcl
-extra_cts := $(FLOW)/report.tcl
+extra_cts := $(FLOW)/report.tcl tools/pnr_hooks.tcl
 extra_grt := $(FLOW)/report.tcl
-extra_route := $(FLOW)/report.tcl
-extra_final := $(FLOW)/report.tcl $(FLOW)/ir.tcl
+extra_route := $(FLOW)/report.tcl tools/pnr_hooks.tcl
+extra_final := $(FLOW)/report.tcl $(FLOW)/ir.tcl tools/pnr_hooks.tcl
 
 stage_script = $(FLOW)/$(or $(STAGE_SCRIPT_$(1)),$(1).tcl)
 stage_input = $(if $(filter floorplan,$(1)),$(SYNTH_NETLIST),$(BUILD)/$(previous_$(1)).odb)

@@ -1,4 +1,4 @@
-# Shared constraints of both modes
+# Constraints common to both modes
 
 # Clock margins
 set_clock_uncertainty -setup 20 [all_clocks]

@@ -41,7 +41,7 @@ The plan was reviewed from the requirements and the plan alone, working concrete
      - An occasion writes 64 of 128 REs per antenna. Unwritten REs read stale data (X in four-state simulation).
      - serious
      - Each set is cleared to zero after reset and whenever it is freed, before it can be filled.
-     - ``test=occasions``
+     - ``test=stalls``
    * - R7
      - 256QAM point 0xFC with H = 0.6 - 0.6j gives 1.38, which saturates Q1.15.
      - serious
@@ -58,7 +58,7 @@ The plan was reviewed from the requirements and the plan alone, working concrete
      - ``KERNEL_DATA`` holds a whole word, and ``KERNEL_CMD`` commits it in one write in a cycle with no read.
      - ``test=kernel``
    * - R10
-     - An own clock trunk with dozens of gated branches reached 84 ps of skew, and gated port registers leave the port-register window.
+     - A separate clock trunk with dozens of gated branches reached 84 ps of skew, and gated port registers leave the port-register window.
      - serious
      - The tree builder builds the whole tree over the gates. Port registers are never gated and hold by a multiplexer on D.
      - clock tree run in runs/, latency check in ``test=workload``
@@ -86,14 +86,14 @@ The plan was reviewed from the requirements and the plan alone, working concrete
      - After a core reset PUSCH leads by two occasions. The plan frees both sets at the next PRACH start, PUSCH refills them further ahead, and a tag equal mod 4 makes occasion k+2 use the leakage of k+6.
      - serious
      - A first PUSCH beat waits while the PRACH tag is unknown and while it leads by two (d = 2), and a late one (d = 0 or 3) is dropped. PUSCH then never leads by more than one.
-     - ``test=occasions``
+     - ``test=resets``
    * - S2
      - A reset of one domain alone: the other side sees the cleared toggle as an access, or completes the next access at once with stale read data.
      - serious
      - As R2. A toggle is never changed by a reset of its own side alone.
      - ``test=resets``, ``test=apb``
    * - S3
-     - H has independent Q1.15 parts, so a part of d H reaches 2.30 (256QAM d = 1.15 - 1.15j, H = 0.99 + 0.99j), which clips Q2.14 by 0.28.
+     - H has independent Q1.15 parts, so a part of d H reaches 2.28 (256QAM d = 1.15 - 1.15j, H = 0.99 + 0.99j), which clips Q2.14 by 0.28 (2.30 with full-scale H).
      - serious
      - The RE is held as Q3.13. Products become Q5.24, sums Q9.24, and the estimate is (S + 2^8) >>> 9. Widths stay the same.
      - ``test=remodulate``
@@ -106,6 +106,6 @@ The plan was reviewed from the requirements and the plan alone, working concrete
      - Found in the RTL since. The bridge loads its request toggle from the synchronized acknowledge when it leaves its reset. If the core were still executing the access at that moment, the load would flip the request and the core would execute the held access a second time.
      - minor
      - No change. A pending kernel command holds ``s_prach_tready`` low, so every access completes within a few ``clk`` cycles, far inside the minimum bridge reset of 4 ``pclk`` cycles (59 ``clk`` cycles).
-     - reasoning only; ``test=apb`` covers bridge resets with short accesses
+     - reasoning only, with ``test=apb`` covering bridge resets with short accesses
 
 A residual limit stays open. The occasion tag is 2 bits wide at the ports, so a PUSCH stream that lags PRACH by two occasions cannot be told from one that leads by two. The interface specification requires the source to keep within one occasion.

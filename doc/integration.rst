@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The leakage canceller is delivered as a hard block for the chip's array of eight instances. This page gives what you need to place, supply, clock and test it. The ports and registers are in the interface specification.
+The leakage canceller is delivered as a hard block for the chip's array of eight instances. You place, supply, clock and test it as below, and you find its ports and registers in the leakage canceller interface specification.
 
 Views
 -----
@@ -29,7 +29,7 @@ The macros are the kit's ``fakeram7_256x32`` and ``fakeram_256x128``, which come
 Outline and pins
 ----------------
 
-The die is 240.976 x 96.390 um (2.5:1), long side east-west, with the core 1.094 um inside it. The stream pins sit on the short edges: ``s_prach_*`` and ``s_pusch_*`` on the west edge, ``m_clean_*`` on the east edge, on M4 and M6. Each ``m_clean`` pin lies at exactly the offset and on the layer of the ``s_prach`` pin of the same name and bit (``m_clean_tdata[i]`` opposite ``s_prach_tdata[i]``, ``m_clean_tvalid`` opposite ``s_prach_tvalid``), so instances abut west to east and the cleaned output of one lines up with the input of the next. ``make check-mirror`` checks this on the final DEF. APB, scan, ``clk`` and ``rst_n`` are on the north edge on M5 and M7, with ``clk`` at the centre of the edge.
+The die is 240.976 x 96.390 um (2.5:1), long side east-west, with the core 1.094 um from the die edge on the east and west and 1.08 um on the north and south. The stream pins sit on the short edges: ``s_prach_*`` and ``s_pusch_*`` on the west edge, ``m_clean_*`` on the east edge, on M4 and M6. Each ``m_clean`` pin lies at exactly the offset and on the layer of the ``s_prach`` pin of the same name and bit (``m_clean_tdata[i]`` opposite ``s_prach_tdata[i]``, ``m_clean_tvalid`` opposite ``s_prach_tvalid``), so instances abut west to east and the cleaned output of one lines up with the input of the next. ``make check-mirror`` checks this on the final DEF. APB, scan, ``clk`` and ``rst_n`` are on the north edge on M5 and M7, with ``clk`` at the centre of the edge.
 
 Signals and clocks use M2 to M7. Nothing of the block is on M8 or M9, which are left to the chip's grid.
 

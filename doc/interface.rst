@@ -1,7 +1,7 @@
-Leakage canceller interface
-===========================
+Leakage canceller interface specification
+=========================================
 
-The leakage canceller has three AXI4-Stream ports on the core clock ``clk``, an APB3 slave on ``pclk`` and the scan ports. This document gives what you see at these ports and in the registers, and the outcome wherever two requests meet on one address or resource. The number formats and the arithmetic are given in the specification (section "Arithmetic"), which you also need to predict a cleaned bin.
+The leakage canceller has three AXI4-Stream ports on the core clock ``clk``, an APB3 slave on ``pclk`` and the scan ports. You see the block only through these ports and its registers, and wherever two requests meet on one address or resource the outcome is given here. The number formats and the arithmetic are given in the specification (section "Arithmetic"), which you also need to predict a cleaned bin.
 
 Ports
 -----
@@ -113,7 +113,7 @@ Ports
      - in
      - 12
      - ``pclk``
-     - byte address; bits 1:0 are ignored
+     - byte address, with bits 1:0 ignored
    * - ``psel``, ``penable``, ``pwrite``
      - in
      - 1
@@ -138,12 +138,12 @@ Ports
      - in
      - 1
      -
-     - scan shift enable; 0 in functional mode
+     - scan shift enable, 0 in functional mode
    * - ``test_mode``
      - in
      - 1
      -
-     - test mode; 0 in functional mode
+     - test mode, 0 in functional mode
    * - ``scan_in``
      - in
      - 16
@@ -243,7 +243,7 @@ Examples, with PRACH in occasion k:
 APB registers
 -------------
 
-Registers are 32 bits wide at word addresses. Bits not listed read as 0 and ignore writes. An access to an address not listed completes with ``PSLVERR`` high, reads 0 and has no effect. Every register is in the core clock domain, so an access takes several ``pclk`` cycles (``pready`` low meanwhile). Write, then read back, if you need to know that a write has landed.
+Registers are 32 bits wide at word addresses. Bits not listed read as 0 and ignore writes. An access to an address not listed completes with ``PSLVERR`` high, reads 0 and has no effect. Every register is in the core clock domain, so an access takes several ``pclk`` cycles (``pready`` low meanwhile). Write, then read back, if you need to know that a write has landed. ``STATUS`` and the counters are read when the core executes the access, which is between the setup phase and ``pready``.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +262,7 @@ Registers are 32 bits wide at word addresses. Bits not listed read as 0 and igno
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``CANCELLING``: the current occasion has a read set; bit 1 ``TAG_KNOWN``: a PRACH occasion has started since reset; bits 5:4 ``TAG``: the current PRACH tag p
+     - bit 0 ``CANCELLING`` (the current occasion has a read set), bit 1 ``TAG_KNOWN`` (a PRACH occasion has started since reset), bits 5:4 ``TAG`` (the current PRACH tag p)
    * - 0x008
      - ``ERROR``
      - RW1C
@@ -272,12 +272,12 @@ Registers are 32 bits wide at word addresses. Bits not listed read as 0 and igno
      - ``BYPASS_COUNT``
      - RW
      - 0
-     - bits 15:0: occasions bypassed, saturating at 65535; a write clears it
+     - bits 15:0, occasions bypassed, saturating at 65535 and cleared by a write
    * - 0x010
      - ``CANCEL_COUNT``
      - RW
      - 0
-     - bits 15:0: occasions cancelled, saturating at 65535; a write clears it
+     - bits 15:0, occasions cancelled, saturating at 65535 and cleared by a write
    * - 0x040 + 4a
      - ``BASE[a]``, a = 0 to 15
      - RW
@@ -292,7 +292,7 @@ Registers are 32 bits wide at word addresses. Bits not listed read as 0 and igno
      - ``KERNEL_CMD``
      - RW
      - 0
-     - bits 7:0 ``WORD``, bit 8 ``READ``; a write runs the command
+     - bits 7:0 ``WORD`` and bit 8 ``READ``, and a write runs the command
 
 ``CONTROL.ENABLE`` is sampled for each bin at its acceptance. A write to ``STATUS`` is ignored without ``PSLVERR``, ``prdata`` is 0 on a write, and ``KERNEL_CMD`` reads back the ``WORD`` and ``READ`` of the last command. If a counter counts in the cycle of a write that clears it, it reads 1 afterwards, and a bin range error in the cycle of a write-one-to-clear of ``ERROR`` leaves ``BIN_RANGE`` set.
 
@@ -320,10 +320,10 @@ Resets
      - what it does
    * - ``rst_n``
      - 64 ``clk`` cycles, with ``clk`` running
-     - clears the pipeline, the output buffer and every register of the map; drops every bin in flight; both buffer sets are cleared after it ends; the PRACH tag becomes unknown and both streams are taken again from the beat after their first TLAST; the kernel table keeps its contents
+     - clears the pipeline, the output buffer and every register of the map, and drops every bin in flight. Both buffer sets are cleared after it ends, the PRACH tag becomes unknown, and both streams are taken again from the beat after their first TLAST. The kernel table keeps its contents.
    * - ``presetn``
      - 4 ``pclk`` cycles, with ``pclk`` running
-     - resets the APB bridge; an access in flight is abandoned
+     - resets the APB bridge and abandons an access in flight
    * - both
      - both of the above, overlapping
      - required at power-up
@@ -340,4 +340,4 @@ The bridge passes each access to the core through a toggle handshake and holds t
 Test mode
 ---------
 
-In functional mode ``scan_en`` and ``test_mode`` must be 0. With ``test_mode`` high, every macro is disabled, so the function is undefined. With ``scan_en`` high, the scan chains shift from ``scan_in`` to ``scan_out`` on ``clk`` and ``pclk``, which then come from one 100 MHz tester source. The chains and their order are given in the integration notes.
+In functional mode ``scan_en`` and ``test_mode`` must be 0. With ``test_mode`` high, every macro is disabled, so the function is undefined. With ``scan_en`` high, the scan chains shift from ``scan_in`` to ``scan_out`` on ``clk`` and ``pclk``, which then come from one 100 MHz tester source. The integration notes say how the chains are traced from the final netlist.

@@ -3,7 +3,7 @@ Leakage canceller specification
 
 The leakage canceller sits between the PRACH FFT and the preamble correlator of a 5G NR base station. PUSCH at 30 kHz subcarrier spacing leaks into the long-format PRACH grid (839 bins at 1.25 kHz) and masks weak preambles. The block rebuilds that leakage for the 64 bins nearest each edge of the grid from the decided PUSCH bits and the channel estimate, and subtracts it. Every other bin passes at the same fixed latency. One instance serves 16 receive antennas, and the chip arrays eight of them.
 
-The block is one flat level on ASAP7, named ``leakage_canceller``, with one sizing parameter ``LANES`` (4 or 8, default 8). It runs at 1474.56 MHz (678 ps), twelve times the 122.88 MHz sample rate, at the SS corner (0.63 V, 100 C). The ports, registers and the outcome of every request are given in the interface specification, which you should read first.
+The block is one flat level on ASAP7, named ``leakage_canceller``, with one sizing parameter ``LANES`` (4 or 8, default 8). It runs at 1474.56 MHz (678 ps), twelve times the 122.88 MHz sample rate, at the SS corner (0.63 V, 100 C). The ports, registers and the outcome of every request are given in the leakage canceller interface specification, which you should read first.
 
 Data flow
 ---------
@@ -238,7 +238,7 @@ Occasion start
    * - ``read_set``, ``read_valid``, ``read_base[127:0]``
      - ``occasion_control``
      - ``prach_input``
-     - read set, whether the current occasion has one, and its 16 captured bases (antenna a in bits 8a+7:8a); they change at the edge that ends the ``prach_start`` cycle and hold for the occasion
+     - read set, whether the current occasion has one, and its 16 captured bases (antenna a in bits 8a+7:8a), which change at the edge that ends the ``prach_start`` cycle and hold for the occasion
 
 ``occasion_control`` frees the previous read set 16 cycles after ``prach_start``, by which time the last bank read of the previous occasion has happened.
 
@@ -276,7 +276,7 @@ Kernel commands
      - meaning
    * - ``kernel_command_valid``, ``kernel_command_read``, ``kernel_command_word[7:0]``
      - ``control_registers``
-     - a command is pending; held until done
+     - a command is pending, held until done
    * - ``kernel_holding[255:0]``
      - ``control_registers``
      - the eight ``KERNEL_DATA`` entries, entry j in bits 32j+31:32j
@@ -372,7 +372,7 @@ The bridge holds the address, write data and direction of an access and flips a 
      - loaded from the synchronized acknowledge
      - loaded from the synchronized request
    * - running, other side seen in reset
-     - held; a new or waiting access completes with ``PSLVERR``
+     - held, and a new or waiting access completes with ``PSLVERR``
      - follows the synchronized request, and no access is executed
    * - running
      - flips for each access
@@ -380,12 +380,12 @@ The bridge holds the address, write data and direction of an access and flips a 
 
 The bridge starts an access only when the acknowledge equals the request and the core is seen out of reset. A side holds its toggle while it is in reset alone, so the other side never sees a change caused by a reset, and a side that leaves its reset takes the other side's toggle and sees no access to execute or complete. A pclk cycle is 14.7 ``clk`` cycles, so either synchronized reset flag is seen well before a toggle that follows it. The reset minimum lengths in the interface specification are long enough for each side to see the other's reset.
 
-Every crossing (request and acknowledge toggles, held data, reset flags) is bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with ``set_false_path -hold``. No other timing exception is used.
+Every crossing (request and acknowledge toggles, held data, reset flags) is bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with ``set_false_path -hold``. The asynchronous reset inputs get the same bound, and no other timing exception is used.
 
 Scan and clock gating
 ---------------------
 
-There are 16 scan chains, stitched by location and balanced within 5%. The ``pclk`` flip-flops form one chain behind a lockup latch. No chain ends on a synchronizer's first stage. Register groups with an enable sit behind a ``clock_gate`` (ICG, test enable on ``scan_en``), with a gate instance in each lane for each lane stage. Every macro has its own ``clock_gate``, enabled by its access, because the macro Liberty charges 1.345 pJ on each clock edge (3.97 mW a macro at 1474.56 MHz if free-running). The port registers on the west and east edges are never gated. They hold with a multiplexer on D, so that they stay at the mean clock arrival. Every macro's ``ce_in`` is held low while ``test_mode`` is high.
+There are 16 scan chains, stitched by location and balanced within 5%. The ``pclk`` flip-flops lead one chain, and a lockup latch separates them from its ``clk`` flip-flops. No chain ends on a synchronizer's first stage. Register groups with an enable sit behind a ``clock_gate`` (ICG, test enable on ``scan_en``), with a gate instance in each lane for each lane stage. Every macro has its own ``clock_gate``, enabled by its access, because the macro Liberty charges 1.345 pJ on each clock edge (3.97 mW a macro at 1474.56 MHz if free-running). The port registers on the west and east edges are never gated. They hold with a multiplexer on D, so that they stay at the mean clock arrival. Every macro's ``ce_in`` is held low while ``test_mode`` is high.
 
 Memories
 --------
@@ -421,9 +421,9 @@ The data flows west to east. The die is sized once, from the first synthesis of 
    * - west edge
      - PRACH and PUSCH pins, their port registers, edge decode, re-modulator
    * - centre
-     - ``u_kernel_0`` (R0, pins west) and ``u_kernel_1`` (MY, pins east) back to back, 0.54 um apart, with 10 um pin channels; adder tree root and accumulator beside them; APB logic to the north
+     - ``u_kernel_0`` (R0, pins west) and ``u_kernel_1`` (MY, pins east) back to back, 0.54 um apart, with 10 um pin channels, the adder tree root and accumulator beside them and the APB logic to the north
    * - west and east halves
-     - lanes 0 to 3 and 4 to 7, lanes 0 and 1 nearest the centre; each lane's two bank macros side by side on the north edge (even lanes) or the south edge (odd lanes), staggered, pins facing the centre and read data facing the middle of the core
+     - lanes 0 to 3 and 4 to 7, with lanes 0 and 1 nearest the centre and each lane's two bank macros side by side on the north edge (even lanes) or the south edge (odd lanes), staggered, pins facing the centre and read data facing the middle of the core
    * - middle row
      - the write bus and the raw-bin delay line, running east-west between the bank macros
    * - east edge
@@ -453,13 +453,13 @@ Sizes and margins
      - derivation
    * - latency
      - 15 cycles
-     - 14 register stages from the port register to ``m_clean``, plus the transfer edge; the 2 spare cycles against the limit of 17 are kept for timing fixes
+     - 14 register stages from the port register to ``m_clean``, plus the transfer edge, which leaves 2 spare cycles against the limit of 17 for timing fixes
    * - output buffer
      - 8 entries and the output register
      - at one bin every 2 cycles and 15 cycles of latency, 7.5 bins are in flight, so a credit of 9 bins never throttles the input while ``m_clean_tready`` is high
    * - readiness window
      - 64 cycles
-     - the RE leaves the re-modulator 5 cycles after acceptance and the write bus takes 2 more, so a set is ready within 9 cycles of its TLAST; 64 leaves room for changes
+     - the RE leaves the re-modulator 5 cycles after acceptance, the write bus takes 2 more and the ready flag 2 more, so a set is ready within 9 cycles of its TLAST and 64 leaves room for changes
    * - claim after a release
      - 300 cycles
      - release 16 cycles after the occasion start, 256 cycles of clearing and a few cycles of hand-over (275 measured)

@@ -14,8 +14,10 @@ The first placement of the real netlist, with scan flops swapped in,
 Worst paths by pipeline stage
 -----------------------------
 
-After placement repair every group met timing. The tightest register
-groups at SS (on the RTL of ``frozen_outline``, ideal clocks) were:
+After placement repair every group met timing. The table comes from the
+placement of the later ``frozen_outline`` run, on its RTL and with ideal
+clocks, not from this first placement. The tightest register groups at SS
+were:
 
 =========== ============================================ ==========================================
 Slack (ps)  Endpoint group                               Start

@@ -21,8 +21,9 @@ was first read without the extracted parasitics, which the fill stage now
 reads back from its own SPEF before reporting.
 
 Hold repair adds several thousand buffers (6,177 of 46,362 cells on the
-last run). Of the nets that a hold buffer drives, 2,156 end on a scan flop's
-SI pin and 641 on a D pin: most of the padding sits on the scan links
-between neighbouring flops on different clock leaves, which the chains cross
-because they are stitched by place before the tree exists. Stitching by
-clock leaf after the tree would save most of it; that is not done yet.
+``gated_clocks`` run). Of the nets that a hold buffer drives, 2,156 end on a
+scan flop's SI pin and 641 on a D pin. Most of the padding therefore sits on
+the scan links between neighbouring flops on different clock leaves, which
+the chains cross because they are stitched by place before the tree exists.
+Stitching by clock leaf after the tree would save most of it, and that is
+not done.

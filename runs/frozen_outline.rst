@@ -36,3 +36,7 @@ SLVT share                 10.6%        12.8%
 One gcell edge stays one track over the derated capacity, with free tracks
 left in it, and the detailed route is clean. The figures after are those of
 the last run, which also carries the clock gate changes of ``gated_clocks``.
+
+The run itself ended at 46,455 cells with +6.0 ps of setup slack at SS and
++12.3 ps of hold slack at FF, which the table of runs gives. Its reports
+were then overwritten by ``gated_clocks``.

@@ -28,7 +28,7 @@ Fix
 - moves each gate's clock input up the tree, one level at a time, while the
   pin it clocks stays later than the registers' mean arrival (macros) or
   10 ps past it (register groups), and keeps a move only if it comes nearer;
-- evens the tree out again (``repair_clock_tree -max_skew 40 -no_timing``).
+- evens the tree out again within 40 ps of skew, by the place-and-route tool's own tree repair, leaving timing to the repair that follows.
 
 Results on the routed layout, extracted, without derates (``make
 check-clock``):

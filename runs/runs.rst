@@ -29,7 +29,7 @@ RTL changed between ``first_route`` and ``supply_feeds``, and the later runs
 build from it. The reports of ``supply_feeds`` were overwritten by the next
 run, so only the figures quoted in its record remain (n/k: not kept).
 
-The two sign-off rows give sign-off's own figures, read from its extraction
+The three sign-off rows give sign-off's own figures, read from its extraction
 at SS (setup) and FF (hold).
 
 runs/signoff.csv is written by the sign-off command (``signoff run

@@ -1,7 +1,7 @@
 First whole sign-off
 ====================
 
-The first whole sign-off run read the routed layout of the ``frozen_outline``
+The first whole sign-off run read the routed layout of the ``gated_clocks``
 run (46,362 cells). Timing, clocks, DRC, LVS, routing, placement, grid,
 macros, coverage and mutants passed. It failed on three causes.
 

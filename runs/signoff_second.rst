@@ -30,6 +30,7 @@ Figure (second run)              Value
 ================================ ==========
 Setup slack, func SS             +10.5 ps
 Hold slack, func FF              +11.5 ps
+Hold slack, shift FF             +11.5 ps
 Setup slack, shift SS            +604 ps
 Clock insertion, SS              233 ps
 Clock skew, SS                   43.2 ps

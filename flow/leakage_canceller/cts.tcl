@@ -1,6 +1,7 @@
 # Clock tree and timing repair
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(TOOL_HOOKS)
 source $::env(FLOW_DIR)/report.tcl
 set block [ord::get_db_block]
 
@@ -24,7 +25,7 @@ clock_tree_synthesis \
   -max_skew $cts_max_skew \
   -apply_ndr half
 
-# Hang the macros on the register tree behind their gates
+# Reconnect the macros to the register tree behind their gates
 # Each gate moves beside its macro's clock pin and is sized for the pin's 25 fF.
 set units [$block getDbUnitsPerMicron]
 set macro_gates {}
@@ -96,7 +97,7 @@ proc gated_register {gate} {
   return ""
 }
 
-# Hang each gate where what it clocks meets the registers' mean arrival
+# Move each gate up the tree until what it clocks meets the registers' mean arrival
 # A gate's own delay, and the buffer that the tree builds behind it, would otherwise clock its macro or
 # register group about one tree level after the other registers.
 set arrivals [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"] { get_property $pin arrival_max_rise }]
@@ -115,7 +116,7 @@ foreach inst [$block getInsts] {
 }
 
 # Even out the tree again under the gates' new places
-repair_clock_tree -max_skew $cts_max_skew -no_timing
+balance_clock_tree $cts_max_skew
 
 # Time with the built tree and the budgets from its mean arrival
 set ::clock_tree_built 1

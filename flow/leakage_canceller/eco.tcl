@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(TOOL_HOOKS)
 source $::env(FLOW_DIR)/report.tcl
 set block [ord::get_db_block]
 
@@ -58,7 +59,7 @@ dict for {name net} $touched {
 puts "eco: rerouting [dict size $touched] nets"
 global_route -end_incremental
 detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1
-check_wiring
+check_routed_wiring
 
 # Fill again and save
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

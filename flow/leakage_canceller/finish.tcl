@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(TOOL_HOOKS)
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/ir.tcl
 
@@ -11,7 +12,7 @@ global_connect
 check_placement -verbose
 
 # Check the wiring and the router's rules once more
-check_wiring
+check_routed_wiring
 drt::check_drc -output_file $::env(STAGE_OUTPUT).drc.rpt
 
 # Count what must be zero before hand-off
@@ -47,10 +48,9 @@ save_stage $::env(STAGE_OUTPUT)
 write_verilog $::env(STAGE_OUTPUT).v
 
 # Stream out with the cells' layouts
-write_gds -tech $platform/KLayout/asap7.lyt \
-  -cells [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds] \
-  -allow_empty {fakeram.*} \
-  $::env(STAGE_OUTPUT).gds
+stream_layout $platform/KLayout/asap7.lyt \
+  [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds] \
+  {fakeram.*} $::env(STAGE_OUTPUT).gds
 
 # Time the final layout on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(TOOL_HOOKS)
 source $::env(FLOW_DIR)/report.tcl
 
 detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1
@@ -9,9 +10,8 @@ detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1
 # Repair what extraction shows, and route the changes
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_constraints
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-check_wiring
+repair_routed_design $routed_setup_margin $hold_margin $platform/rcx_patterns.rules
+check_routed_wiring
 report_stage $::env(STAGE_OUTPUT)
 
 save_stage $::env(STAGE_OUTPUT)

@@ -35,7 +35,7 @@ The design is smaller than the planned 80,000 cells. `LANES` is at the top of it
 
 Closed: RTL, the reference model and the self-checking testbench (12 runs, mutants, coverage above 99% of lines and 98% of branches), constraints for both modes, the flow to GDS with scan, clock tree, routing and fill, and every sign-off check listed in the table above. The project's own checks (four-state power-up, scan shift through every chain, netlist equivalence, floorplan and scan targets, clock insertion and skew at SS, TT and FF, pin mirror, SLVT share, routed-layout gate) pass and are each seen to fail on a spoiled input.
 
-Open items stand in signoff/pending with their reasons. One is listed: the netlist proof gives no answer, rather than a counterexample, on one of its two spoiled netlists. Two mutants of the sign-off draw survive because they change only when data registers without a reset are clocked, which no port can see (see the test plan, section Mutants). The level is flat, so flat timing across a hierarchy does not apply.
+Nothing is open in signoff/pending. Two known weaknesses are written down in the test plan. The netlist proof gives no answer, rather than a counterexample, on one of its two spoiled netlists (it still fails there). Two mutants of the sign-off mutant sample survive because they change only when data registers without a reset are clocked, which no port can see (see the test plan, section Mutants). The level is flat, so flat timing across a hierarchy does not apply.
 
 RTL freeze was declared at commit af7046d, and the RTL has not changed since. A later RTL change needs a reason from a report, a review or a failing test, written in its commit and in runs/.
 
