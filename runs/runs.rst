@@ -22,6 +22,7 @@ gated_clocks        GDS             46,362     +6.7   0      +11.8         1    
 signoff_first       sign-off        46,362     +10.4  0      +11.4         1     0        6,674.1
 signoff_second      sign-off        46,909     +10.5  0      +11.5         1     0        6,722.9
 signoff_third       sign-off, PASS  46,909     +10.5  0      +11.5         1     0        6,722.9
+signoff_fourth      sign-off, PASS  46,909     +10.5  0      +11.5         1     0        6,722.9
 =================== =============== ========== ====== ====== ============= ===== ======== =====================
 
 The first synthesis slack is the synthesis tool's own layout estimate. The
@@ -29,7 +30,7 @@ RTL changed between ``first_route`` and ``supply_feeds``, and the later runs
 build from it. The reports of ``supply_feeds`` were overwritten by the next
 run, so only the figures quoted in its record remain (n/k: not kept).
 
-The three sign-off rows give sign-off's own figures, read from its extraction
+The sign-off rows give sign-off's own figures, read from its extraction
 at SS (setup) and FF (hold).
 
 runs/signoff.csv is written by the sign-off command (``signoff run

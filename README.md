@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-The design is signed off: the whole sign-off run on commit 03b548f gave SIGNOFF PASS (28 checks passed, the rest not applicable), and the project's own checks passed on the same final database. Figures come from that run unless the source column names another check. Figures that rest on the macro Liberty, which is typical-only, are estimates.
+The design is signed off: the whole sign-off run on commit b9e33da gave SIGNOFF PASS (29 checks passed, the rest not applicable), and the project's own checks passed on the same final database. Its figures equal those recorded by the run on commit 03b548f. Figures come from that run unless the source column names another check. Figures that rest on the macro Liberty, which is typical-only, are estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
