@@ -50,4 +50,4 @@ You need the tools that the machine provides: the `signoff` command (the project
 | `make signoff` | the flow, the project checks and the whole sign-off run |
 | `make test-lanes4` | the testbench against the RTL at `LANES` = 4 |
 
-`make ci` passed from a clean clone of commit b5985f0 in 21 min 15 s (11 steps). `build/` is a scratch folder, and every result is rebuilt from the committed files. The documents are in doc/: the leakage canceller specification, the interface specification, the design review table and the integration notes. The test plan is in tests/, and the run records, with their table, are in runs/.
+`make ci` passed from a clean clone of commit b9e33da in 22 min 15 s (11 steps). `build/` is a scratch folder, and every result is rebuilt from the committed files. The documents are in doc/: the leakage canceller specification, the interface specification, the design review table and the integration notes. The test plan is in tests/, and the run records, with their table, are in runs/.
