@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 80,000 cells
-cells = 160000
+# Ceiling at twice the planned size, corrected after the first synthesis to 47,000 placed cells at L = 8
+cells = 94000
 
 [limits]
 ir_drop_pct = 2
@@ -75,3 +75,8 @@ max = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 17
+
+# Outline at 62% starting utilization, frozen with the RTL: 240.976 x 96.390 um, 2.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 23250
