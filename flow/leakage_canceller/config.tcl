@@ -28,6 +28,8 @@ set scan_enable_fanout 48
 set cts_max_skew 40
 set macro_clock_gate ICGx4_ASAP7_75t_L
 set gate_skew_allowance 10
+set macro_clock_advance 25
+set pad_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set hold_margin 10
 
 # Routing

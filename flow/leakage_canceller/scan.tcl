@@ -211,6 +211,167 @@ proc stitch_scan_chains {} {
   }
 }
 
+# Order flops leaf by leaf, the leaves as a snake through columns west to east
+# Consecutive flops on one clock leaf see almost no skew, so their scan links need no hold padding.
+proc leaf_order {flops columns die_width} {
+  set leaves {}
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set column [expr {min($columns - 1, int($x * $columns / $die_width))}]
+    lappend keyed [list $leaf $column [expr {$column % 2 ? $y : -$y}]]
+  }
+  # Sort by place in the column, then by column, which keeps that order
+  set keyed [lsort -real -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+
+  # Walk each leaf from the flop nearest the last one placed on the chain
+  set ordered {}
+  set last_x ""
+  foreach item $keyed {
+    set left [dict get $leaves [lindex $item 0]]
+    if {$last_x eq ""} {
+      lassign [[lindex $left 0] getLocation] last_x last_y
+    }
+    while {[llength $left]} {
+      set best 0
+      set best_distance ""
+      for {set index 0} {$index < [llength $left]} {incr index} {
+        lassign [[lindex $left $index] getLocation] x y
+        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      set inst [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend ordered $inst
+      lassign [$inst getLocation] last_x last_y
+    }
+  }
+  return [list $ordered [dict size $leaves]]
+}
+
+# Remove buffers and inverters left driving nothing
+proc remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# Stitch the chains again after the clock tree, in leaf order
+# The gates, lockup latch and chain count stay as the placement stitched them.
+proc restitch_scan_chains {} {
+  global scan_chain_count scan_flop_pattern
+  set block [ord::get_db_block]
+
+  set domains {}
+  set core_flops {}
+  set apb_flops {}
+  foreach inst [$block getInsts] {
+    if {![regexp $scan_flop_pattern [[$inst getMaster] getName]]} continue
+    set root [clock_root [$inst findITerm CLK]]
+    dict set domains [$inst getName] $root
+    switch $root {
+      clk  { lappend core_flops $inst }
+      pclk { lappend apb_flops $inst }
+      default { error "scan: [$inst getName] has no clock from clk or pclk" }
+    }
+    [$inst findITerm SI] disconnect
+  }
+  set total [expr {[llength $core_flops] + [llength $apb_flops]}]
+
+  # Find the chain of the lockup latch
+  set apb_chain -1
+  foreach inst [$block getInsts] {
+    if {[regexp {^scan_lockup_([0-9]+)$} [$inst getName] -> chain]} {
+      set apb_chain $chain
+      set latch $inst
+    }
+  }
+  if {[llength $apb_flops] && $apb_chain < 0} {
+    error "scan: no lockup latch for the pclk flops"
+  }
+  set die_width [[$block getDieArea] dx]
+  lassign [leaf_order $core_flops $scan_chain_count $die_width] core_order core_leaves
+  lassign [leaf_order $apb_flops 1 $die_width] apb_order apb_leaves
+
+  set start 0
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set length [expr {($total * ($chain + 1)) / $scan_chain_count - ($total * $chain) / $scan_chain_count}]
+    if {$chain == $apb_chain} { set length [expr {$length - [llength $apb_flops]}] }
+    set flops [lrange $core_order $start [expr {$start + $length - 1}]]
+    set start [expr {$start + $length}]
+    set previous [$block findNet "scan_in_gated_$chain"]
+    if {$previous eq "NULL"} { error "scan: chain $chain has no scan in gate" }
+
+    # Lead the APB flops in ahead of the latch
+    if {$chain == $apb_chain} {
+      foreach inst $apb_order {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+      }
+      set latch_input [$latch findITerm D]
+      $latch_input disconnect
+      $latch_input connect $previous
+      set previous [[$latch findITerm Q] getNet]
+    }
+
+    # Keep a synchronizer's first stage off the chain's end
+    for {set index [expr {[llength $flops] - 1}]} {$index > 0} {incr index -1} {
+      if {![synchronizer_first_stage [lindex $flops $index] $domains]} break
+    }
+    if {$index < [llength $flops] - 1} {
+      set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+    }
+    foreach inst $flops {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set out_gate [$block findInst "scan_out_gate_$chain"]
+    if {$out_gate eq "NULL"} { error "scan: chain $chain has no scan out gate" }
+    set gate_input [$out_gate findITerm A]
+    $gate_input disconnect
+    $gate_input connect $previous
+  }
+  if {$start != [llength $core_flops]} {
+    error "scan: $start of [llength $core_flops] core flops restitched"
+  }
+  puts "scan: restitched $total flops over $core_leaves core and $apb_leaves pclk clock leaves"
+  puts "scan: removed [remove_idle_buffers] idle buffers"
+}
+
 # Build a buffer tree on scan enable by splitting its loads by place
 proc split_by_place {iterms limit} {
   if {[llength $iterms] <= $limit} { return [list $iterms] }
