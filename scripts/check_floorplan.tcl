@@ -72,7 +72,7 @@ if {$stage ne "floorplan" && $utilization > 75.0} {
   fault [format "placed utilization %.1f%% is over 75%%" $utilization]
 }
 
-# Macros inside the core, on the grid, flush to an edge, staggered and facing the centre
+# Macros inside the core, on the grid, flush to an edge or above the kernel channel, staggered and facing the centre
 if {[llength $macros] != 18} {
   fault "[llength $macros] macros, not 18"
 }
@@ -90,7 +90,11 @@ foreach inst $macros {
     fault "$name is off the manufacturing grid"
   }
   set track [expr {0.048 * $units}]
-  if {abs([$box yMin] - [$core yMin]) >= $track && abs([$box yMax] - [$core yMax]) >= $track} {
+  if {[string match *u_kernel_* $name]} {
+    if {abs([$box yMin] - [$core yMin] - round($kernel_lift * $units)) >= $track} {
+      fault "$name does not stand $kernel_lift um above the south core edge"
+    }
+  } elseif {abs([$box yMin] - [$core yMin]) >= $track && abs([$box yMax] - [$core yMax]) >= $track} {
     fault "$name is not flush to the north or south core edge"
   }
 

@@ -66,8 +66,10 @@ proc on_pin_tracks {inst y orientation inward} {
   return [expr {$inward > 0 ? $y + 0.048 - $shift : $y - $shift}]
 }
 
-# Kernel macros back to back at the centre, flush to the south edge
-# A gap of a few sites between them keeps their obstructions apart for the router.
+# Kernel macros back to back at the centre, a routing channel above the south edge
+# A gap of a few sites between them keeps their obstructions apart for the router. Their obstructions
+# cover M1 to M4 over 84 um of the core's height, so wires from one half to the other cross them on M6
+# alone, and they crowd at the foot of the pair; the channel gives those wires M2 and M4.
 set centre [snap [expr {($core_left + $core_right) / 2.0}] $site_width]
 set kernel_width 16.720
 set buffer_width 8.360
@@ -76,7 +78,7 @@ foreach inst [get_cells -filter "ref_name == fakeram_256x128" *] {
   set name [get_full_name $inst]
   regexp {u_kernel_(\d)} $name -> index
   set orientation [expr {$index == 0 ? "R0" : "MY"}]
-  set y [on_pin_tracks [odb::dbBlock_findInst $block $name] $core_bottom $orientation 1]
+  set y [on_pin_tracks [odb::dbBlock_findInst $block $name] [expr {$core_bottom + $kernel_lift}] $orientation 1]
   set x [expr {$index == 0 ? $centre - $kernel_gap / 2.0 - $kernel_width : $centre + $kernel_gap / 2.0}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
@@ -119,6 +121,32 @@ puts [format "floorplan: west macros start at %.3f um, east macros end at %.3f u
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
+  }
+}
+
+# Take the rows out of the channel under the kernels, which carries wires only
+set kernels [lmap inst [get_cells -filter "ref_name == fakeram_256x128" *] { odb::dbBlock_findInst $block [get_full_name $inst] }]
+set channel_left [expr {[tcl::mathfunc::min {*}[lmap inst $kernels { [$inst getBBox] xMin }]] - round($macro_halo * $units)}]
+set channel_right [expr {[tcl::mathfunc::max {*}[lmap inst $kernels { [$inst getBBox] xMax }]] + round($macro_halo * $units)}]
+set channel_top [tcl::mathfunc::min {*}[lmap inst $kernels { [$inst getBBox] yMin }]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $channel_top || [$box xMax] <= $channel_left || [$box xMin] >= $channel_right} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set orientation [$row getOrient]
+  set pitch [$row getSpacing]
+  lassign [$row getOrigin] row_x row_y
+  set row_right [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($channel_left - $row_x) / $pitch}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation HORIZONTAL $west_sites $pitch
+  }
+  set east_x [expr {$row_x + (($channel_right - $row_x + $pitch - 1) / $pitch) * $pitch}]
+  set east_sites [expr {($row_right - $east_x) / $pitch}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $row_y $orientation HORIZONTAL $east_sites $pitch
   }
 }
 

@@ -4,11 +4,32 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
 
+# Count the gcell edges over the derated capacity, from the report that a route leaves when it overflows
+set congestion_report $::env(STAGE_OUTPUT).congestion.rpt
+proc overflow_edges {report} {
+  if {![file exists $report]} { return 0 }
+  set channel [open $report]
+  set edges [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $edges
+}
+proc keep_report {report suffix} {
+  if {[file exists $report]} {
+    file rename -force $report $report.$suffix
+  }
+}
+foreach suffix {"" .initial .incremental} {
+  file delete -force $congestion_report$suffix
+}
+set overflow [open $::env(STAGE_OUTPUT).overflow.rpt w]
+
 # Route globally and time on its wires
 set_global_routing_layer_adjustment M2-M7 $routing_adjustment
 estimate_parasitics -placement
 read_constraints
-global_route -congestion_report_file $::env(STAGE_OUTPUT).congestion.rpt
+global_route -congestion_report_file $congestion_report
+puts $overflow "initial_route_edges [overflow_edges $congestion_report]"
+keep_report $congestion_report initial
 estimate_parasitics -global_routing
 
 # Repair setup and hold on the routed estimate, then route the changes
@@ -17,9 +38,27 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+puts $overflow "incremental_route_edges [overflow_edges $congestion_report]"
+keep_report $congestion_report incremental
 check_placement -verbose
+
+# Route every net again for the detailed router
+# The incremental update reroutes only around its own edits, in three passes, which left the repair's new
+# wires over the kernel macros a track over on M6, their only horizontal layer.
+global_route -congestion_report_file $congestion_report -congestion_iterations 200
+puts $overflow "final_route_edges [overflow_edges $congestion_report]"
+close $overflow
 
 estimate_parasitics -global_routing
 report_stage $::env(STAGE_OUTPUT)
-
 save_stage $::env(STAGE_OUTPUT)
+
+# Stop on overflow in the route that detailed routing takes
+set channel [open $::env(STAGE_OUTPUT).overflow.rpt]
+set counts [read $channel]
+close $channel
+puts "grt: gcell edges over the derated capacity: [join [split [string trim $counts] \n] {, }]"
+foreach name {initial_route_edges final_route_edges} {
+  set edges [dict get $counts $name]
+  if {$edges} { error "grt: $name $edges, see $congestion_report" }
+}
