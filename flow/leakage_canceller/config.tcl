@@ -37,6 +37,12 @@ set hold_margin 10
 set routing_adjustment 0.10
 set routed_setup_margin 5
 
+# Hold margin of the routed repair, just under zero
+# At zero or more the repair also pads every endpoint that meets hold narrowly, against coupling and
+# variation that no check of this block asks for beyond its 5% derates. On one layout that took 903
+# buffers, of which 694 left every scene at 10 ps of hold slack or more without them.
+set routed_hold_margin -0.01
+
 # Power and static IR drop
 set supply_volts 0.63
 set chip_m8_pitch 19.2
