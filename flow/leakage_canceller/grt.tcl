@@ -18,7 +18,7 @@ proc keep_report {report suffix} {
     file rename -force $report $report.$suffix
   }
 }
-foreach suffix {"" .initial .incremental} {
+foreach suffix {"" .initial} {
   file delete -force $congestion_report$suffix
 }
 set overflow [open $::env(STAGE_OUTPUT).overflow.rpt w]
@@ -38,27 +38,20 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
-puts $overflow "incremental_route_edges [overflow_edges $congestion_report]"
-keep_report $congestion_report incremental
-check_placement -verbose
-
-# Route every net again for the detailed router
-# The incremental update reroutes only around its own edits, in three passes, which left the repair's new
-# wires over the kernel macros a track over on M6, their only horizontal layer.
-global_route -congestion_report_file $congestion_report -congestion_iterations 200
-puts $overflow "final_route_edges [overflow_edges $congestion_report]"
+puts $overflow "repaired_route_edges [overflow_edges $congestion_report]"
 close $overflow
+check_placement -verbose
 
 estimate_parasitics -global_routing
 report_stage $::env(STAGE_OUTPUT)
 save_stage $::env(STAGE_OUTPUT)
 
-# Stop on overflow in the route that detailed routing takes
+# Stop on any overflow
 set channel [open $::env(STAGE_OUTPUT).overflow.rpt]
 set counts [read $channel]
 close $channel
 puts "grt: gcell edges over the derated capacity: [join [split [string trim $counts] \n] {, }]"
-foreach name {initial_route_edges final_route_edges} {
+foreach name {initial_route_edges repaired_route_edges} {
   set edges [dict get $counts $name]
   if {$edges} { error "grt: $name $edges, see $congestion_report" }
 }

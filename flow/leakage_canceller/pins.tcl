@@ -79,7 +79,16 @@ set pusch_names [concat [port_bits s_pusch_tvalid] [port_bits s_pusch_tready] [p
 set prach_start [expr {$die_height * 0.5}]
 set prach_pins [place_run $prach_names west {M4 M6} $prach_start $stream_pitch 1]
 set pusch_start [expr {[lindex $prach_pins end 2] + 4 * $stream_pitch}]
-place_run $pusch_names west {M4 M6} $pusch_start $stream_pitch 1
+
+# Close up the PUSCH pins on M4, which carries no straps, so that the run ends inside the core's rows
+# At the PRACH pitch the 131 pins would reach past the die.
+set pusch_end [expr {$die_height - 1.08 - 0.5}]
+set pusch_pitch [expr {min($stream_pitch, floor(($pusch_end - $pusch_start) / ([llength $pusch_names] + 1) / $track_pitch(M4)) * $track_pitch(M4))}]
+set pusch_pins [place_run $pusch_names west {M4} $pusch_start $pusch_pitch 1]
+if {[lindex $pusch_pins end 2] > $pusch_end} {
+  error "pins: the PUSCH run ends at [lindex $pusch_pins end 2] um, past $pusch_end um"
+}
+puts [format "pins: PUSCH pins at a %.3f um pitch from %.3f to %.3f um" $pusch_pitch $pusch_start [lindex $pusch_pins end 2]]
 
 # Mirror every PRACH pin on the east edge at the same offset and layer
 foreach pin $prach_pins {
