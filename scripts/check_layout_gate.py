@@ -52,6 +52,16 @@ def main():
         if value != 0:
             failures += 1
 
+    # Global routing overflow, whatever the pending list says
+    overflow = read_pairs(os.path.join(build, "grt.overflow.rpt"))
+    for name in ("initial_route_edges", "repaired_route_edges"):
+        if name not in overflow:
+            sys.exit(f"layout gate: {name} missing from grt.overflow.rpt")
+        value = int(overflow[name][0])
+        print(f"layout gate: global route {name} {value}")
+        if value != 0:
+            failures += 1
+
     # Router violations, unless the pending list holds routing
     if "router_violations" not in gate:
         sys.exit("layout gate: router_violations missing from final.gate.rpt")

@@ -24,7 +24,7 @@ expect() {
 fresh() {
   rm -rf $work
   mkdir -p $work
-  cp $build/final.summary.rpt $build/final.gate.rpt $work/
+  cp $build/final.summary.rpt $build/final.gate.rpt $build/grt.overflow.rpt $work/
 }
 
 fresh
@@ -39,6 +39,11 @@ expect 1 negative_setup
 fresh
 sed -i 's/^router_violations .*/router_violations 2/' $work/final.gate.rpt
 expect 1 router_violations
+
+# Leave a gcell edge over capacity after repair
+fresh
+sed -i 's/^repaired_route_edges .*/repaired_route_edges 1/' $work/grt.overflow.rpt
+expect 1 global_route_overflow
 
 # Leave a net unrouted
 fresh
