@@ -90,88 +90,8 @@ eco: $(BUILD)/final.odb
 	  $(RUN_STAGE) $(FLOW)/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
 	@cat $(BUILD)/eco.summary.rpt
 
-# Views for integration, named as the sign-off configuration expects
-VIEWS := $(BUILD)/views
-VIEW_WORK ?= build/views_work
-VIEW_CORNERS := SS TT FF
-VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
-VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(VIEW_MODELS) $(VIEWS)/$(DESIGN).pins
-
-views: $(BUILD)/final.odb $(VIEW_FILES)
-	@mkdir -p $(BUILD)/final
-	cp $(BUILD)/final.def $(BUILD)/final/$(DESIGN).def
-	cp $(BUILD)/final.gds $(BUILD)/final/$(DESIGN).gds
-	cp $(BUILD)/final.v $(BUILD)/final/$(DESIGN).v
-	cp $(BUILD)/final.spef $(BUILD)/final/$(DESIGN).spef
-
-# Record the content of a view's inputs, as for the stages
-$(VIEW_WORK)/hash/%.sha256: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-VIEW_INPUTS = $(BUILD)/final.odb $(BUILD)/final.spef $(FLOW)/views.tcl $(FLOW)/config.tcl
-VIEW_RUN = STAGE_INPUT=$(BUILD)/final.odb STAGE_OUTPUT=$(VIEWS) VIEW_SPEF=$(BUILD)/final.spef $(RUN_STAGE) $(FLOW)/views.tcl
-
-# Abstract and hand-off constraints, in one session at the slow corner
-INPUTS_view_abstract = $(VIEW_INPUTS) $(SDC_FILES)
-$(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN).lef
-$(VIEWS)/$(DESIGN).lef: $(VIEW_WORK)/hash/view_abstract.sha256 | $(BUILD)/final.odb
-	@mkdir -p $(@D)
-	VIEW_KIND=abstract VIEW_CORNER=SS $(VIEW_RUN) > $(VIEW_WORK)/abstract.log 2>&1 || (tail -20 $(VIEW_WORK)/abstract.log; exit 1)
-	@test -s $@ && test -s $(VIEWS)/$(DESIGN).sdc
-	@grep -c "^  PIN " $@ | sed 's/^/abstract pins: /'
-
-# One timing model a corner, each in a session of its own
-define view_model
-INPUTS_view_$(1) = $$(VIEW_INPUTS) constraints/model.sdc
-$$(VIEWS)/$$(DESIGN)_$(1).lib: $$(VIEW_WORK)/hash/view_$(1).sha256 constraints/model.sdc | $$(BUILD)/final.odb
-	@mkdir -p $$(@D)
-	VIEW_KIND=model VIEW_CORNER=$(1) VIEW_SDC=constraints/model.sdc $$(VIEW_RUN) > $$(VIEW_WORK)/model_$(1).log 2>&1 \
-	  || (tail -20 $$(VIEW_WORK)/model_$(1).log; exit 1)
-	@test -s $$@
-endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(corner))))
-
-# Pin order for the integrator
-INPUTS_view_pins = $(BUILD)/final.def scripts/pin_order.py
-$(VIEWS)/$(DESIGN).pins: $(VIEW_WORK)/hash/view_pins.sha256 | $(BUILD)/final.odb
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/pin_order.py $(BUILD)/final.def $@
-
-# Timing models against flat timing of the extracted layout, each corner on its own
-MODEL_WORK := $(VIEW_WORK)/models
-MODEL_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MODEL_NETLIST=$(BUILD)/final.v MODEL_DESIGN=$(DESIGN) \
-  MODEL_SPEF=$(BUILD)/final.spef
-FLAT_TIMING = $(PIN_CPUS) $(STA) -exit scripts/model_flat_timing.tcl
-STA ?= sta
-
-.PHONY: check-models test-models
-define model_flat
-INPUTS_flat_$(1) = $$(BUILD)/final.v $$(BUILD)/final.spef $$(SDC_FILES) scripts/model_flat_timing.tcl
-$$(MODEL_WORK)/$(1).flat.txt: $$(VIEW_WORK)/hash/flat_$(1).sha256 constraints/model.sdc | $$(BUILD)/final.odb
-	@mkdir -p $$(@D)
-	$$(MODEL_ENV) MODEL_CORNER=$(1) MODEL_PHASE=drive MODEL_SDC=constraints/func.sdc MODEL_DRIVE=$$(MODEL_WORK)/$(1).drive.tcl \
-	  $$(FLAT_TIMING) > $$(MODEL_WORK)/$(1).drive.log 2>&1 || (grep -v "^Warning" $$(MODEL_WORK)/$(1).drive.log | tail -20; exit 1)
-	$$(MODEL_ENV) MODEL_CORNER=$(1) MODEL_PHASE=arcs MODEL_SDC=constraints/model.sdc MODEL_DRIVE=$$(MODEL_WORK)/$(1).drive.tcl \
-	  MODEL_RESULTS=$$@.new $$(FLAT_TIMING) > $$(MODEL_WORK)/$(1).arcs.log 2>&1 || (grep -v "^Warning" $$(MODEL_WORK)/$(1).arcs.log | tail -20; exit 1)
-	@grep "^flat timing" $$(MODEL_WORK)/$(1).arcs.log
-	@mv $$@.new $$@
-endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_flat,$(corner))))
-
-MODEL_FLAT := $(foreach corner,$(VIEW_CORNERS),$(MODEL_WORK)/$(corner).flat.txt)
-
-check-models: $(VIEW_MODELS) $(MODEL_FLAT)
-	@status=0; for corner in $(VIEW_CORNERS); do \
-	  $(PYTHON) scripts/check_models.py --corner $$corner --model $(VIEWS)/$(DESIGN)_$$corner.lib \
-	    --flat $(MODEL_WORK)/$$corner.flat.txt || status=1; \
-	done; exit $$status
-
-# The comparison must fail on a model with one arc spoiled
-test-models: $(VIEWS)/$(DESIGN)_TT.lib $(MODEL_WORK)/TT.flat.txt
-	$(PYTHON) scripts/test_check_models.py --model $(VIEWS)/$(DESIGN)_TT.lib --flat $(MODEL_WORK)/TT.flat.txt \
-	  --work $(MODEL_WORK)/spoiled
+# Views for integration, their manifest and the integration checks
+include handoff.mk
 
 # Layout checks
 OPENROAD ?= openroad
@@ -233,17 +153,22 @@ signoff-function:
 signoff-early: $(BUILD)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff-early
 
+# The integration checks, the hold-fix table and the worst paths read the sign-off's report, so they come after it
+SIGNOFF_FLAGS ?=
 signoff: views checks check-models project-checks test-lanes4
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) check-handoff test-handoff hold-report test-hold-report worst-paths test-units
 
-# Project checks of simulation and equivalence, and the testbench at LANES = 4
+# Project checks of simulation and equivalence, the testbench at LANES = 4, hold-fix cells and units
 include tests/checks.mk
 include tests/bench.mk
+include tests/hold.mk
+include tests/units.mk
 
 # Continuous integration: the test command of the README
 .PHONY: ci
 CI_STEPS := signoff-function test-lanes4 views signoff-early checks test-checks test-gate check-models test-models \
-  project-checks project-checks-selftest
+  check-handoff-mirror check-handoff-abstract project-checks project-checks-selftest
 .PHONY: print-ci-steps
 ci: $(CI_STEPS)
 

@@ -5,9 +5,11 @@ import re
 import sys
 
 
-def read_pins(path):
+def read_def_pins(path):
     """Return die box and {pin: (layer, x, y)} from the PINS section of a DEF."""
     text = open(path).read()
+    if not re.search(r"^END DESIGN\s*$", text, re.M):
+        raise SystemExit(f"FAIL: {path} has no END DESIGN, so it is not complete")
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
@@ -23,9 +25,36 @@ def read_pins(path):
     return die, pins
 
 
+def read_lef_pins(path):
+    """Return die box and {pin: (layer, x, y)} of the first shape of each pin of a LEF abstract."""
+    text = open(path).read()
+    if not re.search(r"^END LIBRARY\s*$", text, re.M):
+        raise SystemExit(f"FAIL: {path} has no END LIBRARY, so it is not complete")
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    if not size:
+        raise SystemExit("FAIL: no SIZE in " + path)
+    origin = re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;", text, re.M)
+    x0, y0 = (-float(origin.group(1)), -float(origin.group(2))) if origin else (0.0, 0.0)
+    die = [x0, y0, x0 + float(size.group(1)), y0 + float(size.group(2))]
+    pins = {}
+    for match in re.finditer(r"^[ \t]*PIN[ \t]+(\S+)[ \t]*\n(.*?)^[ \t]*END[ \t]+(\S+)[ \t]*$", text, re.S | re.M):
+        name, body, end = match.groups()
+        if end != name:
+            raise SystemExit(f"FAIL: pin {name} of {path} ends as {end}")
+        shape = re.search(r"LAYER\s+(\S+)\s*;\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", body)
+        if shape:
+            x1, y1, x2, y2 = (float(value) for value in shape.groups()[1:])
+            pins[name.replace("\\", "")] = (shape.group(1), (x1 + x2) / 2, (y1 + y2) / 2)
+    return die, pins
+
+
+def read_pins(path):
+    return read_lef_pins(path) if path.endswith(".lef") else read_def_pins(path)
+
+
 def main():
     if len(sys.argv) != 2:
-        raise SystemExit("usage: check_pin_mirror.py LAYOUT.def")
+        raise SystemExit("usage: check_pin_mirror.py LAYOUT.def|ABSTRACT.lef")
     die, pins = read_pins(sys.argv[1])
     print(f"pin mirror: {sys.argv[1]}, {len(pins)} placed pins")
     sources = sorted(name for name in pins if name.startswith("s_prach_"))

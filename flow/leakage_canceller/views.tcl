@@ -5,6 +5,7 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 set output $::env(STAGE_OUTPUT)
 set design $::env(DESIGN_TOP)
+set kind $::env(VIEW_KIND)
 
 # Technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -30,16 +31,41 @@ foreach macro {fakeram7_256x32 fakeram_256x128} {
   read_liberty $directory/$macro.lib
 }
 
-# Final database and its extracted wires
+# Final database
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
+
+# Write the abstract
+if {$kind eq "abstract"} {
+  write_abstract_lef $output/$design.lef
+  exit
+}
+
+# Extract the wires of this corner
+# ASAP7 has one set of extraction rules with one model, so SS, TT and FF are extracted with the same rules.
+# The three files still differ in the order of the nodes of a few dozen nets and in the sixth digit of their values.
+if {$kind eq "parasitics"} {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $output/${design}_$corner.spef
+  exit
+}
+
 read_spef $::env(VIEW_SPEF)
 
-# Write the abstract and the hand-off constraints
-if {$::env(VIEW_KIND) eq "abstract"} {
-  read_sdc constraints/func.sdc
-  write_abstract_lef $output/$design.lef
-  write_sdc -digits 4 $output/$design.sdc
+# Write the constraints of one mode
+# write_sdc leaves out set_units, so put it back at the top, since every time is in ps.
+if {$kind eq "constraints"} {
+  set mode $::env(VIEW_MODE)
+  read_sdc constraints/$mode.sdc
+  set file $output/${design}_$mode.sdc
+  write_sdc -digits 4 $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set stream [open $file w]
+  puts -nonewline $stream "set_units -time ps -capacitance fF\n$text"
+  close $stream
   exit
 }
 

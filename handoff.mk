@@ -1,0 +1,175 @@
+# Hand-off views and integration checks
+
+VIEWS ?= $(BUILD)/views
+VIEW_WORK ?= build/views_work
+FINAL_COPIES ?= $(BUILD)/final
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+PYTHON ?= python3
+STA ?= sta
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEW_PARASITICS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+VIEW_COPIES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN).v
+VIEW_FILES := $(VIEW_COPIES) $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_PARASITICS) $(VIEW_CONSTRAINTS) \
+  $(VIEWS)/$(DESIGN).pins $(VIEWS)/$(DESIGN).scan
+
+# Every view is cleared of dates as it is written, so that two builds of one commit give the same checksums.
+# Today's writers put in none, and the step stays in case a writer changes.
+STRIP_DATES = $(PYTHON) scripts/strip_view_dates.py
+
+.PHONY: views check-handoff test-handoff check-handoff-mirror check-handoff-abstract check-handoff-budgets
+.PHONY: check-handoff-sdc check-models test-models
+
+# Every view in one folder, with its manifest, and the copies that the sign-off configuration reads
+views: $(VIEW_FILES) $(FINAL_COPIES)/$(DESIGN).def $(FINAL_COPIES)/$(DESIGN).gds
+	@for file in $(VIEWS)/*; do \
+	  case " $(VIEW_FILES) $(VIEWS)/MANIFEST.txt " in *" $$file "*) ;; \
+	    *) echo "views: removing $$file, which is not a view"; rm -f "$$file";; esac; \
+	done
+	$(PYTHON) scripts/view_manifest.py --design $(DESIGN) --output $(VIEWS)/MANIFEST.txt $(VIEW_FILES)
+
+# Record the content of a view's inputs, as for the stages
+$(VIEW_WORK)/hash/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+VIEW_SCRIPTS = $(FLOW)/views.tcl $(FLOW)/config.tcl
+VIEW_RUN = STAGE_INPUT=$(BUILD)/final.odb STAGE_OUTPUT=$(VIEWS) $(RUN_STAGE) $(FLOW)/views.tcl
+
+# Layout, netlist and GDS as the final stage wrote them
+define view_copy
+$$(VIEWS)/$$(DESIGN).$(1): $$(BUILD)/final.odb
+	@mkdir -p $$(@D)
+	cp $$(BUILD)/final.$(1) $$@
+	@$$(STRIP_DATES) $$@
+endef
+$(foreach kind,def v gds,$(eval $(call view_copy,$(kind))))
+
+$(FINAL_COPIES)/$(DESIGN).%: $(VIEWS)/$(DESIGN).%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Extracted parasitics, one corner a session
+define view_parasitics
+INPUTS_view_spef_$(1) = $$(BUILD)/final.odb $$(VIEW_SCRIPTS)
+$$(VIEW_WORK)/hash/view_spef_$(1).sha256: | $$(BUILD)/final.odb
+$$(VIEWS)/$$(DESIGN)_$(1).spef: $$(VIEW_WORK)/hash/view_spef_$(1).sha256 | $$(BUILD)/final.odb
+	@mkdir -p $$(@D)
+	VIEW_KIND=parasitics VIEW_CORNER=$(1) $$(VIEW_RUN) > $$(VIEW_WORK)/parasitics_$(1).log 2>&1 \
+	  || (tail -20 $$(VIEW_WORK)/parasitics_$(1).log; exit 1)
+	@test -s $$@
+	@$$(STRIP_DATES) $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_parasitics,$(corner))))
+
+# Abstract
+INPUTS_view_abstract = $(BUILD)/final.odb $(VIEW_SCRIPTS)
+$(VIEW_WORK)/hash/view_abstract.sha256: | $(BUILD)/final.odb
+$(VIEWS)/$(DESIGN).lef: $(VIEW_WORK)/hash/view_abstract.sha256 | $(BUILD)/final.odb
+	@mkdir -p $(@D)
+	VIEW_KIND=abstract VIEW_CORNER=SS $(VIEW_RUN) > $(VIEW_WORK)/abstract.log 2>&1 || (tail -20 $(VIEW_WORK)/abstract.log; exit 1)
+	@test -s $@
+	@$(STRIP_DATES) $@
+	@grep -c "^  PIN " $@ | sed 's/^/abstract pins: /'
+
+# Constraints of each mode, written at the slow corner from the mode's own SDC
+define view_constraints
+INPUTS_view_sdc_$(1) = $$(BUILD)/final.odb $$(VIEWS)/$$(DESIGN)_SS.spef $$(VIEW_SCRIPTS) $$(SDC_FILES)
+$$(VIEW_WORK)/hash/view_sdc_$(1).sha256: | $$(VIEWS)/$$(DESIGN)_SS.spef
+$$(VIEWS)/$$(DESIGN)_$(1).sdc: $$(VIEW_WORK)/hash/view_sdc_$(1).sha256 $$(VIEWS)/$$(DESIGN)_SS.spef | $$(BUILD)/final.odb
+	@mkdir -p $$(@D)
+	VIEW_KIND=constraints VIEW_MODE=$(1) VIEW_CORNER=SS VIEW_SPEF=$$(VIEWS)/$$(DESIGN)_SS.spef $$(VIEW_RUN) \
+	  > $$(VIEW_WORK)/constraints_$(1).log 2>&1 || (tail -20 $$(VIEW_WORK)/constraints_$(1).log; exit 1)
+	@test -s $$@
+	@$$(STRIP_DATES) $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_constraints,$(mode))))
+
+# One timing model a corner, each in a session of its own on that corner's parasitics
+define view_model
+INPUTS_view_$(1) = $$(BUILD)/final.odb $$(VIEWS)/$$(DESIGN)_$(1).spef $$(VIEW_SCRIPTS) constraints/model.sdc
+$$(VIEW_WORK)/hash/view_$(1).sha256: | $$(VIEWS)/$$(DESIGN)_$(1).spef
+$$(VIEWS)/$$(DESIGN)_$(1).lib: $$(VIEW_WORK)/hash/view_$(1).sha256 $$(VIEWS)/$$(DESIGN)_$(1).spef | $$(BUILD)/final.odb
+	@mkdir -p $$(@D)
+	VIEW_KIND=model VIEW_CORNER=$(1) VIEW_SDC=constraints/model.sdc VIEW_SPEF=$$(VIEWS)/$$(DESIGN)_$(1).spef $$(VIEW_RUN) \
+	  > $$(VIEW_WORK)/model_$(1).log 2>&1 || (tail -20 $$(VIEW_WORK)/model_$(1).log; exit 1)
+	@test -s $$@
+	@$$(STRIP_DATES) $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(corner))))
+
+# Pin order and scan chains, from the layout and the netlist
+$(VIEWS)/$(DESIGN).pins: $(VIEWS)/$(DESIGN).def scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py $< $@
+
+$(VIEWS)/$(DESIGN).scan: $(VIEWS)/$(DESIGN).v scripts/scan_description.py tests/scan_chains.py
+	$(PYTHON) scripts/scan_description.py $< $@ --design $(DESIGN)
+
+# Timing models against flat timing of the extracted layout, each corner on its own
+MODEL_WORK := $(VIEW_WORK)/models
+MODEL_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MODEL_NETLIST=$(VIEWS)/$(DESIGN).v MODEL_DESIGN=$(DESIGN)
+FLAT_TIMING = $(PIN_CPUS) $(STA) -exit scripts/model_flat_timing.tcl
+
+define model_flat
+INPUTS_flat_$(1) = $$(VIEWS)/$$(DESIGN).v $$(VIEWS)/$$(DESIGN)_$(1).spef $$(SDC_FILES) scripts/model_flat_timing.tcl
+$$(VIEW_WORK)/hash/flat_$(1).sha256: | $$(VIEWS)/$$(DESIGN).v $$(VIEWS)/$$(DESIGN)_$(1).spef
+$$(MODEL_WORK)/$(1).flat.txt: $$(VIEW_WORK)/hash/flat_$(1).sha256 constraints/model.sdc $$(VIEWS)/$$(DESIGN)_$(1).spef
+	@mkdir -p $$(@D)
+	$$(MODEL_ENV) MODEL_SPEF=$$(VIEWS)/$$(DESIGN)_$(1).spef MODEL_CORNER=$(1) MODEL_PHASE=drive MODEL_SDC=constraints/func.sdc \
+	  MODEL_DRIVE=$$(MODEL_WORK)/$(1).drive.tcl $$(FLAT_TIMING) > $$(MODEL_WORK)/$(1).drive.log 2>&1 \
+	  || (grep -v "^Warning" $$(MODEL_WORK)/$(1).drive.log | tail -20; exit 1)
+	$$(MODEL_ENV) MODEL_SPEF=$$(VIEWS)/$$(DESIGN)_$(1).spef MODEL_CORNER=$(1) MODEL_PHASE=arcs MODEL_SDC=constraints/model.sdc \
+	  MODEL_DRIVE=$$(MODEL_WORK)/$(1).drive.tcl MODEL_RESULTS=$$@.new $$(FLAT_TIMING) > $$(MODEL_WORK)/$(1).arcs.log 2>&1 \
+	  || (grep -v "^Warning" $$(MODEL_WORK)/$(1).arcs.log | tail -20; exit 1)
+	@grep "^flat timing" $$(MODEL_WORK)/$(1).arcs.log
+	@mv $$@.new $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_flat,$(corner))))
+
+MODEL_FLAT := $(foreach corner,$(VIEW_CORNERS),$(MODEL_WORK)/$(corner).flat.txt)
+
+check-models: $(VIEW_MODELS) $(MODEL_FLAT)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  $(PYTHON) scripts/check_models.py --corner $$corner --model $(VIEWS)/$(DESIGN)_$$corner.lib \
+	    --flat $(MODEL_WORK)/$$corner.flat.txt || status=1; \
+	done; exit $$status
+
+# The comparison must fail on a model with one arc spoiled
+test-models: $(VIEWS)/$(DESIGN)_TT.lib $(MODEL_WORK)/TT.flat.txt
+	$(PYTHON) scripts/test_check_models.py --model $(VIEWS)/$(DESIGN)_TT.lib --flat $(MODEL_WORK)/TT.flat.txt \
+	  --work $(MODEL_WORK)/spoiled
+
+# Checks on the views as the integrator receives them
+# The budget and constraint checks read the last sign-off run, which must have judged the same DEF.
+HANDOFF_WORK := $(VIEW_WORK)/handoff
+REPLAY_JOBS ?= 2
+REPLAY_THREADS ?= 2
+CHECK_REPLAY = $(PIN_CPUS) $(PYTHON) scripts/check_sdc_replay.py --views $(VIEWS) --design $(DESIGN) \
+  --signoff $(SIGNOFF_RUN) --platform $(PLATFORM_DIR) --sta $(STA) --jobs $(REPLAY_JOBS) --threads $(REPLAY_THREADS)
+
+check-handoff: check-handoff-mirror check-handoff-abstract check-handoff-budgets check-handoff-sdc
+
+check-handoff-mirror: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).def
+	$(PYTHON) scripts/check_pin_mirror.py $(VIEWS)/$(DESIGN).lef
+	$(PYTHON) scripts/check_pin_mirror.py $(VIEWS)/$(DESIGN).def
+
+check-handoff-abstract: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).def
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS)/$(DESIGN).lef --def $(VIEWS)/$(DESIGN).def
+
+check-handoff-budgets: $(VIEWS)/$(DESIGN)_SS.lib $(MODEL_WORK)/SS.flat.txt $(VIEWS)/$(DESIGN).def
+	$(PYTHON) scripts/check_port_budgets.py --model $(VIEWS)/$(DESIGN)_SS.lib --flat $(MODEL_WORK)/SS.flat.txt \
+	  --signoff $(SIGNOFF_RUN) --def $(VIEWS)/$(DESIGN).def
+
+check-handoff-sdc: $(VIEW_CONSTRAINTS) $(VIEW_PARASITICS) $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).def
+	$(CHECK_REPLAY) --work $(HANDOFF_WORK)/replay
+
+# Each check must fail on a view that the test spoils itself
+test-handoff: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN)_SS.lib $(MODEL_WORK)/SS.flat.txt \
+  $(VIEW_CONSTRAINTS) $(VIEW_PARASITICS) $(VIEWS)/$(DESIGN).v
+	$(PIN_CPUS) $(PYTHON) scripts/test_handoff_checks.py --views $(VIEWS) --design $(DESIGN) --flat $(MODEL_WORK)/SS.flat.txt \
+	  --signoff $(SIGNOFF_RUN) --work $(HANDOFF_WORK)/spoiled --platform $(PLATFORM_DIR) --sta "$(STA)" \
+	  --jobs $(REPLAY_JOBS) --threads $(REPLAY_THREADS)
