@@ -22,7 +22,14 @@ array set grid {
 
 # Placement
 set place_density 0.60
+set port_strip_width 6.0
+set port_strip_height 51.0
 set setup_margin 0
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Slew kept in hand by the repairs before routing, in percent of each limit
+# Extracted wires came out a little slower than the estimates, and one pin ended 0.2 ps over its 320 ps limit.
+set slew_margin 10
 set scan_enable_fanout 48
 
 # Clock tree
@@ -35,6 +42,7 @@ set hold_margin 10
 
 # Routing
 set routing_adjustment 0.10
+
 set routed_setup_margin 5
 
 # Hold margin of the routed repair, just under zero

@@ -215,7 +215,7 @@ balance_clock_tree $cts_max_skew
 # Stitch the chains again leaf by leaf, now that the leaves exist
 restitch_scan_chains
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 
 # Time with the built tree and the budgets from its mean arrival
 set ::clock_tree_built 1
