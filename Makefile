@@ -119,6 +119,11 @@ check-clock: $(BUILD)/final.odb
 check-mirror: $(BUILD)/final.odb
 	$(PYTHON) scripts/check_pin_mirror.py $(BUILD)/final.def
 
+# Layout picture of the README
+.PHONY: layout-image
+layout-image: $(BUILD)/final.odb
+	$(CHECK_ENV) LAYOUT_DEF=$(BUILD)/final.def LAYOUT_IMAGE=doc/images/layout.png $(OPENROAD) -exit scripts/layout_image.tcl
+
 check-vt: $(BUILD)/final.odb
 	$(PYTHON) scripts/check_vt_share.py $(BUILD)/final.def
 

@@ -385,7 +385,7 @@ Every crossing (request and acknowledge toggles, held data, reset flags) is boun
 Scan and clock gating
 ---------------------
 
-There are 16 scan chains, stitched by location and balanced within 5%. The ``pclk`` flip-flops lead one chain, and a lockup latch separates them from its ``clk`` flip-flops. No chain ends on a synchronizer's first stage. Register groups with an enable sit behind a ``clock_gate`` (ICG, test enable on ``scan_en``), with a gate instance in each lane for each lane stage. Every macro has its own ``clock_gate``, enabled by its access, because the macro Liberty charges 1.345 pJ on each clock edge (3.97 mW a macro at 1474.56 MHz if free-running). The port registers on the west and east edges are never gated. They hold with a multiplexer on D, so that they stay at the mean clock arrival. Every macro's ``ce_in`` is held low while ``test_mode`` is high.
+There are 16 scan chains, stitched by clock leaf once the tree is built (see Clock tree and power grid) and balanced within 5%. The ``pclk`` flip-flops lead one chain, and a lockup latch separates them from its ``clk`` flip-flops. No chain ends on a synchronizer's first stage. Register groups with an enable sit behind a ``clock_gate`` (ICG, test enable on ``scan_en``), with a gate instance in each lane for each lane stage. Every macro has its own ``clock_gate``, enabled by its access, because the macro Liberty charges 1.345 pJ on each clock edge (3.97 mW a macro at 1474.56 MHz if free-running). The port registers on the west and east edges are never gated. They hold with a multiplexer on D, so that they stay at the mean clock arrival. Every macro's ``ce_in`` is held low while ``test_mode`` is high.
 
 Memories
 --------
@@ -421,7 +421,7 @@ The data flows west to east. The die is sized once, from the first synthesis of 
    * - west edge
      - PRACH and PUSCH pins, their port registers, edge decode, re-modulator
    * - centre
-     - ``u_kernel_0`` (R0, pins west) and ``u_kernel_1`` (MY, pins east) back to back, 0.54 um apart, with 10 um pin channels, the adder tree root and accumulator beside them and the APB logic to the north
+     - ``u_kernel_0`` (R0, pins west) and ``u_kernel_1`` (MY, pins east) back to back, 0.54 um apart and 2.16 um above the south core edge, with 10 um pin channels, the adder tree root and accumulator beside them and the APB logic to the north
    * - west and east halves
      - lanes 0 to 3 and 4 to 7, with lanes 0 and 1 nearest the centre and each lane's two bank macros side by side on the north edge (even lanes) or the south edge (odd lanes), staggered, pins facing the centre and read data facing the middle of the core
    * - middle row
@@ -431,12 +431,25 @@ The data flows west to east. The die is sized once, from the first synthesis of 
 
 A bank macro is 8.36 x 42 um and a kernel macro 16.72 x 84 um. The 42 um macros on the north and south edges leave 10.2 um of rows between them in the 94.23 um core. Each half holds eight bank macros, 66.9 um of macro width in 119.4 um, four on each edge. No column holds two macros above each other, so every column of rows runs from edge to edge somewhere.
 
-Pins on the west and east edges are on M4 and M6, and pins on the north edge on M5 and M7. The ``m_clean`` pins repeat the ``s_prach`` offsets and layers exactly. Signals and clocks route on M2 to M7.
+The macros' obstructions cover M1 to M4, so a wire from one half to the other crosses the kernel pair on M6, the only horizontal layer left over it, unless it passes the 8 um of rows above the pair. Such wires gathered at the foot of the pair and left gcell edges there over their derated capacity. The pair therefore stands 2.16 um above the south core edge, with no rows beneath it, and that channel gives the crossing wires M2 and M4. Global routing must end with no gcell edge over its capacity less the 10% adjustment, both after the first route and after the repair on its wires.
+
+The 178 registers within four gates of a stream port are held in strips 6 um wide along the west and east core edges, over the northern 51 um of the core where the stream pins are, so that the port wires stay short. Every switching port has an LVT buffer at its pin, like the port registers, which keeps the rising and falling edges of a port path close together.
+
+The PRACH pins on the west edge and the ``m_clean`` pins on the east edge alternate between M4 and M6 at a 0.384 um pitch, and the ``m_clean`` pins repeat the ``s_prach`` offsets and layers exactly. The 80 PUSCH pins follow the PRACH pins northwards on M4 alone, which carries no straps, at 0.240 um, so that the run ends inside the core's rows. Pins on the north edge are on M5 and M7. Signals and clocks route on M2 to M7.
+
+.. figure:: images/units.png
+   :width: 100%
+
+   Placed standard cells of the routed layout, coloured by unit, with the 18 macros in grey. A register takes the unit of its instance name, and any other cell takes the unit of most of the registers and macro pins that its output reaches first. The picture is generated by ``make unit-image`` (``scripts/unit_image.py`` over the unit map of ``scripts/unit_map.py``).
 
 Clock tree and power grid
 -------------------------
 
-The clock enters at the north centre. The tree builder builds the whole tree over the clock gates, bounded by a skew setting of 40 ps, with clock wires estimated on M5 and a non-default rule on the trunk. The macros' clock pins (behind their gates) are detached before the tree is built and joined again afterwards. Each macro's gate is then resized to ``ICGx4`` and moved beside the macro, and every gate is moved up the tree until what it clocks meets the registers' mean arrival. The plan allows 330 ps of insertion and 40 ps of skew against the limits of 380 ps and 60 ps. The port registers on both short edges are ungated and so sit at the mean arrival.
+The clock enters at the north centre. The tree builder builds the whole tree over the clock gates, bounded by a skew setting of 40 ps, with clock wires estimated on M5 and a non-default rule on the trunk. The macros' clock pins (behind their gates) are detached before the tree is built and joined again afterwards. Each macro's gate is then resized to ``ICGx4`` and moved beside the macro. Every register gate is moved up the tree until what it clocks meets the registers' mean arrival plus 10 ps. The plan allows 330 ps of insertion and 40 ps of skew against the limits of 380 ps and 60 ps, which cover the macros' clock pins as well as the registers'. The port registers on both short edges are ungated and so sit at the mean arrival.
+
+The macros are clocked ahead of the registers (useful skew), with a target of 25 ps before the registers' mean arrival at SS on the tree builder's estimate. On the routed layout of the closure run they come 4 to 32 ps ahead at SS and 6 to 26 ps ahead at FF, since the fastest pad buffer still leaves some macros late of the target. Every macro input must hold for 50 ps after the clock, derated by 10% for the typical-only view, and a read takes 218 ps, so an early macro clock helps hold at the inputs and setup on the read paths. The path into a macro input is a register and a wire, so its setup has the time to spare. Each macro's gate climbs the tree until the macro comes early, and then takes whichever is nearer the target, the last level that was late or the early level through a pad buffer of chosen size. The pad stands halfway between the gate and the tree buffer that drives the level, so that a trunk net carries only half the wire. The 25 ps is what the skew limit leaves, since the registers span about 45 ps at SS.
+
+The scan chains are stitched twice. After the first global placement they are stitched by place, so that placement sees their wires. After the tree is built they are stitched again by clock leaf, leaf after leaf in columns from west to east and each leaf from the flop nearest the last one, so that consecutive flops share a leaf wherever they can. A link between two leaves sees their skew, and its hold then needs padding.
 
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, a macro grid over every SRAM's M4 supply pins, and M7 straps of 0.544 um at a 10.8 um pitch as the block's supply pins. The chip's M8 straps are assumed 1.6 um wide at a 19.2 um pitch for each rail, and the block is fed where they cross the M7 straps. Static IR drop is judged within 2% a rail, with 1.2 mW for each 256x32 macro and 3.5 mW for each 256x128 macro on top of the Liberty power.
 
