@@ -128,7 +128,7 @@ check-vt: $(BUILD)/final.odb
 	$(PYTHON) scripts/check_vt_share.py $(BUILD)/final.def
 
 # Each check must fail on a copy of the layout that the test spoils itself
-test-checks: $(BUILD)/place.odb $(BUILD)/cts.odb
+test-checks: $(BUILD)/place.odb $(BUILD)/final.odb
 	$(CHECK_ENV) OPENROAD=$(OPENROAD) $(PYTHON) scripts/test_layout_checks.py $(BUILD)
 
 clean:

@@ -38,7 +38,26 @@ def floorplan(layout):
 
 
 def clock(layout):
-    return run([OPENROAD, "-exit", "scripts/check_clock.tcl"], {"LAYOUT_DEF": layout, "CHECK_MODE": "func", "CHECK_CORNER": "SS", "LAYOUT_SPEF": ""})
+    return run([OPENROAD, "-exit", "scripts/check_clock.tcl"],
+               {"LAYOUT_DEF": layout[0], "CHECK_MODE": "func", "CHECK_CORNER": "SS", "LAYOUT_SPEF": layout[1]})
+
+
+def slow_clock_leaf(source, target, factor=30.0):
+    """Write a copy of a SPEF with the capacitance of one clock leaf net scaled up, which must apply."""
+    text = open(source).read()
+    named = re.search(r"^(\*\d+) clknet_leaf_\d+_clk$", text, re.M)
+    if not named:
+        raise SystemExit(f"FAIL: no clock leaf net in the name map of {source}")
+    start = text.find(f"*D_NET {named.group(1)} ")
+    end = text.find("*END", start)
+    caps = text.find("*CAP", start, end)
+    resistances = text.find("*RES", start, end)
+    if start < 0 or end < 0 or caps < 0 or resistances < 0:
+        raise SystemExit(f"FAIL: the net {named.group(1)} has no capacitance in {source}")
+    section = re.sub(r"^(\d+ \S+(?: \S+)?) (\S+)$", lambda match: f"{match.group(1)} {float(match.group(2)) * factor:g}",
+                     text[caps:resistances], flags=re.M)
+    open(target, "w").write(text[:caps] + section + text[resistances:])
+    return target
 
 
 def mirror(layout):
@@ -52,7 +71,6 @@ def vt_share(layout):
 def main():
     os.makedirs(WORK, exist_ok=True)
     placed = os.path.join(BUILD, "place.def")
-    tree = os.path.join(BUILD, "cts.def")
 
     # Turn one bank macro so that its pins face away from the centre
     turned = spoil(placed, os.path.join(WORK, "turned_macro.def"),
@@ -77,15 +95,15 @@ def main():
     slvt = os.path.join(WORK, "half_slvt.def")
     open(slvt, "w").write(text[:section.start()] + body + text[section.end():])
 
-    # Carry one west port register to the east end of the die, away from its clock leaf
-    far = spoil(tree, os.path.join(WORK, "far_register.def"),
-                r"^(\s*- \S*prach\S*_DFF\S* SDFH\w+ \+ PLACED \( )-?\d+ -?\d+( \) \w+ ;)", r"\g<1>238000 94000\2")
+    # Load one clock leaf of the extracted final layout thirty times over, so that its registers come late
+    final = (os.path.join(BUILD, "final.def"), os.path.join(BUILD, "final.spef"))
+    late = (final[0], slow_clock_leaf(final[1], os.path.join(WORK, "late_leaf.spef")))
 
     cases = [
         ("floorplan check passes the placed layout", floorplan, placed, 0),
         ("floorplan check fails a macro turned away", floorplan, turned, 1),
-        ("clock check passes the clock tree", clock, tree, 0),
-        ("clock check fails a register far from its tree", clock, far, 1),
+        ("clock check passes the extracted final layout", clock, final, 0),
+        ("clock check fails a clock leaf loaded thirty times over", clock, late, 1),
         ("pin mirror passes the placed layout", mirror, placed, 0),
         ("pin mirror fails a shifted m_clean pin", mirror, shifted, 1),
         ("vt share passes the placed layout", vt_share, placed, 0),
