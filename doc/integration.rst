@@ -1,51 +1,331 @@
 Integration notes
 =================
 
-The leakage canceller is delivered as a hard block for the chip's array of eight instances. You place, supply, clock and test it as below, and you find its ports and registers in the leakage canceller interface specification.
+The leakage canceller is a hard ASAP7 block that the chip places eight times, one instance for each group of 16 receive antennas, between the PRACH FFT and the preamble correlator. Each instance has its own ``clk`` (1474.56 MHz) and ``pclk`` (100 MHz) pins, its own two resets and 16 scan chains, and takes its supply from the chip's M8 grid through its M7 straps. Its ports and registers, and the outcome of every request, are given in the leakage canceller interface specification.
 
-Views
+Layout and timing figures in these notes come from the release run (run record Release 1.0), which rebuilt the block from a clean clone and passed sign-off.
+
+Hand-off package
+----------------
+
+``make views`` builds the package from the final database into build/flow/views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - contents
+   * - GDS
+     - the final layout with the standard cells' own layouts. The 18 SRAM macros (``fakeram7_256x32``, ``fakeram_256x128``) are empty cells, because the kit gives them a LEF and a Liberty view but no layout.
+   * - DEF
+     - the final layout as the sign-off judged it
+   * - LEF abstract
+     - outline, signal pins, VDD and VSS on the M7 straps, and obstructions on M1 to M7
+   * - Liberty
+     - timing models at SS, TT and FF from the extracted layout, with the clock tree path of ``clk`` and ``pclk``
+   * - netlist
+     - the final netlist, with scan, clock tree and repair cells
+   * - SPEF
+     - parasitics extracted from the final layout for SS, TT and FF
+   * - SDC
+     - the constraints of the ``func`` and ``shift`` modes, in ps and fF (``set_units -time ps -capacitance fF``), with every port budget referred to a register at the mean clock arrival (``-reference_pin``)
+   * - pin order
+     - every signal pin with its edge, layer and offset, read from the final DEF
+   * - scan description
+     - for each chain its ports, its flops in shift order, the lockup latch and the polarity
+   * - manifest
+     - size and SHA-256 of every view, and the commit that they were built from
+
+The Liberty models were compared with full timing of the same layout (``make check-models``). Every one of the 964 arcs a corner was within 3% or 5 ps, the worst by 1.08 ps (a hold arc of ``s_prach_tuser[4]`` at SS).
+
+``make check-handoff`` replays the hand-off SDC of both modes in OpenSTA on the final netlist. On the sign-off's own parasitics it gives the sign-off's worst slacks within 0.25 ps. The SPEF views come from the flow's extraction, which differs from the sign-off's, and with them the worst ``func`` setup slack at SS is +6.5 ps instead of +12.6 ps, and the worst hold slack at FF +10.3 ps instead of +9.2 ps.
+
+Placement
+---------
+
+The block is 240.976 x 96.390 um, long side east-west. The core begins 1.080 um inside the west edge, ends 1.108 um inside the east edge and keeps 1.08 um from the north and south edges. Place every instance in R0. The LEF abstract states no symmetry, and the pin mirror below holds only between instances of the same orientation. Nothing of the block is on M8 or M9, which are left to the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 44
+
+   * - pins
+     - edge
+     - layers
+     - offsets (um)
+   * - ``s_prach_*`` (51)
+     - west
+     - M4, M6
+     - 48.204 to 70.956
+   * - ``s_pusch_*`` (80)
+     - west
+     - M4
+     - 72.492 to 91.452
+   * - ``m_clean_*`` (51)
+     - east
+     - M4, M6
+     - those of the ``s_prach`` pins
+   * - APB, with ``pclk`` and ``presetn``
+     - north
+     - M5, M7
+     - 87.612 to 119.340
+   * - ``clk``
+     - north
+     - M7
+     - 120.528
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - north
+     - M5, M7
+     - 121.692 to 134.652
+
+Offsets are pin centres, counted from the south end of the west and east edges and from the west end of the north edge. Every pin sits on the die boundary. The layers take turns along an edge, except for the PUSCH pins, which are all on M4 at a 0.240 um pitch. The PRACH and ``m_clean`` pins are at least 0.384 um apart, with wider gaps at the M6 supply straps. Bits 63 to 42 of ``s_pusch_tdata`` are reserved and ignored, as are ``paddr[1:0]``, so you can tie them. These pins connect to nothing inside.
+
+Each ``m_clean`` pin lies at the offset and on the layer of the ``s_prach`` pin of the same name and bit (``m_clean_tdata[i]`` opposite ``s_prach_tdata[i]``, ``m_clean_tvalid`` opposite ``s_prach_tvalid``). With two instances side by side in R0, the output pins of instance k therefore face the input pins of instance k+1 one for one, and straight wires on the pins' own layers join them. ``make check-mirror`` checks the mirror on the final DEF and ``make check-handoff`` on the LEF abstract, and both pass on this layout for all 51 pins.
+
+The block keeps no routing clearance at its short edges. The band between core and die edge carries the pins' access routing. The LEF obstructions reach the die edge on M4 and M6 beside the stream pins and come within 0.05 um of it on M2, M3 and M5, while M7 keeps at least 1.34 um from both short edges. Along the edge they cover 44.2 to 86.2 um of the west edge and 43.4 to 72.7 um of the east edge. The reserved PUSCH pins above 86.2 um have no obstruction beside them. Abutted with no gap, the whole PUSCH bus of instance k+1 (72.5 to 91.5 um) would face instance k, and a wire could reach it only through the 1.1 um band along the east edge of k. The lowest PUSCH pin (``s_pusch_tvalid``) would also meet the M2 and M3 obstructions of k, which end at 72.7 um. Leave a routing channel between instances wide enough for the PUSCH bus, and join ``m_clean`` to ``s_prach`` across it. Abutment without a gap has not been checked for DRC.
+
+Clock
 -----
 
-``make views`` builds every hand-off view from the committed files.
+The balancing point of the core clock is the ``clk`` pin at the north centre. One tree inside drives every register and macro clock. The port registers on both short edges are never gated and sit at the mean arrival of the registers, and every port budget counts from that mean. Treat each ``clk`` pin as a sink with the sign-off's mean insertion in the table below, and balance the arrival at that mean against the registers of the FFT, the correlator and the neighbouring instances that the instance exchanges data with. The Liberty models carry the insertion as the minimum and maximum clock tree path of ``clk``.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file under build/flow/
-   * - GDS
-     - ``final/leakage_canceller.gds``
-   * - DEF of the final layout
-     - ``final/leakage_canceller.def``
-   * - netlist
-     - ``final/leakage_canceller.v``
-   * - parasitics
-     - ``final/leakage_canceller.spef``
-   * - LEF abstract, Liberty for SS, TT and FF, SDC, pin order
-     - ``views/``
+   * - corner
+     - check
+     - ``clk`` insertion (ps)
+     - mean (ps)
+     - skew (ps)
+     - port registers from the mean (ps)
+     - ``pclk`` insertion (ps)
+     - mean (ps)
+   * - SS
+     - sign-off
+     - 215.4 to 257.4
+     - 236.2
+     - 42.0
+     - 9.3
+     - 103.3 to 105.0
+     - 104.1
+   * - SS
+     - clock check
+     - 202.1 to 259.2
+     - 243.1
+     - 57.1
+     - 9.2
+     - 104.7 to 109.5
+     - 108.2
+   * - TT
+     - sign-off
+     - 160.2 to 189.6
+     - 174.2
+     - 29.4
+     - 8.6
+     - 74.0 to 77.3
+     - 76.2
+   * - TT
+     - clock check
+     - 146.9 to 192.2
+     - 178.4
+     - 45.3
+     - 7.9
+     - 75.0 to 80.1
+     - 78.8
+   * - FF
+     - sign-off
+     - 129.8 to 155.4
+     - 140.0
+     - 25.6
+     - 8.3
+     - 57.6 to 62.0
+     - 60.7
+   * - FF
+     - clock check
+     - 115.7 to 157.5
+     - 142.6
+     - 41.7
+     - 7.4
+     - 58.3 to 64.1
+     - 62.5
 
-The macros are the kit's ``fakeram7_256x32`` and ``fakeram_256x128``, which come with a typical-only Liberty view. Every timing and power figure that rests on them is an estimate.
+Both checks are in ``func`` mode on the extracted layout. The sign-off rows come from the sign-off's own extraction and cover the registers alone. The clock check (``make check-clock``) times the flow's extraction without derates and covers the 18 macro clock pins as well. The macros are clocked ahead of the registers on purpose (useful skew), by up to 41 ps at SS, as the leakage canceller specification explains (section Clock tree and power grid), so the clock check gives the larger skew. The specification's limits are 380 ps of insertion and 60 ps of skew, macros included.
 
-Outline and pins
-----------------
+``pclk`` is asynchronous to ``clk`` and needs a tree of its own, balanced to the APB master. Every crossing between the two domains is synchronized inside, so the two trees need no relation in functional mode. In ``shift`` both pins take one tester clock (see Scan).
 
-The die is 240.976 x 96.390 um (2.5:1), long side east-west, with the core 1.094 um from the die edge on the east and west and 1.08 um on the north and south. The stream pins sit on the short edges: ``s_prach_*`` and ``s_pusch_*`` on the west edge, ``m_clean_*`` on the east edge, on M4 and M6. Each ``m_clean`` pin lies at exactly the offset and on the layer of the ``s_prach`` pin of the same name and bit (``m_clean_tdata[i]`` opposite ``s_prach_tdata[i]``, ``m_clean_tvalid`` opposite ``s_prach_tvalid``), so instances abut west to east and the cleaned output of one lines up with the input of the next. ``make check-mirror`` checks this on the final DEF. APB, scan, ``clk`` and ``rst_n`` are on the north edge on M5 and M7, with ``clk`` at the centre of the edge.
-
-Signals and clocks use M2 to M7. Nothing of the block is on M8 or M9, which are left to the chip's grid.
-
-Supply
+Resets
 ------
 
-The block's supply pins are its M7 straps, 0.544 um wide at a 10.8 um pitch and starting 5.4 um into the core, alternating VDD and VSS. The chip's M8 straps are assumed to be 1.6 um wide at 19.2 um a rail, VDD at y = 4.8 + 19.2k um and VSS 9.6 um above, and the block is fed where they cross the M7 straps (110 points a rail). Static IR drop was judged at these points with 1.2 mW added to each 256x32 macro and 3.5 mW to each 256x128 macro. If your M8 grid differs, the feed points in signoff/leakage_canceller.feeds.toml must be regenerated (``make feeds``) and the drop judged again. Note that the block's drop adds to the chip grid's own.
+``rst_n`` resets the core domain and ``presetn`` the APB bridge, both active low. The pins are asynchronous and need no timing to either clock. Inside, each passes a two-flop synchronizer that both asserts and releases on its own clock's edges, because the ASAP7 scan flops have no asynchronous reset. A reset therefore takes effect within three cycles of its clock after the pin falls and ends within three cycles after the pin rises, and that clock must run for the whole reset. The minimum lengths are those of the leakage canceller interface specification (section Resets), derived in the leakage canceller specification (section Sizes and margins):
 
-Clock and reset
----------------
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
 
-``clk`` enters at the north centre. The insertion delay from the ``clk`` pin to the registers is about 233 ps at SS and the skew 43 ps (see the README for the run). The port registers on the west and east edges are never gated and sit within 14 ps of the mean arrival, so the port budgets (PRACH 270 ps, PUSCH 340 ps, cleaned bins 305 ps, APB 4 ns) count from that mean. Balance the chip's clock to each instance's ``clk`` pin so that abutting instances and the FFT and correlator see the same mean arrival.
+   * - reset
+     - minimum low time
+     - reason
+   * - ``rst_n``
+     - 64 ``clk`` cycles (43.4 ns), ``clk`` running
+     - the bridge must see the core reset, which takes 3 ``pclk`` cycles of synchronizer and sampling plus one (40 ns)
+   * - ``presetn``
+     - 4 ``pclk`` cycles (40 ns), ``pclk`` running
+     - the core sees the bridge reset within 3 ``clk`` cycles, and the APB master needs its own reset cycles
+   * - both
+     - both of the above, overlapping
+     - required at power-up
 
-``rst_n`` and ``presetn`` are asynchronous. Assert both at power-up, for at least 64 ``clk`` cycles and 4 ``pclk`` cycles with both clocks running, as the interface specification says.
+A reset of one domain leaves the other running. While the core is in reset, ``s_prach_tready``, ``s_pusch_tready`` and ``m_clean_tvalid`` are low, and an APB access completes with ``PSLVERR`` and no effect. After a core reset each stream is taken from the beat after its first TLAST, so the occasion under way on each stream, up to its first TLAST, passes uncancelled (PRACH) or is dropped (PUSCH). The kernel table is not cleared by either reset and reads as undefined after power-up, so write it before you set ``CONTROL.ENABLE``.
 
 Scan
 ----
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` and ``test_mode`` high, on ``clk`` and ``pclk`` from one 100 MHz tester source. The ``pclk`` flip-flops lead one chain and pass a lockup latch before its ``clk`` flip-flops. Both ends of every chain are ANDed with ``scan_en`` inside the block, so the scan ports are still in functional mode. The chains are stitched by location, so their lengths and polarities follow the layout. ``make scan-sim`` traces them from the final netlist into build/checks/scan/chains.txt and shifts a pattern through every chain. The last run gave 422 or 423 flip-flops a chain, with the 423-flop chains (3, 7, 11, 15) inverting.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - value
+   * - chains
+     - 16, chain i from ``scan_in[i]`` to ``scan_out[i]``
+   * - lengths
+     - 422 flops, and 423 on chains 3, 7, 11 and 15 (6,756 flops in all)
+   * - lockup latch
+     - ``scan_lockup_7`` on chain 7, between the 87 ``pclk`` flops that lead the chain and its 336 ``clk`` flops
+   * - polarity
+     - every flop inverts, and chains 3, 7, 11 and 15 invert from end to end
+   * - control
+     - ``scan_en`` = 1 and ``test_mode`` = 1 while shifting, both 0 in functional mode
+   * - tester clock
+     - ``clk`` and ``pclk`` at 100 MHz from one source
+
+The chains are stitched by clock leaf once the clock tree is built, so that consecutive flops share a leaf wherever they can, and their lengths differ by one flop, well within the 5% allowed. The ASAP7 scan flop (``SDFH``) has only a QN output, and each flop's scan input takes the QN of the flop before it, so every flop inverts. A chain inverts from end to end when its flops and the inverters on its scan path add up to an odd number, which holds for the four 423-flop chains. The scan description in the package gives every flop's place in its chain, from which you set the polarity of each bit. Both ends of every chain are ANDed with ``scan_en`` inside, so in functional mode ``scan_out`` is 0 and ``scan_in`` is ignored.
+
+The constraints time shift only. In ``shift`` both clocks run at 10 ns and switch together at the pins, and the scan, stream and APB ports get 4 ns budgets. The release run gave +534 ps of setup slack at SS and +9.2 ps of hold slack at FF in that mode. Capture has no mode of its own, and with ``test_mode`` high every macro's ``ce_in`` is held low, so the macros take part in no pattern. ``make scan-sim`` traces the chains from the final netlist into build/checks/scan/chains.txt and shifts a pattern through every chain, and it passed on this layout.
+
+The ``shift`` SDC holds ``scan_en`` at 1, and OpenSTA passes no clock edge through an ICG whose SE is held at 1. If you time shift mode in OpenSTA with the stock ASAP7 Liberty, every register behind a clock gate is therefore left untimed. The replay in ``make check-handoff`` avoids this with copies of the sequential Liberty, made at run time, from which the condition of the ICG clock arc is removed (30 arcs at each corner), so that the arc holds in every state. Do the same before you judge shift timing. The flow's own shift checks free ``scan_en`` instead (``unset_case_analysis``).
+
+Supply and IR drop
+------------------
+
+VDD and VSS are the block's M7 straps. They run the whole core height (1.071 to 95.319 um) in pairs, VSS to the west of VDD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strap
+     - value
+   * - width
+     - 0.544 um, 0.256 um apart within a pair
+   * - pitch
+     - 10.8 um for each net
+   * - first pair
+     - VSS centred 5.4 um into the core (x = 6.480 um), VDD at x = 7.280 um
+   * - last pair
+     - VSS at x = 233.280 um, VDD at x = 234.080 um
+   * - count
+     - 22 for each net
+
+The block was judged under an assumed chip M8 grid of 1.6 um straps at a pitch of 19.2 um for each rail, VDD at y = 4.8 + 19.2k um and VSS at y = 14.4 + 19.2k um, five rows each over the block. It is fed where these cross the M7 straps, at 110 points for each rail, which signoff/leakage_canceller.feeds.toml lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 10 10
+
+   * - check
+     - corner and power
+     - VDD
+     - VSS
+   * - sign-off, release run
+     - TT at 0.70 V, the power of the workload run (41.9 mW), with each macro at its Liberty power plus its stated power
+     - 0.76%
+     - 0.74%
+   * - flow's own estimate, final stage
+     - SS at 0.63 V, activity 0.1, each macro charged 3.97 mW of free-running clock energy plus its stated power
+     - 1.92%
+     - 1.72%
+
+Both treat the feed points as ideal supplies, so the drop of the chip's grid down to those points adds to the block's. The limit is 2% for each rail. If your M8 grid differs, set ``chip_m8_pitch`` and ``chip_m8_width`` in the flow settings (flow/leakage_canceller/config.tcl), rebuild the final stage, write the new feed points with ``make feeds`` and judge the drop again. The rows stay at a quarter and three quarters of the pitch.
+
+Port budgets and limits of use
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - budget
+   * - PRACH in
+     - ``s_prach_*``
+     - ``clk``
+     - 270 ps
+   * - PUSCH in
+     - ``s_pusch_*``
+     - ``clk``
+     - 340 ps
+   * - cleaned out
+     - ``m_clean_*``
+     - ``clk``
+     - 305 ps
+   * - APB
+     - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     - 4 ns
+   * - scan, in ``shift``
+     - ``scan_in``, ``scan_out``, and the stream and APB ports
+     - ``clk``, ``pclk``
+     - 4 ns
+
+A budget is the delay outside the block, counted from the mean clock arrival, for the interface's inputs and outputs alike, with 0 as the minimum for hold. An input must arrive within its budget after the clock edge, and an output gives the budget to the logic that captures it. The stream port registers are held in strips 6 um wide along the west and east core edges, over the northern 51 um of the core where the stream pins are, and every switching port has an LVT buffer at its pin, so the paths inside are short. The tightest port path is ``m_clean_tready`` into the output buffer, at +13.5 ps of setup slack at SS in the release run, next to the block's worst path (+12.6 ps, inside lane 1).
+
+If you join the ``m_clean`` pins of instance k to the ``s_prach`` pins of instance k+1, the signals in both directions stay within the budgets while the mean clock arrival of k+1 is between 50 ps earlier and 57 ps later than that of k, for joining wires without delay. The delay of the wires comes off the 50 ps, and the 57 ps holds for wires of up to 29 ps.
+
+These bounds follow from the worst output slacks of the release run, which the sign-off's timing reports give for each output port. Counted from the mean clock arrival, an output arrives no later than the period less its budget, the 20 ps of setup uncertainty and its setup slack, and no earlier than its hold slack plus the 10 ps of hold uncertainty, since its minimum budget is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - check
+     - worst slack
+     - arrival from the mean
+     - margin at the input it drives
+   * - ``m_clean_*`` of k
+     - setup, SS
+     - +133.7 ps (``m_clean_tuser[3]``)
+     - 219.3 ps at the latest
+     - 50.7 ps within the 270 ps of ``s_prach``
+   * - ``s_prach_tready`` of k+1
+     - setup, SS
+     - +169.9 ps
+     - 218.1 ps at the latest
+     - 86.9 ps within the 305 ps of ``m_clean_tready``
+   * - ``m_clean_*`` of k
+     - hold, FF
+     - +47.7 ps (``m_clean_tlast``)
+     - 57.7 ps at the earliest
+     - 57.7 ps
+   * - ``s_prach_tready`` of k+1
+     - hold, FF
+     - +85.4 ps
+     - 95.4 ps at the earliest
+     - 95.4 ps
+
+A later clock at k+1 takes from the setup margin at ``m_clean_tready`` and the hold margin at ``s_prach``, and an earlier one from the other two, so each bound is the least margin on its side, rounded down. Setup binds at SS and hold at FF, and the other corners leave more margin.
+
+The interface has these limits of use:
+
+* PUSCH may lead or lag PRACH by at most one occasion. The occasion tag is 2 bits wide, so a PUSCH stream that lags by two occasions is taken as leading by two, waits, and is later used for the wrong occasion. The design review table keeps this as an open residual, so the PUSCH source must keep within one occasion.
+* A PUSCH set is used for a PRACH occasion only if its ``s_pusch_tlast`` beat is accepted at least 64 cycles before the first bin of that occasion. With a shorter gap the occasion can be bypassed.
+* An occasion holds up to 128 REs per antenna, and the occasion field of all beats of one occasion must be equal.
+* At ``LANES`` = 8 the block accepts at most one bin every two cycles, and ``s_prach_tready`` is low in the cycle after each accepted bin. The latency is 15 cycles for every bin while ``m_clean_tready`` is high.
+* Bins 839 to 1023 pass unchanged and set ``ERROR.BIN_RANGE``.
+* ``scan_en`` and ``test_mode`` must be 0 in functional mode.
+
+Estimates
+---------
+
+The SRAM macros come with a typical-only Liberty view, so every timing figure through a macro is an estimate. To cover that, the constraints derate the macro cells by 10% (early 0.90, late 1.10) at every corner, twice the 5% of the standard cells. The power on the workload (41.9 mW, 36.4 mW of it in the macros) and both IR drop figures rest on the same Liberty and on the stated macro power of 1.2 mW for each 256x32 macro and 3.5 mW for each 256x128 macro. The IR drop also rests on the assumed M8 feed points, which stand in for the chip's grid until you give yours.

@@ -1,0 +1,122 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of the leakage canceller, a flat ASAP7 block of 18 SRAM macros and 43,462 placed cells at ``LANES`` = 8, closed at 1474.56 MHz (678 ps) at SS. Its figures come from the release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 7ae1510 with build/ linked to an empty folder, which gave SIGNOFF PASS with the release bars. The run record Release 1.0 holds the verdict lines.
+
+Contents
+--------
+
+``make views`` builds the hand-off package from the final database into build/flow/views, and writes MANIFEST.txt with each view's size, SHA-256 checksum and the commit it was built from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+   * - layout
+     - ``leakage_canceller.gds``, ``leakage_canceller.def``
+   * - abstract
+     - ``leakage_canceller.lef``
+   * - timing models
+     - ``leakage_canceller_SS.lib``, ``leakage_canceller_TT.lib``, ``leakage_canceller_FF.lib``
+   * - netlist
+     - ``leakage_canceller.v``, the final routed netlist
+   * - parasitics
+     - ``leakage_canceller_SS.spef``, ``leakage_canceller_TT.spef``, ``leakage_canceller_FF.spef``
+   * - constraints
+     - ``leakage_canceller_func.sdc``, ``leakage_canceller_shift.sdc``
+   * - pins and scan
+     - ``leakage_canceller.pins`` (pin order), ``leakage_canceller.scan`` (the 16 chains with their ports, flops in shift order, lockup latch and polarity)
+
+How to place, clock, reset, test and supply an array of eight instances is in the leakage canceller integration notes.
+
+Figures of the release run
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release run
+   * - setup, ``func``, SS, 5% OCV, 20 ps uncertainty
+     - 678 ps
+     - +12.6 ps slack
+   * - hold, SS, TT and FF, 10 ps uncertainty
+     - 0
+     - +9.2 ps worst (FF)
+   * - ``shift`` mode, 100 MHz
+     - 10 ns
+     - +534 ps setup, +9.2 ps hold
+   * - latency, west edge to east edge
+     - 17 cycles
+     - 15 cycles
+   * - throughput at ``LANES`` = 8
+     - 2 cycles a bin
+     - 2.000
+   * - clock insertion, sign-off, SS
+     - 380 ps
+     - 236 ps mean
+   * - clock skew, sign-off, SS
+     - 60 ps
+     - 42.0 ps
+   * - port registers from the mean arrival
+     - 30 ps
+     - 9.3 ps
+   * - static IR drop, worst rail
+     - 2%
+     - 0.76% (estimate)
+   * - power on the workload
+     -
+     - 41.9 mW, 36.4 mW of it in the macros (estimate)
+   * - outline
+     - 23,250 um2
+     - 240.976 x 96.390 um (23,228 um2)
+   * - placed cells
+     - 94,000
+     - 43,462 (3,140 of them hold buffers)
+   * - final utilization
+     -
+     - 67.0%
+   * - router and deck DRC
+     - 0
+     - 0
+   * - timing models against flat timing
+     - 3% or 5 ps an arc
+     - 964 arcs a corner within, worst 1.08 ps (SS)
+   * - mutants caught (all, control)
+     - sign-off bars
+     - 29 of 30, 19 of 20
+   * - coverage (lines, branches)
+     - sign-off bars
+     - 99.3%, 98.3%
+
+The project's own checks passed on the same final database: the four-state power-up, the scan shift through all 16 chains, the netlist proof, the floorplan and scan targets, clock insertion and skew at SS, TT and FF in both modes (57.1 ps of skew at SS with the macros), the pin mirror on the DEF and the LEF abstract, the abstract against the DEF, the port budgets in the SS model, the replay of the hand-off SDC against the sign-off's slacks, the SLVT share (12.6%), the routed-layout gate and the timing models. Each was seen to fail on a spoiled input.
+
+Estimates
+---------
+
+Every timing and power figure through an SRAM macro rests on the macros' typical-only Liberty, which the constraints derate by 10% at every corner, so these figures are estimates. The power also rests on the stated macro power of 1.2 mW for each 256x32 macro and 3.5 mW for each 256x128 macro. The static IR drop rests on assumed chip M8 straps of 1.6 um at a 19.2 um pitch for each rail, fed where they cross the block's M7 straps. The three SPEF views are extracted with the one set of ASAP7 extraction rules, so they differ only in the order of nodes and in the last digit.
+
+What was not run
+----------------
+
+* LVS against a device netlist. ASAP7 on this machine has no LVS deck, so the sign-off traces the GDS's metal and vias to the cells' pins and extracts no device.
+* Layout of the SRAM macros. The kit's macros are abstracts, so the GDS holds them as empty cells and their DRC is not judged.
+* A capture mode. The constraints time functional operation and scan shift only, and with ``test_mode`` high the macros take part in no pattern.
+* Abutment of two instances without a gap, which was not checked for DRC.
+
+Known weaknesses
+----------------
+
+* Two mutants of the sign-off sample survive. They change only when data registers without a reset are clocked, which no port can observe (test plan, section Mutants).
+* The netlist proof gives no answer (exit 2), rather than a counterexample, on one of its two spoiled netlists, a datapath XOR2 made XNOR2. It still fails there (test plan, section Project checks).
+* The occasion tag is 2 bits wide at the ports, so a PUSCH source that lags by two occasions cannot be told from one that leads by two. The PUSCH source must keep within one occasion (design review table, residual).
+* Of the 3,140 hold buffers, 1,589 leave every extracted check without a miss if removed (848 only for the 10 ps margin), mostly from the repair on global-route wires. 320 more serve the ``pclk`` to ``clk`` hold checks at D pins in shift mode, which the scan flops' Liberty keeps whatever scan enable selects (run record Closure at the cause).
+* Some macros are clocked only 1 to 2 ps ahead of the registers' mean, against the target of 25 ps, and their inputs keep their hold buffers.
+* Hold slack fell from +11.5 ps to +9.2 ps, because the routed repair no longer pads narrow endpoints.
+* OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so a shift-mode analysis with the stock Liberty leaves the gated registers untimed. The project's replay of the hand-off SDC uses run-time Liberty copies without that condition.
+* The design has about 43,000 placed cells against the 80,000 first planned, with ``LANES`` at the top of its range (run record First synthesis).
