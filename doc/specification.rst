@@ -435,7 +435,7 @@ The macros' obstructions cover M1 to M4, so a wire from one half to the other cr
 
 The 178 registers within four gates of a stream port are held in strips 6 um wide along the west and east core edges, over the northern 51 um of the core where the stream pins are, so that the port wires stay short. Every switching port has an LVT buffer at its pin, like the port registers, which keeps the rising and falling edges of a port path close together.
 
-The PRACH pins on the west edge and the ``m_clean`` pins on the east edge alternate between M4 and M6 at a 0.384 um pitch, and the ``m_clean`` pins repeat the ``s_prach`` offsets and layers exactly. The 80 PUSCH pins follow the PRACH pins northwards on M4 alone, which carries no straps, at 0.240 um, so that the run ends inside the core's rows. Pins on the north edge are on M5 and M7. Signals and clocks route on M2 to M7.
+The PRACH pins on the west edge and the ``m_clean`` pins on the east edge alternate between M4 and M6 at a 0.384 um pitch, and the ``m_clean`` pins repeat the ``s_prach`` offsets and layers exactly. The 80 PUSCH pins follow the PRACH pins northwards on M4 alone, which carries no straps, at 0.240 um, so that the run ends inside the core's rows. Pins on the north edge alternate between M5 and M7 at a 0.192 um pitch, so that the APB run stays over rows and clear of the bank macro west of the centre. At 0.288 um it reached over that macro, and its wires crowded the one gcell row between the macro and the die edge. Signals and clocks route on M2 to M7.
 
 .. figure:: images/units.png
    :width: 100%

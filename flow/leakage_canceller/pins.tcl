@@ -98,7 +98,10 @@ foreach pin $prach_pins {
 }
 
 # North pins, with clk at the centre, APB to the west and test and reset to the east
-set north_pitch 0.288
+# The layers take turns, so each layer's pins stand twice the pitch apart. At 0.288 um the APB run reached
+# over the bank macro west of the centre, and its wires crowded the one gcell row between that macro and the
+# die edge.
+set north_pitch 0.192
 set centre [expr {$die_width / 2.0}]
 set clock_track [next_track M7 $centre 1]
 place_pin -pin_name clk -layer M7 -location [list $clock_track $die_height] -force_to_die_boundary
@@ -107,3 +110,19 @@ set apb_names [concat [port_bits pclk] [port_bits presetn] [port_bits psel] [por
 place_run $apb_names north {M5 M7} [expr {$clock_track - 4 * $north_pitch}] $north_pitch -1
 set test_names [concat [port_bits rst_n] [port_bits scan_en] [port_bits test_mode] [port_bits scan_in*] [port_bits scan_out*]]
 place_run $test_names north {M5 M7} [expr {$clock_track + 4 * $north_pitch}] $north_pitch 1
+
+# Keep every north pin clear of the macros on the north core edge
+set block [ord::get_db_block]
+set edge_rows [expr {[[$block getCoreArea] yMax] - 2 * [$block getDbUnitsPerMicron]}]
+foreach bterm [$block getBTerms] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box yMax] != [[$block getDieArea] yMax]} continue
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    if {[$macro yMax] < $edge_rows} continue
+    if {[$box xMax] > [$macro xMin] && [$box xMin] < [$macro xMax]} {
+      error "pins: [$bterm getName] on the north edge lies over [$inst getName]"
+    }
+  }
+}
