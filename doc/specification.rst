@@ -421,7 +421,7 @@ The data flows west to east. The die is sized once, from the first synthesis of 
    * - west edge
      - PRACH and PUSCH pins, their port registers, edge decode, re-modulator
    * - centre
-     - ``u_kernel_0`` (R0, pins west) and ``u_kernel_1`` (MY, pins east) back to back, 0.54 um apart and 2.16 um above the south core edge, with 10 um pin channels, the adder tree root and accumulator beside them and the APB logic to the north
+     - ``u_kernel_0`` (R0, pins west) and ``u_kernel_1`` (MY, pins east) back to back, 0.54 um apart and 2.70 um above the south core edge, with 10 um pin channels, the adder tree root and accumulator beside them and the APB logic to the north
    * - west and east halves
      - lanes 0 to 3 and 4 to 7, with lanes 0 and 1 nearest the centre and each lane's two bank macros side by side on the north edge (even lanes) or the south edge (odd lanes), staggered, pins facing the centre and read data facing the middle of the core
    * - middle row
@@ -431,7 +431,7 @@ The data flows west to east. The die is sized once, from the first synthesis of 
 
 A bank macro is 8.36 x 42 um and a kernel macro 16.72 x 84 um. The 42 um macros on the north and south edges leave 10.2 um of rows between them in the 94.23 um core. Each half holds eight bank macros, 66.9 um of macro width in 119.4 um, four on each edge. No column holds two macros above each other, so every column of rows runs from edge to edge somewhere.
 
-The macros' obstructions cover M1 to M4, so a wire from one half to the other crosses the kernel pair on M6, the only horizontal layer left over it, unless it passes the 8 um of rows above the pair. Such wires gathered at the foot of the pair and left gcell edges there over their derated capacity. The pair therefore stands 2.16 um above the south core edge, with no rows beneath it, and that channel gives the crossing wires M2 and M4. Global routing must end with no gcell edge over its capacity less the 10% adjustment, both after the first route and after the repair on its wires.
+The macros' obstructions cover M1 to M4, so a wire from one half to the other crosses the kernel pair on M6, the only horizontal layer left over it, unless it passes the 8 um of rows above the pair. Such wires gathered at the foot of the pair and left gcell edges there over their derated capacity. The pair therefore stands 2.70 um above the south core edge, with no rows beneath it, and that channel gives the crossing wires M2 and M4. At 2.16 um the repair on the global-route wires once left a gcell edge at the foot of ``u_kernel_0`` a track over, and a full route with 200 rounds kept it. Global routing must end with no gcell edge over its capacity less the 10% adjustment, both after the first route and after the repair on its wires.
 
 The 178 registers within four gates of a stream port are held in strips 6 um wide along the west and east core edges, over the northern 51 um of the core where the stream pins are, so that the port wires stay short. Every switching port has an LVT buffer at its pin, like the port registers, which keeps the rising and falling edges of a port path close together.
 

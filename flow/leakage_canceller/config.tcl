@@ -6,7 +6,7 @@ set core_utilization 0.62
 set sizing_cell_area 5559.9
 set kernel_gap 0.540
 set kernel_channel 10.0
-set kernel_lift 2.16
+set kernel_lift 2.70
 set bank_channel 4.0
 set lane_gap 0.5
 set macro_halo 1.0
