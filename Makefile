@@ -19,13 +19,13 @@ export PLATFORM_DIR THREADS
 export DESIGN_TOP := $(DESIGN)
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth floorplan pdn scan place cts grt route final gds views checks clean FORCE
+.PHONY: all synth floorplan pdn scan place cts grt route recover final gds views checks clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
 
 # Stage order and what each stage reads besides the database before it
-STAGES := floorplan pdn scan place cts grt route final
+STAGES := floorplan pdn scan place cts grt route recover final
 STAGE_SCRIPT_floorplan := floorplan.tcl
 STAGE_SCRIPT_final := finish.tcl
 previous_floorplan := synth/$(DESIGN)
@@ -35,12 +35,14 @@ previous_place := scan
 previous_cts := place
 previous_grt := cts
 previous_route := grt
-previous_final := route
+previous_recover := route
+previous_final := recover
 extra_floorplan := $(FLOW)/pins.tcl
 extra_place := $(FLOW)/scan.tcl $(FLOW)/report.tcl
 extra_cts := $(FLOW)/scan.tcl $(FLOW)/report.tcl tools/pnr_hooks.tcl
 extra_grt := $(FLOW)/report.tcl
 extra_route := $(FLOW)/report.tcl tools/pnr_hooks.tcl
+extra_recover := $(FLOW)/report.tcl tools/pnr_hooks.tcl
 extra_final := $(FLOW)/report.tcl $(FLOW)/ir.tcl tools/pnr_hooks.tcl
 
 stage_script = $(FLOW)/$(or $(STAGE_SCRIPT_$(1)),$(1).tcl)

@@ -51,6 +51,14 @@ set routed_setup_margin 5
 # buffers, of which 694 left every scene at 10 ps of hold slack or more without them.
 set routed_hold_margin -0.01
 
+# Hold buffer recovery on the routed design
+# A hold buffer is removed only where every scene keeps this much hold slack without it. The constraints
+# already hold 10 ps of uncertainty, and the merged wire that replaces the buffer changes the delay a little.
+set recovery_hold_margin 3
+
+# Setup WNS that a scene may lose to the recovery before the stage stops
+set recovery_setup_loss 2
+
 # Power and static IR drop
 set supply_volts 0.63
 set chip_m8_pitch 19.2

@@ -1,6 +1,6 @@
 # Stage reports
 
-proc report_stage {prefix} {
+proc report_stage {prefix {scenes {func_slow func_fast shift_slow shift_fast}}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
 
@@ -24,7 +24,7 @@ proc report_stage {prefix} {
   dict for {vt count} $counts {
     puts $summary [format "vt_%s %d %.1f%%" $vt $count [expr {100.0 * $count / max(1, $cells)}]]
   }
-  foreach scene {func_slow func_fast shift_slow shift_fast} {
+  foreach scene $scenes {
     puts $summary [format "%s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" $scene \
       [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
       [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
@@ -38,4 +38,39 @@ proc report_stage {prefix} {
   report_wns > $prefix.wns.rpt
   report_tns >> $prefix.wns.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
+}
+
+# Early rise and fall values at a pin in one scene, by clock edge, from report_slack or report_arrival
+# An edge that no early check reaches reads ---, and is left empty.
+proc early_values {command scene pin} {
+  with_output_to_variable text { $command -scene $scene -digits 3 $pin }
+  set values {}
+  foreach line [split $text \n] {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^\s*(\([^)]*\))?\s*r (-?\d+\.\d+|---):\S+ f (-?\d+\.\d+|---):\S+\s*$} $line -> clock rise fall]} {
+      error "early_values: cannot read '$line' from $command of [get_full_name $pin] in $scene"
+    }
+    dict set values $clock [lmap value [list $rise $fall] { expr {$value eq "---" ? "" : $value} }]
+  }
+  return $values
+}
+
+# Failures of a recovery: a hold miss, a setup loss beyond the allowance, router violations or wiring faults
+# Both slack dictionaries map each scene to its setup and hold WNS.
+proc recovery_failures {before after allowance markers faults} {
+  set failures {}
+  dict for {scene slacks} $after {
+    lassign [dict get $before $scene] setup_before
+    lassign $slacks setup_after hold_after
+    if {$hold_after < 0} {
+      lappend failures [format "%s hold WNS %.1f ps" $scene $hold_after]
+    }
+    if {$setup_after < $setup_before - $allowance} {
+      lappend failures [format "%s setup WNS %.1f ps from %.1f ps" $scene $setup_after $setup_before]
+    }
+  }
+  if {$markers || $faults} {
+    lappend failures "$markers router violations and $faults wiring faults"
+  }
+  return $failures
 }
