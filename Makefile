@@ -145,6 +145,11 @@ check-gate: $(BUILD)/final.odb
 test-gate: $(BUILD)/final.odb
 	bash scripts/test_layout_gate.sh $(BUILD)
 
+# The hold buffer recovery must stop on spoiled settings and figures
+.PHONY: test-recover
+test-recover: $(BUILD)/route.odb
+	RUN_STAGE="$(RUN_STAGE)" bash scripts/test_recovery.sh $(BUILD) $(FLOW)
+
 # Sign-off
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -174,8 +179,8 @@ include tests/units.mk
 
 # Continuous integration: the test command of the README
 .PHONY: ci
-CI_STEPS := signoff-function test-lanes4 views signoff-early checks test-checks test-gate check-models test-models \
-  check-handoff-mirror check-handoff-abstract project-checks project-checks-selftest
+CI_STEPS := signoff-function test-lanes4 views signoff-early checks test-checks test-gate test-recover check-models \
+  test-models check-handoff-mirror check-handoff-abstract project-checks project-checks-selftest
 .PHONY: print-ci-steps
 ci: $(CI_STEPS)
 
