@@ -55,6 +55,38 @@ module scan_shift_tb;
   int checked [CHAINS];
   int mismatches [CHAINS];
   int failures = 0;
+  bit shifting = 0;
+  int enable_edges = 0;
+  int enable_faults = 0;
+  int enable_flops = 0;
+  bit enable_reported [SCAN_FLOPS];
+
+  // Check scan enable at every flop's SE pin on every shift edge
+  always @(posedge tester_clock) begin
+    if (shifting) begin
+      enable_edges++;
+      if (scan_flop_enable !== '1) begin
+        automatic int chain = 0;
+        automatic int first = 0;
+        for (int flop = 0; flop < SCAN_FLOPS; flop++) begin
+          while (flop >= first + CHAIN_LENGTH[chain]) begin
+            first += CHAIN_LENGTH[chain];
+            chain++;
+          end
+          if (scan_flop_enable[flop] !== 1'b1) begin
+            enable_faults++;
+            if (!enable_reported[flop]) begin
+              enable_reported[flop] = 1;
+              enable_flops++;
+              if (enable_flops <= 10)
+                $display("scan shift: FAIL scan enable %b at %s/SE (chain %0d flop %0d), first on shift edge %0d",
+                         scan_flop_enable[flop], SCAN_FLOP_NAME[flop], chain, flop - first, enable_edges);
+            end
+          end
+        end
+      end
+    end
+  end
 
   initial begin
     longest = 0;
@@ -69,6 +101,7 @@ module scan_shift_tb;
     // Drive each bit after a falling edge and compare what left the chains by then
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge tester_clock);
+      shifting = 1;
       for (int chain = 0; chain < CHAINS; chain++) begin
         automatic int source = cycle - CHAIN_LENGTH[chain];
         if (source >= 0) begin
@@ -87,6 +120,18 @@ module scan_shift_tb;
         $display("scan shift: cycle %0d of %0d", cycle, cycles);
     end
 
+    shifting = 0;
+
+    // Report the scan enable checks, which must have seen every edge
+    $display("scan shift: scan enable checked at %0d flops on %0d edges, off at %0d flops on %0d flop edges",
+             SCAN_FLOPS, enable_edges, enable_flops, enable_faults);
+    if (enable_edges != cycles - 1) begin
+      $display("scan shift: FAIL scan enable checked on %0d edges, expected %0d", enable_edges, cycles - 1);
+      failures++;
+    end
+    if (enable_faults != 0)
+      failures++;
+
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("scan shift: chain %2d length %0d inverts %0d: %0d bits checked, %0d mismatches", chain,
                CHAIN_LENGTH[chain], CHAIN_INVERTS[chain], checked[chain], mismatches[chain]);
@@ -94,7 +139,7 @@ module scan_shift_tb;
         failures++;
     end
     if (failures != 0)
-      $fatal(1, "scan shift: FAIL on %0d chains", failures);
+      $fatal(1, "scan shift: FAIL on %0d checks (chains and scan enable)", failures);
     $display("scan shift: PASS");
     $finish;
   end
