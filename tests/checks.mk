@@ -65,7 +65,9 @@ scan-sim:
 	  $(call simulate,$(CHECKS)/scan/netlist.f,scan_shift_tb,$(CHECK_SEED),$(SIM_GATE_LEVEL) $(SIM_INCLUDE)$(CHECKS)/scan)
 
 # A swapped pair and a cut chain must each fail the trace, and the shift against the real chains
+# A flop with its scan enable tied low must fail the scan enable check
 SCAN_SPOILS := swap-scan:0 cut-scan:5
+SCAN_ENABLE_SPOIL := $(CHECKS)/scan-selftest/scan-enable-low
 scan-sim-selftest:
 	$(call require,$(STITCHED_NETLIST) $(MACRO_MODELS) tests/scan_shift_tb.sv)
 	@mkdir -p $(CHECKS)/scan-selftest
@@ -82,6 +84,11 @@ scan-sim-selftest:
 	    "^scan shift: FAIL chain $$chain " -- \
 	    $(call simulate,$$folder/netlist.f,scan_shift_tb,$(CHECK_SEED),$(SIM_GATE_LEVEL) $(SIM_INCLUDE)$(CHECKS)/scan-selftest); \
 	done
+	$(CHECK_PYTHON) tests/spoil.py scan-enable-low $(STITCHED_NETLIST) $(SCAN_ENABLE_SPOIL)/netlist.v
+	$(call cell_models,$(SCAN_ENABLE_SPOIL)/netlist.f,$(SCAN_ENABLE_SPOIL)/netlist.v tests/scan_shift_tb.sv)
+	$(RUN_CHECK) --expect-exit $(SIM_FAILED_EXIT) scan-sim-scan-enable-low $(SIM_LIMIT) $(SCAN_ENABLE_SPOIL)/shift.log \
+	  '^scan shift: FAIL scan enable 0 at .*/SE \(chain 9 flop 150\)' -- \
+	  $(call simulate,$(SCAN_ENABLE_SPOIL)/netlist.f,scan_shift_tb,$(CHECK_SEED),$(SIM_GATE_LEVEL) $(SIM_INCLUDE)$(CHECKS)/scan-selftest)
 
 # The stitched netlist against the RTL, with scan held off and the scan outputs taken off both
 equivalence:

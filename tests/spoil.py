@@ -67,6 +67,16 @@ def cut_scan(source, target):
     print(f"spoil: chain 5 is cut at {flop}")
 
 
+def scan_enable_low(source, target):
+    """Tie the scan enable of flop 150 of chain 9 low."""
+    text = open(source).read()
+    instances = scan_chains.parse_netlist(source)
+    drivers = scan_chains.build_drivers(instances)
+    flop = chain_flops(instances, drivers, 9)[150]
+    open(target, "w").write(set_pin(text, flop, "SE", "1'b0"))
+    print(f"spoil: chain 9 has the scan enable of {flop} tied low")
+
+
 def gate_function(source, target):
     """Turn the first XOR2 of the core logic into an XNOR2."""
     text = open(source).read()
@@ -105,7 +115,8 @@ def output_inverter(source, target):
 
 
 def main():
-    actions = {"base-reset": base_reset, "swap-scan": swap_scan, "cut-scan": cut_scan, "gate-function": gate_function,
+    actions = {"base-reset": base_reset, "swap-scan": swap_scan, "cut-scan": cut_scan, "scan-enable-low": scan_enable_low,
+               "gate-function": gate_function,
                "output-inverter": output_inverter}
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=sorted(actions))
