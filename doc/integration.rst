@@ -202,7 +202,7 @@ Scan
 
 The chains are stitched by clock leaf once the clock tree is built, so that consecutive flops share a leaf wherever they can, and their lengths differ by one flop, well within the 5% allowed. The ASAP7 scan flop (``SDFH``) has only a QN output, and each flop's scan input takes the QN of the flop before it, so every flop inverts. A chain inverts from end to end when its flops and the inverters on its scan path add up to an odd number, which holds for the four 423-flop chains. The scan description in the package gives every flop's place in its chain, from which you set the polarity of each bit. Both ends of every chain are ANDed with ``scan_en`` inside, so in functional mode ``scan_out`` is 0 and ``scan_in`` is ignored.
 
-The constraints time shift only. In ``shift`` both clocks run at 10 ns and switch together at the pins, and the scan, stream and APB ports get 4 ns budgets. The release run gave +534 ps of setup slack at SS and +9.2 ps of hold slack at FF in that mode. Capture has no mode of its own, and with ``test_mode`` high every macro's ``ce_in`` is held low, so the macros take part in no pattern. ``make scan-sim`` traces the chains from the final netlist into build/checks/scan/chains.txt and shifts a pattern through every chain, and it passed on this layout.
+The constraints time shift only. In ``shift`` both clocks run at 10 ns and switch together at the pins, and the scan, stream and APB ports get 4 ns budgets. Hold from ``pclk`` to ``clk`` is not checked at the D pins of the register file's scan flops, where the APB side lands (``set_false_path -hold``), because SE is 1 at every flop while shifting and D is never captured. The scan links between the two clocks keep their hold checks. The exception is safe only while ``scan_en`` stays high through every shift cycle. The release run gave +534 ps of setup slack at SS and +9.2 ps of hold slack at FF in that mode. Capture has no mode of its own, and with ``test_mode`` high every macro's ``ce_in`` is held low, so the macros take part in no pattern. ``make scan-sim`` traces the chains from the final netlist into build/checks/scan/chains.txt and shifts a pattern through every chain while it checks SE at every scan flop on every shift edge, and it passed on this layout.
 
 The ``shift`` SDC holds ``scan_en`` at 1, and OpenSTA passes no clock edge through an ICG whose SE is held at 1. If you time shift mode in OpenSTA with the stock ASAP7 Liberty, every register behind a clock gate is therefore left untimed. The replay in ``make check-handoff`` avoids this with copies of the sequential Liberty, made at run time, from which the condition of the ICG clock arc is removed (30 arcs at each corner), so that the arc holds in every state. Do the same before you judge shift timing. The flow's own shift checks free ``scan_en`` instead (``unset_case_analysis``).
 
