@@ -171,11 +171,12 @@ signoff: views checks check-models project-checks test-lanes4
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-handoff test-handoff hold-report test-hold-report worst-paths test-units
 
-# Project checks of simulation and equivalence, the testbench at LANES = 4, hold-fix cells and units
+# Project checks of simulation and equivalence, the testbench at LANES = 4, hold-fix cells, units and the clock network
 include tests/checks.mk
 include tests/bench.mk
 include tests/hold.mk
 include tests/units.mk
+include tests/clock.mk
 
 # Continuous integration: the test command of the README
 .PHONY: ci
