@@ -90,3 +90,67 @@ that has no copy of the locked limits beside it. The ``--record`` run on commit 
 (2 of 2 items). ``.ci/run`` on commit 7ae1510 passed its 13 steps in
 19 min 51 s.
 
+
+Clock network
+-------------
+
+``make clock-report`` (commit 175b1da) was run after the release on the
+release build's ``final.def`` and ``final.spef``, which have the same
+checksums as the files that the release run signed off.
+``make test-clock-report`` passed (7 spoiled inputs failed as expected).
+
+::
+
+   clock network: clk 610 cells, 127.8 um2, 7855.3 fF, 4.597 mW
+   clock network: pclk 17 cells, 4.0 um2, 115.1 fF, 0.005 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - tree buffers
+     - clock gates
+     - pad buffers
+     - register, macro and gate clock pins
+     - nets ahead of gates
+     - nets behind gates
+   * - ``clk``
+     - 455, 84.1 um2
+     - 138, 41.5 um2
+     - 17, 2.2 um2
+     - 6669, 18, 138
+     - 101, 1098.6 fF, 0.643 mW
+     - 508, 6756.7 fF, 3.954 mW
+   * - ``pclk``
+     - 15, 3.4 um2
+     - 2, 0.6 um2
+     - none
+     - 88, 0, 2
+     - 8, 41.6 fF, 0.002 mW
+     - 10, 73.6 fF, 0.003 mW
+
+The power in this report is C V\ :sup:`2` f of the nets alone at 0.63 V,
+with every net toggling in every cycle. The sign-off's clock network figure
+of 2.19 mW is a different quantity. It counts the same 627 cells, every cell
+whose output carries a clock, and for each one its internal power
+(0.905 mW in all), its leakage (0.006 mW) and the switching of the net that
+it drives (1.278 mW), at TT (0.7 V) on the workload's activity and on the
+sign-off's own extraction. The tree buffers take 1.794 mW of it, the clock
+gates 0.246 mW and the pad buffers 0.150 mW. The internal power of the
+register clock pins is counted with the registers (sequential, 2.15 mW) and
+that of the macro clock pins with the macros. The two nets driven by the
+``clk`` and ``pclk`` ports are counted in no group.
+
+The two figures meet ahead of the gates, where every net toggles in every
+cycle. There the sign-off gives 0.814 mW of switching on the ``clk``
+tree, and the report's 0.643 mW comes to 0.792 mW when scaled from 0.63 V to
+0.7 V, less the port net, so the two extractions and pin capacitances agree
+within 3%. Behind the gates the sign-off gives 0.462 mW, against 4.881 mW at
+0.7 V with the gates open, so on the workload the gated clock nets switch at
+about a tenth of the clock rate.
+
+Two leaf buffers of the ``clk`` tree, ``clkbuf_leaf_32_clk`` and
+``clkbuf_leaf_35_clk``, drive no load. They are already without a load in
+the clock tree stage's DEF, they sit ahead of the gates and so switch in
+every cycle, and the sign-off gives them 14 uW together. The cause was not
+looked into.
