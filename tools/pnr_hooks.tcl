@@ -5,6 +5,11 @@ proc balance_clock_tree {max_skew} {
   repair_clock_tree -max_skew $max_skew -no_timing
 }
 
+# Repair setup before detailed routing on the cells of failing paths alone
+proc repair_failing_setup {setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -few_cells
+}
+
 # Repair setup and hold on the routed design from extracted wires, and route the changes
 proc repair_routed_design {setup_margin hold_margin rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
