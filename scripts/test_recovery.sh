@@ -42,9 +42,9 @@ echo "recover test: running the figure checks"
 tclsh scripts/test_recovery.tcl $flow > $work/figures.log 2>&1
 judge figures 0 $? '^recovery figures: PASS' $work/figures.log
 
-# A margin that no buffer meets must stop before remove_buffers runs without instances
+# A margin that no buffer meets must skip the removal, so that remove_buffers never runs without instances
 spoiled no_buffer "recovery_hold_margin 1e6"
-judge no_buffer 1 $? 'no hold buffer can go' $work/no_buffer/recover.log
+judge no_buffer 0 $? 'no hold buffer can go, so none is removed' $work/no_buffer/recover.log
 
 # Every buffer removed and the repair held off must end in a hold miss
 spoiled hold_miss "recovery_hold_margin -1000" "routed_hold_margin -1000"

@@ -38,23 +38,25 @@ set macro_clock_gate ICGx4_ASAP7_75t_L
 set gate_skew_allowance 10
 set macro_clock_advance 25
 set pad_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set hold_margin 10
+# Hold margin of the repair after the tree, on the placement estimate
+# The constraints already hold 10 ps of uncertainty. What the estimate misses is settled on extracted wires
+# by the routed repair, and what it overstates is taken out again by the recovery stage.
+set hold_margin 0
 
 # Routing
 set routing_adjustment 0.10
 
 set routed_setup_margin 5
 
-# Hold margin of the routed repair, just under zero
-# At zero or more the repair also pads every endpoint that meets hold narrowly, against coupling and
-# variation that no check of this block asks for beyond its 5% derates. On one layout that took 903
-# buffers, of which 694 left every scene at 10 ps of hold slack or more without them.
-set routed_hold_margin -0.01
+# Hold margin of the routed repair on extracted wires
+# Sign-off extracts on its own and read hold up to 1.9 ps worse than the flow's extraction, so the
+# repair keeps 5 ps to leave at least 3 ps at sign-off.
+set routed_hold_margin 5
 
 # Hold buffer recovery on the routed design
 # A hold buffer is removed only where every scene keeps this much hold slack without it. The constraints
 # already hold 10 ps of uncertainty, and the merged wire that replaces the buffer changes the delay a little.
-set recovery_hold_margin 3
+set recovery_hold_margin 6
 
 # Setup WNS that a scene may lose to the recovery before the stage stops
 set recovery_setup_loss 2

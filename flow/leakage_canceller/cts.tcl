@@ -225,7 +225,7 @@ report_clock_skew > $::env(STAGE_OUTPUT).skew.rpt
 
 # Repair setup, then hold with the macros' margin, at both corners
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

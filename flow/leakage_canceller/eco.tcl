@@ -29,7 +29,7 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 } else {
   repair_timing -setup -setup_margin $routed_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
 }
 foreach inst $standing {
   $inst setPlacementStatus LOCKED

@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(TOOL_HOOKS)
 source $::env(FLOW_DIR)/report.tcl
 
 # Count the gcell edges over the derated capacity, from the report that a route leaves when it overflows
@@ -32,10 +33,12 @@ puts $overflow "initial_route_edges [overflow_edges $congestion_report]"
 keep_report $congestion_report initial
 estimate_parasitics -global_routing
 
-# Repair setup and hold on the routed estimate, then route the changes
+# Repair setup on the routed estimate, then route the changes
+# Hold is not repaired on this estimate, which overstates the need: of the 818 buffers that such a repair
+# added to release 1.0, 446 were needed by no extracted check. Setup repair changes only the cells of
+# failing paths, since sizing every cell at once once swapped 9,232 cells to SLVT for one failing pin.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_failing_setup $setup_margin
 detailed_placement
 global_route -end_incremental
 puts $overflow "repaired_route_edges [overflow_edges $congestion_report]"

@@ -38,8 +38,8 @@ set hold_buffers {}
 foreach inst [$block getInsts] {
   if {![regexp {^hold\d+$} [$inst getName]]} continue
   set master [[$inst getMaster] getName]
-  if {![string match BUF* $master]} {
-    error "recover: [$inst getName] is a $master, not a buffer"
+  if {![regexp {^(BUF|HB)} $master]} {
+    error "recover: [$inst getName] is a $master, not a buffer or delay cell"
   }
   lappend hold_buffers [$inst getName]
 }
@@ -196,13 +196,10 @@ close $listing
 
 # Check the list before removing
 # remove_buffers strips every buffer of the design, the clock tree too, when it is given no instance.
-if {![llength $removable]} {
-  error "recover: no hold buffer can go, and remove_buffers must not run without instances"
-}
 set merged {}
 foreach name $removable {
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![regexp {^hold\d+$} $name] || ![string match BUF* [[$inst getMaster] getName]]} {
+  if {$inst eq "NULL" || ![regexp {^hold\d+$} $name] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
     error "recover: $name is no hold buffer of the design"
   }
   foreach pin {A Y} {
@@ -211,30 +208,35 @@ foreach name $removable {
 }
 set cells_before [llength [$block getInsts]]
 
-# Remove the buffers and reroute the nets they joined
-global_route -start_incremental
-remove_buffers {*}$removable
-set removed [expr {$cells_before - [llength [$block getInsts]]}]
-if {$removed != [llength $removable]} {
-  error "recover: remove_buffers took $removed instances for [llength $removable] hold buffers"
-}
-foreach name $removable {
-  if {[$block findInst $name] ne "NULL"} {
-    error "recover: $name is still in the design"
-  }
-}
+# Remove the buffers and reroute the nets they joined, unless none can go
+set removed 0
 set rerouted 0
-foreach name [lsort -unique $merged] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+if {![llength $removable]} {
+  puts "recover: no hold buffer can go, so none is removed"
+} else {
+  global_route -start_incremental
+  remove_buffers {*}$removable
+  set removed [expr {$cells_before - [llength [$block getInsts]]}]
+  if {$removed != [llength $removable]} {
+    error "recover: remove_buffers took $removed instances for [llength $removable] hold buffers"
   }
-  incr rerouted
+  foreach name $removable {
+    if {[$block findInst $name] ne "NULL"} {
+      error "recover: $name is still in the design"
+    }
+  }
+  foreach name [lsort -unique $merged] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  puts "recover: removed $removed hold buffers, rerouting $rerouted nets"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1
 }
-puts "recover: removed $removed hold buffers, rerouting $rerouted nets"
-global_route -end_incremental
-detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1
 
 # Time again, and repair any hold miss that is left
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -243,7 +245,9 @@ set names_before {}
 foreach inst [$block getInsts] {
   dict set names_before [$inst getName] 1
 }
+unset_dont_use $hold_delay_cells
 repair_routed_design $routed_setup_margin $routed_hold_margin $platform/rcx_patterns.rules
+set_dont_use $hold_delay_cells
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $names_before [$inst getName]] && [regexp {^hold\d+$} [$inst getName]]} {

@@ -60,6 +60,17 @@ set_wire_rc -clock -layer M5
 # Cells kept out of the layout
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DHL* ICG*DC* *x24*}
 
+# Repair hold with the delay cells, which the fractional sizes above bar everywhere else
+# One delay cell gives the delay of two or three small buffers in the area of one and a half. Left free,
+# they also served the other repairs and the clock tree as small buffers.
+set hold_delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+proc repair_hold {margin} {
+  global hold_delay_cells
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $hold_delay_cells
+}
+
 # Route signals and clocks on M2 to M7 once tracks exist
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal M2-M7 -clock M2-M7
