@@ -38,6 +38,10 @@ set macro_clock_gate ICGx4_ASAP7_75t_L
 set gate_skew_allowance 10
 set macro_clock_advance 25
 set pad_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# Arrival error that the gate and macro tuning leaves alone, on the tree builder's estimate
+set gate_tolerance 2.0
+
 # Hold margin of the repair after the tree, on the placement estimate
 # The constraints already hold 10 ps of uncertainty. What the estimate misses is settled on extracted wires
 # by the routed repair, and what it overstates is taken out again by the recovery stage.

@@ -96,118 +96,230 @@ proc move_clock_pin {pin net} {
   estimate_parasitics -placement
 }
 
-# Clock a gate near a target before the tree's own arrival
-# The gate climbs the tree until what it clocks comes early. It then takes whichever comes nearer the
-# target: the last level that was late, or the early level through a pad buffer. The pad stands halfway
-# between the gate and the tree buffer of the early level, so that the trunk net carries only half the wire
-# and the pads of several gates do not crowd one supply rail.
-proc advance_gate {gate probe target} {
-  global pad_buffers
+# Mean latest rising arrival of a list of pins
+proc mean_arrival {probes} {
+  set total 0.0
+  foreach probe $probes {
+    set total [expr {$total + [get_property $probe arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $probes]}]
+}
+
+# Clock a gate as near a target as the tree's levels and one pad buffer allow
+# Each level from the gate's own net up to four levels higher is tried alone, and the two latest levels
+# that come early are tried again through a pad of each size at a tenth and at 40% of the way from their
+# tree buffer to the gate. A pad near its tree buffer adds little wire to the trunk, which clocks many
+# registers. The nearest wins, and a pad only where it comes more than a picosecond nearer.
+proc tune_gate {gate probes target} {
+  global pad_buffers gate_tolerance
   set block [ord::get_db_block]
   set clock_pin [$gate findITerm CLK]
-  set net [$clock_pin getNet]
-  set start [get_property $probe arrival_max_rise]
-  set arrival $start
-  set late_net $net
-  set late_arrival $arrival
-  for {set level 0} {$level < 4 && $arrival > $target} {incr level} {
-    set parent [parent_net $net]
-    if {$parent eq "NULL"} break
-    set late_net $net
-    set late_arrival $arrival
-    move_clock_pin $clock_pin $parent
-    set net $parent
-    set arrival [get_property $probe arrival_max_rise]
+  set start [mean_arrival $probes]
+
+  # Take out the pad of an earlier round
+  set old_pad [$block findInst "[$gate getName]_pad"]
+  if {$old_pad ne "NULL" && abs($start - $target) > $gate_tolerance} {
+    set padded [[$old_pad findITerm Y] getNet]
+    move_clock_pin $clock_pin [[$old_pad findITerm A] getNet]
+    odb::dbInst_destroy $old_pad
+    odb::dbNet_destroy $padded
+    set start [mean_arrival $probes]
   }
-  if {$arrival > $target} {
-    puts [format "cts: %s clocked at %.1f ps, then %.1f ps, target %.1f ps, no level earlier" [get_full_name $probe] $start $arrival $target]
-    return
+  set start_net [$clock_pin getNet]
+  if {abs($start - $target) <= $gate_tolerance} {
+    puts [format "cts: %s clocked at %.1f ps, left on [$start_net getName], target %.1f ps" [$gate getName] $start $target]
+    return [expr {$start - $target}]
   }
 
-  # Try each pad size on the early level, halfway from its tree buffer to the gate
-  lassign [$gate getLocation] x y
+  # Tree levels above the gate
+  set levels [list $start_net]
+  for {set net $start_net} {[llength $levels] < 5} {} {
+    set net [parent_net $net]
+    if {$net eq "NULL"} break
+    lappend levels $net
+  }
+
+  # Each level alone
+  set best_net $start_net
+  set best_gap [expr {abs($start - $target)}]
+  set early {}
+  foreach net $levels {
+    move_clock_pin $clock_pin $net
+    set arrival [mean_arrival $probes]
+    if {abs($arrival - $target) < $best_gap} {
+      set best_net $net
+      set best_gap [expr {abs($arrival - $target)}]
+    }
+    if {$arrival < $target} { lappend early $net }
+  }
+
+  # Each early level through a pad
+  set best_pad ""
+  set pad_gap $best_gap
+  lassign [$gate getLocation] gate_x gate_y
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $pad_buffers 0]] "[$gate getName]_pad"]
+  set padded [odb::dbNet_create $block "[$gate getName]_pad_net"]
+  [$pad findITerm Y] connect $padded
+  $pad setPlacementStatus PLACED
+  move_clock_pin $clock_pin $padded
+  foreach net [lrange $early 0 1] {
+    set driver_x $gate_x
+    set driver_y $gate_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] driver_x driver_y
+      }
+    }
+    [$pad findITerm A] disconnect
+    [$pad findITerm A] connect $net
+    foreach share {0.1 0.4} {
+      set x [expr {round($driver_x + $share * ($gate_x - $driver_x))}]
+      set y [expr {round($driver_y + $share * ($gate_y - $driver_y))}]
+      $pad setLocation $x $y
+      foreach master $pad_buffers {
+        replace_cell [get_cells [$pad getName]] $master
+        estimate_parasitics -placement
+        set gap [expr {abs([mean_arrival $probes] - $target)}]
+        if {$gap < $pad_gap} {
+          set best_pad [list $net $x $y $master]
+          set pad_gap $gap
+        }
+      }
+    }
+  }
+
+  # Keep the nearest, with a pad only where it gains more than a picosecond
+  if {$best_pad ne "" && $pad_gap < $best_gap - 1.0} {
+    lassign $best_pad net x y master
+    [$pad findITerm A] disconnect
+    [$pad findITerm A] connect $net
+    $pad setLocation $x $y
+    replace_cell [get_cells [$pad getName]] $master
+    estimate_parasitics -placement
+    set how "pad $master on [$net getName]"
+  } else {
+    move_clock_pin $clock_pin $best_net
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $padded
+    set how "on [$best_net getName]"
+  }
+  set arrival [mean_arrival $probes]
+  puts [format "cts: %s clocked at %.1f ps, then %.1f ps %s, target %.1f ps" [$gate getName] $start $arrival $how $target]
+  return [expr {$arrival - $target}]
+}
+
+# Move and size a gate's pad along the line from its tree buffer to the gate, its level kept
+# Later rounds use this, since a new level or pad for one macro would move the others on that trunk.
+proc retune_pad {gate probes target} {
+  global pad_buffers gate_tolerance
+  set block [ord::get_db_block]
+  set pad [$block findInst "[$gate getName]_pad"]
+  set start [mean_arrival $probes]
+  if {$pad eq "NULL" || abs($start - $target) <= $gate_tolerance} {
+    return [expr {$start - $target}]
+  }
+  set net [[$pad findITerm A] getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  set driver_x $gate_x
+  set driver_y $gate_y
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       lassign [[$iterm getInst] getLocation] driver_x driver_y
-      set x [expr {($x + $driver_x) / 2}]
-      set y [expr {($y + $driver_y) / 2}]
     }
   }
-  set pad [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $pad_buffers 0]] "[$gate getName]_pad"]
-  set padded [odb::dbNet_create $block "[$gate getName]_pad_net"]
-  [$pad findITerm A] connect $net
-  [$pad findITerm Y] connect $padded
-  $pad setLocation $x $y
-  $pad setPlacementStatus PLACED
-  set best ""
-  set best_gap [expr {abs($late_arrival - $target)}]
-  move_clock_pin $clock_pin $padded
-  foreach master $pad_buffers {
-    replace_cell [get_cells [$pad getName]] $master
-    estimate_parasitics -placement
-    set gap [expr {abs([get_property $probe arrival_max_rise] - $target)}]
-    if {$gap < $best_gap} {
-      set best $master
-      set best_gap $gap
+  set best [list [$pad getLocation] [[$pad getMaster] getName]]
+  set best_gap [expr {abs($start - $target)}]
+  foreach share {0.1 0.25 0.4 0.55 0.7} {
+    $pad setLocation [expr {round($driver_x + $share * ($gate_x - $driver_x))}] [expr {round($driver_y + $share * ($gate_y - $driver_y))}]
+    foreach master $pad_buffers {
+      replace_cell [get_cells [$pad getName]] $master
+      estimate_parasitics -placement
+      set gap [expr {abs([mean_arrival $probes] - $target)}]
+      if {$gap < $best_gap} {
+        set best [list [$pad getLocation] $master]
+        set best_gap $gap
+      }
     }
   }
-
-  # Keep the best pad, or go back to the late level without one
-  if {$best eq ""} {
-    move_clock_pin $clock_pin $late_net
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $padded
-    set best none
-  } else {
-    replace_cell [get_cells [$pad getName]] $best
-    estimate_parasitics -placement
-  }
-  puts [format "cts: %s clocked at %.1f ps, then %.1f ps with pad %s on %s, target %.1f ps" [get_full_name $probe] $start \
-    [get_property $probe arrival_max_rise] $best [[$clock_pin getNet] getName] $target]
+  lassign $best location master
+  $pad setLocation {*}$location
+  replace_cell [get_cells [$pad getName]] $master
+  estimate_parasitics -placement
+  set arrival [mean_arrival $probes]
+  puts [format "cts: %s clocked at %.1f ps, then %.1f ps with pad %s moved, target %.1f ps" [$gate getName] $start $arrival $master $target]
+  return [expr {$arrival - $target}]
 }
 
-# First register clock pin behind a gate, through the tree's buffers
-proc gated_register {gate} {
+# Remove tree buffers that drive nothing, as a gate that climbed the tree can leave its old leaf
+proc remove_idle_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# Register clock pins behind a gate, through the tree's buffers
+proc gated_registers {gate} {
+  set found {}
   set queue [list [[$gate findITerm GCLK] getNet]]
-  for {set hops 0} {[llength $queue] && $hops < 64} {incr hops} {
+  while {[llength $queue]} {
     set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        return [get_pins [$inst getName]/CLK]
-      }
-      if {[regexp {^(BUF|CKINV|INV)} $master]} {
+        lappend found [get_pins [$inst getName]/CLK]
+      } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
   }
-  return ""
+  return $found
 }
 
-# Move each gate up the tree until what it clocks meets the registers' mean arrival
-# A gate's own delay, and the buffer that the tree builds behind it, would otherwise clock its macro or
-# register group about one tree level after the other registers.
-set arrivals [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"] { get_property $pin arrival_max_rise }]
-set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-# Clock each macro a set time before the registers' mean
-# The macros need 50 ps of hold at every input, and their reads take 218 ps, so an early macro clock
-# serves hold at the inputs and setup from the outputs.
-set macro_gate_names {}
-foreach entry $macro_gates {
-  lassign $entry gate macro
-  set probe [get_pins [$macro getName]/clk]
-  set target [expr {$register_mean - $macro_clock_advance}]
-  advance_gate $gate $probe $target
-  lappend macro_gate_names [$gate getName]
+# Clock the register gates near the registers' mean arrival
+# A gate's own delay, and the buffers that the tree builds behind it, would otherwise clock its group
+# a tree level after the other registers. The gates of a lane's word, partial-product and product
+# stages are clocked at the mean itself, so that the multiply stages between them see no skew. Every
+# other gate only climbs the tree while its group comes more than an allowance late.
+set register_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"]
+set core_clocks {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  dict set core_clocks [get_full_name $pin] 1
 }
+set register_clocks [lmap pin $register_clocks { expr {[dict exists $core_clocks [get_full_name $pin]] ? $pin : [continue]} }]
+set register_mean [mean_arrival $register_clocks]
+set macro_gate_names [lmap entry $macro_gates { [lindex $entry 0] getName }]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $macro_gate_names} continue
-  set probe [gated_register $inst]
-  if {$probe eq ""} continue
-  raise_gate $inst $probe [expr {$register_mean + $gate_skew_allowance}]
+  set probes [gated_registers $inst]
+  if {![llength $probes] || ![dict exists $core_clocks [get_full_name [lindex $probes 0]]]} continue
+  if {[regexp {u_lane\.u_gate_(word|partial|product)\.} [$inst getName]]} {
+    tune_gate $inst $probes $register_mean
+  } else {
+    raise_gate $inst [lindex $probes 0] [expr {$register_mean + $gate_skew_allowance}]
+  }
 }
+detailed_placement
+estimate_parasitics -placement
 
 # Even out the tree again under the gates' new places
 balance_clock_tree $cts_max_skew
@@ -216,6 +328,41 @@ balance_clock_tree $cts_max_skew
 restitch_scan_chains
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
+
+# Clock each macro a set time before the registers' mean, on the finished tree
+# The macros need 50 ps of hold at every input, and their reads take 218 ps, so an early macro clock
+# serves hold at the inputs and setup from the outputs.
+# The pads load the trunk nets and so move the registers' mean a little: tune again until it stays.
+estimate_parasitics -placement
+set register_mean [mean_arrival $register_clocks]
+for {set round 1} {$round <= 4} {incr round} {
+  set macro_target [expr {$register_mean - $macro_clock_advance}]
+  foreach entry $macro_gates {
+    lassign $entry gate macro
+    if {$round == 1} {
+      tune_gate $gate [get_pins [$macro getName]/clk] $macro_target
+    } elseif {abs([retune_pad $gate [get_pins [$macro getName]/clk] $macro_target]) > $gate_tolerance + 1.0} {
+      tune_gate $gate [get_pins [$macro getName]/clk] $macro_target
+    }
+  }
+  set moved [expr {[mean_arrival $register_clocks] - $register_mean}]
+  set register_mean [expr {$register_mean + $moved}]
+  set worst 0.0
+  foreach entry $macro_gates {
+    set error [expr {[get_property [get_pins [[lindex $entry 1] getName]/clk] arrival_max_rise] - $register_mean + $macro_clock_advance}]
+    set worst [expr {max($worst, abs($error))}]
+  }
+  puts [format "cts: macro round %d moved the registers' mean by %.1f ps, worst macro %.1f ps off" $round $moved $worst]
+  if {$worst <= $gate_tolerance + 1.0} break
+}
+puts "cts: removed [remove_idle_clock_buffers] idle clock buffers"
+estimate_parasitics -placement
+set register_mean [mean_arrival $register_clocks]
+foreach entry $macro_gates {
+  lassign $entry gate macro
+  puts [format "cts: macro %s clocked %.1f ps before the registers' mean of %.1f ps" [$macro getName] \
+    [expr {$register_mean - [get_property [get_pins [$macro getName]/clk] arrival_max_rise]}] $register_mean]
+}
 
 # Time with the built tree and the budgets from its mean arrival
 set ::clock_tree_built 1
