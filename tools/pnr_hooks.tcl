@@ -11,9 +11,15 @@ proc repair_failing_setup {setup_margin} {
 }
 
 # Repair setup and hold on the routed design from extracted wires, and route the changes
-proc repair_routed_design {setup_margin hold_margin rules} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+# Hold repair pads only the ends under the hold margin. With recover set, the first round also gives
+# setup slack beyond the margin and 1% of the period back for area and power.
+proc repair_routed_design {setup_margin hold_margin rules {recover 0}} {
+  set options [list -setup_margin $setup_margin -hold_margin $hold_margin -hold_args -hold_missed_only \
+    -extract_args [list -ext_model_file $rules]]
+  if {$recover} {
+    lappend options -recover
+  }
+  repair_routed_timing {*}$options
 }
 
 # Check that every routed net is connected
