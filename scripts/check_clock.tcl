@@ -115,6 +115,17 @@ foreach clock [get_clocks *] {
     incr faults
   }
 
+  # Report how far ahead of the registers' mean the macros are clocked
+  if {$name eq "clk"} {
+    set register_values [lmap pin $pins { expr {[dict exists $latencies [get_full_name $pin]] ? [dict get $latencies [get_full_name $pin]] : [continue]} }]
+    set register_mean [expr {[tcl::mathop::+ {*}$register_values] / [llength $register_values]}]
+    set offsets [lmap pin $macro_pins { expr {$register_mean - [dict get $latencies [get_full_name $pin]]} }]
+    if {[llength $offsets]} {
+      puts [format "clock check: %d macros clocked %.1f to %.1f ps before the registers' mean of %.1f ps" \
+        [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $register_mean]
+    }
+  }
+
   # Port registers stay near the mean arrival
   if {$name eq "clk" && $mode eq "func"} {
     set port_pins {}
