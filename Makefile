@@ -169,7 +169,7 @@ signoff-early: $(BUILD)/place.odb
 SIGNOFF_FLAGS ?=
 signoff: views checks check-models project-checks test-lanes4
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) check-handoff test-handoff hold-report test-hold-report worst-paths test-units
+	$(MAKE) check-handoff test-handoff hold-report test-hold-report worst-paths test-units clock-report test-clock-report test-recover
 
 # Project checks of simulation and equivalence, the testbench at LANES = 4, hold-fix cells, units and the clock network
 include tests/checks.mk
