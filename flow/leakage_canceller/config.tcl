@@ -34,7 +34,14 @@ set scan_enable_fanout 48
 
 # Clock tree
 set cts_max_skew 40
+
+# Slew aim at the register clock pins and sinks per leaf, on the tree builder's estimate at SS
+# With the builder's own aim the tree took 494 buffers, 137 of them BUFx12f, and 2.36 mW. This aim gives
+# 488 buffers, 60 of them BUFx12f, and 2.15 mW, within the 60 ps clock slew limit at TT.
+set cts_max_slew 55
+set cts_cluster_size 30
 set macro_clock_gate ICGx4_ASAP7_75t_L
+set macro_gate_sizes {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set gate_skew_allowance 10
 set macro_clock_advance 25
 set pad_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
@@ -54,12 +61,13 @@ set routed_setup_margin 5
 
 # Hold margin of the routed repair on extracted wires
 # Sign-off extracts on its own and read hold up to 1.9 ps worse than the flow's extraction, so the
-# repair keeps 5 ps to leave at least 3 ps at sign-off.
+# repair keeps 5 ps to leave at least 3 ps at sign-off. The macro inputs get more (see setup.tcl).
 set routed_hold_margin 5
+set macro_hold_allowance 6
 
 # Hold buffer recovery on the routed design
-# A hold buffer is removed only where every scene keeps this much hold slack without it. The constraints
-# already hold 10 ps of uncertainty, and the merged wire that replaces the buffer changes the delay a little.
+# A hold buffer is removed only where every scene keeps this much hold slack without it, 1 ps above the
+# routed repair's margin, since the merged wire that replaces the buffer changes the delay a little.
 set recovery_hold_margin 6
 
 # Setup WNS that a scene may lose to the recovery before the stage stops

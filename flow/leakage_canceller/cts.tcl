@@ -24,7 +24,7 @@ puts "cts: detached [llength $macro_clocks] macro clock pins"
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L \
-  -max_skew $cts_max_skew \
+  -max_skew $cts_max_skew -max_slew $cts_max_slew -sink_clustering_size $cts_cluster_size \
   -apply_ndr half
 
 # Reconnect the macros to the register tree behind their gates
@@ -80,12 +80,21 @@ proc raise_gate {gate probe target} {
 }
 
 # Net that drives the clock tree buffer ahead of a net, or NULL at the root
+# Neither the clock port's net nor the root buffer's is a level. A pad on the port's net would load the
+# port's driver. One on the root net drove 120 um of wire to a macro's gate, whose estimate came out 45 ps
+# too slow against the routed layout.
 proc parent_net {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set input [[$iterm getInst] findITerm A]
-      if {$input ne "NULL"} { return [$input getNet] }
+    if {![$iterm isOutputSignal]} continue
+    set input [[$iterm getInst] findITerm A]
+    if {$input eq "NULL" || [llength [[$input getNet] getBTerms]]} { return NULL }
+    set parent [$input getNet]
+    foreach driver [$parent getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set root_input [[$driver getInst] findITerm A]
+      if {$root_input eq "NULL" || [llength [[$root_input getNet] getBTerms]]} { return NULL }
     }
+    return $parent
   }
   return NULL
 }
@@ -250,6 +259,29 @@ proc retune_pad {gate probes target} {
   return [expr {$arrival - $target}]
 }
 
+# Size a macro's gate to trim what the tree levels and pads leave
+# The smallest pad adds about 15 ps, so a macro can stay up to that far early on a level of its own.
+proc trim_gate {gate probes target} {
+  global macro_gate_sizes
+  set start [mean_arrival $probes]
+  set best [[$gate getMaster] getName]
+  set best_gap [expr {abs($start - $target)}]
+  foreach master $macro_gate_sizes {
+    replace_cell [get_cells [$gate getName]] $master
+    estimate_parasitics -placement
+    set gap [expr {abs([mean_arrival $probes] - $target)}]
+    if {$gap < $best_gap - 0.5} {
+      set best $master
+      set best_gap $gap
+    }
+  }
+  replace_cell [get_cells [$gate getName]] $best
+  estimate_parasitics -placement
+  set arrival [mean_arrival $probes]
+  puts [format "cts: %s clocked at %.1f ps, then %.1f ps as %s, target %.1f ps" [$gate getName] $start $arrival $best $target]
+  return [expr {$arrival - $target}]
+}
+
 # Remove tree buffers that drive nothing, as a gate that climbed the tree can leave its old leaf
 proc remove_idle_clock_buffers {} {
   set block [ord::get_db_block]
@@ -354,6 +386,13 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   puts [format "cts: macro round %d moved the registers' mean by %.1f ps, worst macro %.1f ps off" $round $moved $worst]
   if {$worst <= $gate_tolerance + 1.0} break
+}
+foreach entry $macro_gates {
+  lassign $entry gate macro
+  set probe [get_pins [$macro getName]/clk]
+  if {abs([get_property $probe arrival_max_rise] - $register_mean + $macro_clock_advance) > $gate_tolerance} {
+    trim_gate $gate $probe [expr {$register_mean - $macro_clock_advance}]
+  }
 }
 puts "cts: removed [remove_idle_clock_buffers] idle clock buffers"
 estimate_parasitics -placement

@@ -30,6 +30,7 @@ proc scene_slacks {scenes} {
 # Time the routed design
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_constraints
+add_macro_hold_allowance
 set slacks_before [scene_slacks $scenes]
 
 # Find the hold buffers

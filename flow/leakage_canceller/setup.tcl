@@ -102,3 +102,16 @@ proc read_constraints {} {
 if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
   read_constraints
 }
+
+# Repair hold at the macros' inputs with more in hand than the constraints ask, on extracted wires
+# Sign-off's extraction read hold there up to 5.3 ps worse than the flow's, behind the long wire from a
+# trunk net to each macro's gate, where other ends differed by under 2 ps.
+proc add_macro_hold_allowance {} {
+  global macro_hold_allowance
+  set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {10 + $macro_hold_allowance}] $macro_clocks
+  }
+  set_mode func
+}
