@@ -6,7 +6,7 @@ of run record Closure at the cause found 1,589 of them needed by no
 extracted check (848 only for the 10 ps repair margin, 741 for nothing).
 Most came from the repair on global-route wires, whose wire estimate is
 pessimistic for hold. This run adds the stage ``recover`` between routing
-and the final stage (commit 8a4200a) and runs it on the release routed
+and the final stage (commit 83f605b) and runs it on the release routed
 database, which the flow rebuilt byte for byte from this commit.
 
 Method

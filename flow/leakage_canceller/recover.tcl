@@ -207,17 +207,32 @@ foreach name $removable {
     lappend merged [[[$inst findITerm $pin] getNet] getName]
   }
 }
-set cells_before [llength [$block getInsts]]
 
-# Remove the buffers and reroute the nets they joined, unless none can go
+# Repair slew on the extracted wires with the test and scan controls free
+# Under case analysis their fanout carries no transition, so the timer checks no slew there, while
+# sign-off does: an inverter of test_mode driving 90 um of wire ended at 344 ps against 320 ps.
+set cells_before_repair {}
+foreach inst [$block getInsts] {
+  dict set cells_before_repair [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+set_mode func
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_mode shift
+unset_case_analysis [get_ports test_mode]
+set_mode func
+repair_design -slew_margin $slew_margin
+read_constraints
+add_macro_hold_allowance
+
+# Remove the buffers, unless none can go
 set removed 0
-set rerouted 0
 if {![llength $removable]} {
   puts "recover: no hold buffer can go, so none is removed"
 } else {
-  global_route -start_incremental
+  set in_design [llength [$block getInsts]]
   remove_buffers {*}$removable
-  set removed [expr {$cells_before - [llength [$block getInsts]]}]
+  set removed [expr {$in_design - [llength [$block getInsts]]}]
   if {$removed != [llength $removable]} {
     error "recover: remove_buffers took $removed instances for [llength $removable] hold buffers"
   }
@@ -226,18 +241,34 @@ if {![llength $removable]} {
       error "recover: $name is still in the design"
     }
   }
-  foreach name [lsort -unique $merged] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-  puts "recover: removed $removed hold buffers, rerouting $rerouted nets"
-  global_route -end_incremental
-  detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1
 }
+detailed_placement
+
+# Reroute the nets that the buffers joined and those of new, resized or moved cells
+set touched [lsort -unique $merged]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before_repair $name] &&
+      [dict get $cells_before_repair $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched [$net getName]
+    }
+  }
+}
+set rerouted 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "recover: removed $removed hold buffers, rerouting $rerouted nets"
+global_route -end_incremental
+detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1
 
 # Time again, and repair any hold miss that is left
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
