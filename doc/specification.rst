@@ -447,7 +447,7 @@ The PRACH pins on the west edge and the ``m_clean`` pins on the east edge altern
 Clock tree and power grid
 -------------------------
 
-The clock enters at the north centre. The tree builder builds the whole tree over the clock gates, bounded by a skew setting of 40 ps, with clock wires estimated on M5 and a non-default rule on the trunk. It aims at 55 ps of slew at the register clock pins at SS and at most 30 sinks a leaf. With its own aim it chose 137 ``BUFx12f`` among 494 buffers, and the tree took 2.36 mW on the workload, where this aim gives 488 buffers, 60 of them ``BUFx12f``, and about 2.15 mW. The macros' clock pins (behind their gates) are detached before the tree is built and joined again afterwards. Each macro's gate is then resized to ``ICGx4`` and moved beside the macro. The plan allows 330 ps of insertion and 40 ps of skew against the limits of 380 ps and 60 ps, which cover the macros' clock pins as well as the registers'. The port registers on both short edges are ungated and so sit at the mean arrival.
+The clock enters at the north centre. The tree builder builds the whole tree over the clock gates, bounded by a skew setting of 40 ps, with clock wires estimated on M5 and a non-default rule on the trunk. The macros' clock pins (behind their gates) are detached before the tree is built and joined again afterwards. Each macro's gate is then resized to ``ICGx4`` and moved beside the macro. The plan allows 330 ps of insertion and 40 ps of skew against the limits of 380 ps and 60 ps, which cover the macros' clock pins as well as the registers'. The port registers on both short edges are ungated and so sit at the mean arrival.
 
 The gates of each lane's word, partial-product and product stages are clocked at the registers' mean arrival, so that the multiply stages between them see no skew. Each takes whichever comes nearest the mean on the tree builder's estimate: its own tree level, one of the four levels above it, or one of the two latest early levels through a pad buffer of chosen size. Every other register gate only moves up the tree until what it clocks comes within 10 ps after the mean. A tree buffer that a moved gate leaves driving nothing is removed.
 

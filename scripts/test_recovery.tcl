@@ -21,6 +21,8 @@ expect clean [recovery_failures $before {func_slow {5.8 13.8} func_fast {158.2 3
 expect hold_miss [llength [recovery_failures $before {func_slow {5.8 13.8} func_fast {158.2 -0.1}} 2 0 0]] 1
 expect setup_loss [llength [recovery_failures $before {func_slow {4.2 13.8} func_fast {158.2 3.3}} 2 0 0]] 1
 expect setup_within [llength [recovery_failures $before {func_slow {4.4 13.8} func_fast {158.2 3.3}} 2 0 0]] 0
+expect setup_loss_ample [llength [recovery_failures $before {func_slow {5.8 13.8} func_fast {150.0 3.3}} 2 0 0]] 0
+expect setup_loss_below_floor [llength [recovery_failures {func_slow {55.0 13.8}} {func_slow {49.0 13.8}} 2 0 0]] 1
 expect router_violation [llength [recovery_failures $before {func_slow {5.8 13.8} func_fast {158.2 3.3}} 2 1 0]] 1
 expect wiring_fault [llength [recovery_failures $before {func_slow {5.8 13.8} func_fast {158.2 3.3}} 2 0 1]] 1
 

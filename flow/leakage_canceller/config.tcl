@@ -34,12 +34,6 @@ set scan_enable_fanout 48
 
 # Clock tree
 set cts_max_skew 40
-
-# Slew aim at the register clock pins and sinks per leaf, on the tree builder's estimate at SS
-# With the builder's own aim the tree took 494 buffers, 137 of them BUFx12f, and 2.36 mW. This aim gives
-# 488 buffers, 60 of them BUFx12f, and 2.15 mW, within the 60 ps clock slew limit at TT.
-set cts_max_slew 55
-set cts_cluster_size 30
 set macro_clock_gate ICGx4_ASAP7_75t_L
 set macro_gate_sizes {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set gate_skew_allowance 10

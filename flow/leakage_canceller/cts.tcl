@@ -24,7 +24,7 @@ puts "cts: detached [llength $macro_clocks] macro clock pins"
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L \
-  -max_skew $cts_max_skew -max_slew $cts_max_slew -sink_clustering_size $cts_cluster_size \
+  -max_skew $cts_max_skew \
   -apply_ndr half
 
 # Reconnect the macros to the register tree behind their gates

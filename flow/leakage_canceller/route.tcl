@@ -11,9 +11,9 @@ detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_constraints
 add_macro_hold_allowance
-unset_dont_use $hold_delay_cells
+hold_repair_begin
 repair_routed_design $routed_setup_margin $routed_hold_margin $platform/rcx_patterns.rules
-set_dont_use $hold_delay_cells
+hold_repair_end
 check_routed_wiring
 report_stage $::env(STAGE_OUTPUT)
 

@@ -66,9 +66,39 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DFF*_ASAP7_75t
 set hold_delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 proc repair_hold {margin} {
   global hold_delay_cells
-  unset_dont_use $hold_delay_cells
+  hold_repair_begin
   repair_timing -hold -hold_margin $margin
+  hold_repair_end
+}
+
+# Free the delay cells and hold the port buffers and port nets for a hold repair, and undo it after
+# Left free, the repair turned 82 of the port buffers into delay cells, whose rising and falling
+# edges differ, and the timing models of the stream control inputs then missed flat timing by 6 ps.
+proc port_buffers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk pclk}} continue
+    lappend found [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend found [get_cells [$inst getName]]
+      }
+    }
+  }
+  return $found
+}
+proc hold_repair_begin {} {
+  global hold_delay_cells held_port_buffers
+  set held_port_buffers [port_buffers]
+  set_dont_touch $held_port_buffers
+  unset_dont_use $hold_delay_cells
+}
+proc hold_repair_end {} {
+  global hold_delay_cells held_port_buffers
   set_dont_use $hold_delay_cells
+  unset_dont_touch $held_port_buffers
 }
 
 # Route signals and clocks on M2 to M7 once tracks exist
