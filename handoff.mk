@@ -135,7 +135,7 @@ MODEL_FLAT := $(foreach corner,$(VIEW_CORNERS),$(MODEL_WORK)/$(corner).flat.txt)
 check-models: $(VIEW_MODELS) $(MODEL_FLAT)
 	@status=0; for corner in $(VIEW_CORNERS); do \
 	  $(PYTHON) scripts/check_models.py --corner $$corner --model $(VIEWS)/$(DESIGN)_$$corner.lib \
-	    --flat $(MODEL_WORK)/$$corner.flat.txt || status=1; \
+	    --flat $(MODEL_WORK)/$$corner.flat.txt --pending signoff/pending || status=1; \
 	done; exit $$status
 
 # The comparison must fail on a model with one arc spoiled
