@@ -478,9 +478,9 @@ def trace_back(design, net, limit=256):
 
 
 def read_margin(path):
-    match = re.search(r"^\s*set\s+hold_margin\s+(\S+)", open(need_file(path)).read(), re.M)
+    match = re.search(r"^\s*set\s+recovery_hold_margin\s+(\S+)", open(need_file(path)).read(), re.M)
     if not match:
-        fail(f"{path} sets no hold_margin")
+        fail(f"{path} sets no recovery_hold_margin")
     return float(match.group(1))
 
 
@@ -822,7 +822,7 @@ def main():
     parser.add_argument("--spef", required=True, help="named in the report, read by the timing runs")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--design", required=True, help="design.json with the RTL file list")
-    parser.add_argument("--flow-config", required=True, help="flow settings that give the repair's hold margin")
+    parser.add_argument("--flow-config", required=True, help="flow settings that give the recovery stage's hold margin")
     parser.add_argument("--synchronizers", nargs="+", default=["synchronizer", "reset_synchronizer"])
     parser.add_argument("--hold-pattern", default=r"^hold\d+$")
     parser.add_argument("--scenes", nargs="+", required=True, help="timing dumps of scripts/hold_slack.tcl")
@@ -931,7 +931,7 @@ def main():
         "or a small driver faces a long wire, as at the macro inputs.",
         "",
         "A cell is needed in each scene where that slack is negative, and is counted under the scene of least "
-        f"slack. A cell needed in no scene is counted under margin when its least slack is below the repair's "
+        f"slack. A cell needed in no scene is counted under margin when its least slack is below the recovery stage's "
         f"hold margin of {margin:g} ps, and under none otherwise. Its endpoint is that of its least slack, and "
         "it counts once, in that endpoint's class. It is mixed when the paths that needed it end in more than "
         "one class. Port registers are found as the clock check finds them, within "

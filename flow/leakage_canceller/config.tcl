@@ -51,7 +51,10 @@ set hold_margin 0
 # Routing
 set routing_adjustment 0.10
 
-set routed_setup_margin 5
+# Setup margin of the routed repair on extracted wires
+# At 5 ps and at 10 ps sign-off read +12.5 ps and +12.4 ps at SS, on a macro address path whose
+# input carries a delay cell for hold, against the +12.6 ps of release 1.0.
+set routed_setup_margin 15
 
 # Hold margin of the routed repair on extracted wires
 # Sign-off extracts on its own and read hold up to 1.9 ps worse than the flow's extraction, so the
