@@ -3,7 +3,7 @@ Integration notes
 
 The leakage canceller is a hard ASAP7 block that the chip places eight times, one instance for each group of 16 receive antennas, between the PRACH FFT and the preamble correlator. Each instance has its own ``clk`` (1474.56 MHz) and ``pclk`` (100 MHz) pins, its own two resets and 16 scan chains, and takes its supply from the chip's M8 grid through its M7 straps. Its ports and registers, and the outcome of every request, are given in the leakage canceller interface specification.
 
-Layout and timing figures in these notes come from the release run (run record Release 1.0), which rebuilt the block from a clean clone and passed sign-off.
+Layout and timing figures in these notes come from the release 1.1 run (run record Release 1.1), which rebuilt the block from a clean clone and passed sign-off. The sign-off's port register figure is its worst over the corners.
 
 Hand-off package
 ----------------
@@ -37,7 +37,7 @@ Hand-off package
    * - manifest
      - size and SHA-256 of every view, and the commit that they were built from
 
-The Liberty models were compared with full timing of the same layout (``make check-models``). Every one of the 964 arcs a corner was within 3% or 5 ps, the worst by 1.08 ps (a hold arc of ``s_prach_tuser[4]`` at SS).
+The Liberty models were compared with full timing of the same layout (``make check-models``). At TT and FF every one of the 964 arcs a corner was within 3% or 5 ps. At SS four arcs lie above flat timing by more than 5 ps: the hold arcs of ``s_prach_tvalid`` by 5.1 and 6.0 ps and the rising setup arcs of ``s_pusch_tvalid`` and ``s_pusch_tlast`` by 5.8 ps. They are pessimistic, so a chip timed with the models sees those inputs a little tighter than they are. The cause is not known, and the three inputs stand on the project's list of open items.
 
 ``make check-handoff`` replays the hand-off SDC of both modes in OpenSTA on the final netlist. On the sign-off's own parasitics it gives the sign-off's worst slacks within 0.25 ps. The SPEF views come from the flow's extraction, which differs from the sign-off's, and with them the worst ``func`` setup slack at SS is +6.5 ps instead of +12.6 ps, and the worst hold slack at FF +10.3 ps instead of +9.2 ps.
 
@@ -69,7 +69,7 @@ The block is 240.976 x 96.390 um, long side east-west. The core begins 1.080 um 
    * - APB, with ``pclk`` and ``presetn``
      - north
      - M5, M7
-     - 87.612 to 119.340
+     - 97.548 to 119.724
    * - ``clk``
      - north
      - M7
@@ -77,7 +77,7 @@ The block is 240.976 x 96.390 um, long side east-west. The core begins 1.080 um 
    * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - north
      - M5, M7
-     - 121.692 to 134.652
+     - 121.308 to 130.620
 
 Offsets are pin centres, counted from the south end of the west and east edges and from the west end of the north edge. Every pin sits on the die boundary. The layers take turns along an edge, except for the PUSCH pins, which are all on M4 at a 0.240 um pitch. The PRACH and ``m_clean`` pins are at least 0.384 um apart, with wider gaps at the M6 supply straps. Bits 63 to 42 of ``s_pusch_tdata`` are reserved and ignored, as are ``paddr[1:0]``, so you can tie them. These pins connect to nothing inside.
 
@@ -103,54 +103,54 @@ The balancing point of the core clock is the ``clk`` pin at the north centre. On
      - mean (ps)
    * - SS
      - sign-off
-     - 215.4 to 257.4
-     - 236.2
-     - 42.0
-     - 9.3
-     - 103.3 to 105.0
-     - 104.1
+     - 234.0 to 264.5
+     - 247.5
+     - 30.4
+     - 15.4
+     - 80.9 to 82.2
+     - 81.5
    * - SS
      - clock check
-     - 202.1 to 259.2
-     - 243.1
-     - 57.1
-     - 9.2
-     - 104.7 to 109.5
-     - 108.2
+     - 219.1 to 268.0
+     - 252.4
+     - 48.8
+     - 9.7
+     - 78.7 to 87.0
+     - 86.2
    * - TT
      - sign-off
-     - 160.2 to 189.6
-     - 174.2
-     - 29.4
-     - 8.6
-     - 74.0 to 77.3
-     - 76.2
+     - 172.9 to 198.1
+     - 183.6
+     - 25.3
+     - within 15.4
+     - 57.4 to 60.9
+     - 59.8
    * - TT
      - clock check
-     - 146.9 to 192.2
-     - 178.4
-     - 45.3
-     - 7.9
-     - 75.0 to 80.1
-     - 78.8
+     - 157.8 to 199.8
+     - 186.3
+     - 42.1
+     - 5.7
+     - 57.3 to 64.0
+     - 62.9
    * - FF
      - sign-off
-     - 129.8 to 155.4
-     - 140.0
-     - 25.6
-     - 8.3
-     - 57.6 to 62.0
-     - 60.7
+     - 137.2 to 160.8
+     - 147.9
+     - 23.6
+     - within 15.4
+     - 44.4 to 49.1
+     - 47.6
    * - FF
      - clock check
-     - 115.7 to 157.5
-     - 142.6
-     - 41.7
-     - 7.4
-     - 58.3 to 64.1
-     - 62.5
+     - 123.5 to 161.5
+     - 149.2
+     - 38.0
+     - 3.1
+     - 45.0 to 51.2
+     - 49.7
 
-Both checks are in ``func`` mode on the extracted layout. The sign-off rows come from the sign-off's own extraction and cover the registers alone. The clock check (``make check-clock``) times the flow's extraction without derates and covers the 18 macro clock pins as well. The macros are clocked ahead of the registers on purpose (useful skew), by up to 41 ps at SS, as the leakage canceller specification explains (section Clock tree and power grid), so the clock check gives the larger skew. The specification's limits are 380 ps of insertion and 60 ps of skew, macros included.
+Both checks are in ``func`` mode on the extracted layout. The sign-off rows come from the sign-off's own extraction and cover the registers alone. The clock check (``make check-clock``) times the flow's extraction without derates and covers the 18 macro clock pins as well. The macros are clocked ahead of the registers on purpose (useful skew), by 18 to 33 ps at SS, as the leakage canceller specification explains (section Clock tree and power grid), so the clock check gives the larger skew. The specification's limits are 380 ps of insertion and 60 ps of skew, macros included.
 
 ``pclk`` is asynchronous to ``clk`` and needs a tree of its own, balanced to the APB master. Every crossing between the two domains is synchronized inside, so the two trees need no relation in functional mode. In ``shift`` both pins take one tester clock (see Scan).
 
@@ -202,7 +202,7 @@ Scan
 
 The chains are stitched by clock leaf once the clock tree is built, so that consecutive flops share a leaf wherever they can, and their lengths differ by one flop, well within the 5% allowed. The ASAP7 scan flop (``SDFH``) has only a QN output, and each flop's scan input takes the QN of the flop before it, so every flop inverts. A chain inverts from end to end when its flops and the inverters on its scan path add up to an odd number, which holds for the four 423-flop chains. The scan description in the package gives every flop's place in its chain, from which you set the polarity of each bit. Both ends of every chain are ANDed with ``scan_en`` inside, so in functional mode ``scan_out`` is 0 and ``scan_in`` is ignored.
 
-The constraints time shift only. In ``shift`` both clocks run at 10 ns and switch together at the pins, and the scan, stream and APB ports get 4 ns budgets. Hold from ``pclk`` to ``clk`` is not checked at the D pins of the register file's scan flops, where the APB side lands (``set_false_path -hold``), because SE is 1 at every flop while shifting and D is never captured. The scan links between the two clocks keep their hold checks. The exception is safe only while ``scan_en`` stays high through every shift cycle. The release run gave +534 ps of setup slack at SS and +9.2 ps of hold slack at FF in that mode. Capture has no mode of its own, and with ``test_mode`` high every macro's ``ce_in`` is held low, so the macros take part in no pattern. ``make scan-sim`` traces the chains from the final netlist into build/checks/scan/chains.txt and shifts a pattern through every chain while it checks SE at every scan flop on every shift edge, and it passed on this layout.
+The constraints time shift only. In ``shift`` both clocks run at 10 ns and switch together at the pins, and the scan, stream and APB ports get 4 ns budgets. Hold from ``pclk`` to ``clk`` is not checked at the D pins of the register file's scan flops, where the APB side lands (``set_false_path -hold``), because SE is 1 at every flop while shifting and D is never captured. The scan links between the two clocks keep their hold checks. The exception is safe only while ``scan_en`` stays high through every shift cycle. The release 1.1 run gave +599 ps of setup slack at SS and +4.7 ps of hold slack at FF in that mode. Capture has no mode of its own, and with ``test_mode`` high every macro's ``ce_in`` is held low, so the macros take part in no pattern. ``make scan-sim`` traces the chains from the final netlist into build/checks/scan/chains.txt and shifts a pattern through every chain while it checks SE at every scan flop on every shift edge, and it passed on this layout.
 
 The ``shift`` SDC holds ``scan_en`` at 1, and OpenSTA passes no clock edge through an ICG whose SE is held at 1. If you time shift mode in OpenSTA with the stock ASAP7 Liberty, every register behind a clock gate is therefore left untimed. The replay in ``make check-handoff`` avoids this with copies of the sequential Liberty, made at run time, from which the condition of the ICG clock arc is removed (30 arcs at each corner), so that the arc holds in every state. Do the same before you judge shift timing. The flow's own shift checks free ``scan_en`` instead (``unset_case_analysis``).
 
@@ -237,14 +237,14 @@ The block was judged under an assumed chip M8 grid of 1.6 um straps at a pitch o
      - corner and power
      - VDD
      - VSS
-   * - sign-off, release run
-     - TT at 0.70 V, the power of the workload run (41.9 mW), with each macro at its Liberty power plus its stated power
-     - 0.76%
+   * - sign-off, release 1.1 run
+     - TT at 0.70 V, the power of the workload run (42.0 mW), with each macro at its Liberty power plus its stated power
      - 0.74%
+     - 0.81%
    * - flow's own estimate, final stage
      - SS at 0.63 V, activity 0.1, each macro charged 3.97 mW of free-running clock energy plus its stated power
-     - 1.92%
-     - 1.72%
+     - 1.49%
+     - 1.84%
 
 Both treat the feed points as ideal supplies, so the drop of the chip's grid down to those points adds to the block's. The limit is 2% for each rail. If your M8 grid differs, set ``chip_m8_pitch`` and ``chip_m8_width`` in the flow settings (flow/leakage_canceller/config.tcl), rebuild the final stage, write the new feed points with ``make feeds`` and judge the drop again. The rows stay at a quarter and three quarters of the pitch.
 
@@ -279,11 +279,11 @@ Port budgets and limits of use
      - ``clk``, ``pclk``
      - 4 ns
 
-A budget is the delay outside the block, counted from the mean clock arrival, for the interface's inputs and outputs alike, with 0 as the minimum for hold. An input must arrive within its budget after the clock edge, and an output gives the budget to the logic that captures it. The stream port registers are held in strips 6 um wide along the west and east core edges, over the northern 51 um of the core where the stream pins are, and every switching port has an LVT buffer at its pin, so the paths inside are short. The tightest port path is ``m_clean_tready`` into the output buffer, at +13.5 ps of setup slack at SS in the release run, next to the block's worst path (+12.6 ps, inside lane 1).
+A budget is the delay outside the block, counted from the mean clock arrival, for the interface's inputs and outputs alike, with 0 as the minimum for hold. An input must arrive within its budget after the clock edge, and an output gives the budget to the logic that captures it. The stream port registers are held in strips 6 um wide along the west and east core edges, over the northern 51 um of the core where the stream pins are, and every switching port has an LVT buffer at its pin, so the paths inside are short. The tightest port path is ``m_clean_tready`` into the output buffer, at +21.3 ps of setup slack at SS in the release 1.1 run, against the block's worst path of +14.7 ps (a bank macro's address input).
 
-If you join the ``m_clean`` pins of instance k to the ``s_prach`` pins of instance k+1, the signals in both directions stay within the budgets while the mean clock arrival of k+1 is between 50 ps earlier and 57 ps later than that of k, for joining wires without delay. The delay of the wires comes off the 50 ps, and the 57 ps holds for wires of up to 29 ps.
+If you join the ``m_clean`` pins of instance k to the ``s_prach`` pins of instance k+1, the signals in both directions stay within the budgets while the mean clock arrival of k+1 is between 45 ps earlier and 55 ps later than that of k, for joining wires without delay. The delay of the wires comes off the 45 ps, and the 55 ps holds for wires of up to 45 ps.
 
-These bounds follow from the worst output slacks of the release run, which the sign-off's timing reports give for each output port. Counted from the mean clock arrival, an output arrives no later than the period less its budget, the 20 ps of setup uncertainty and its setup slack, and no earlier than its hold slack plus the 10 ps of hold uncertainty, since its minimum budget is 0.
+These bounds follow from the worst output slacks of the release 1.1 run, which the sign-off's timing reports give for each output port. Counted from the mean clock arrival, an output arrives no later than the period less its budget, the 20 ps of setup uncertainty and its setup slack, and no earlier than its hold slack plus the 10 ps of hold uncertainty, since its minimum budget is 0.
 
 .. list-table::
    :header-rows: 1
@@ -295,24 +295,24 @@ These bounds follow from the worst output slacks of the release run, which the s
      - margin at the input it drives
    * - ``m_clean_*`` of k
      - setup, SS
-     - +133.7 ps (``m_clean_tuser[3]``)
-     - 219.3 ps at the latest
-     - 50.7 ps within the 270 ps of ``s_prach``
+     - +128.2 ps (``m_clean_tdata[2]``)
+     - 224.8 ps at the latest
+     - 45.2 ps within the 270 ps of ``s_prach``
    * - ``s_prach_tready`` of k+1
      - setup, SS
-     - +169.9 ps
-     - 218.1 ps at the latest
-     - 86.9 ps within the 305 ps of ``m_clean_tready``
+     - +183.8 ps
+     - 204.2 ps at the latest
+     - 100.8 ps within the 305 ps of ``m_clean_tready``
    * - ``m_clean_*`` of k
      - hold, FF
-     - +47.7 ps (``m_clean_tlast``)
-     - 57.7 ps at the earliest
-     - 57.7 ps
+     - +45.6 ps (``m_clean_tuser[8]``)
+     - 55.6 ps at the earliest
+     - 55.6 ps
    * - ``s_prach_tready`` of k+1
      - hold, FF
-     - +85.4 ps
-     - 95.4 ps at the earliest
-     - 95.4 ps
+     - +76.3 ps
+     - 86.3 ps at the earliest
+     - 86.3 ps
 
 A later clock at k+1 takes from the setup margin at ``m_clean_tready`` and the hold margin at ``s_prach``, and an earlier one from the other two, so each bound is the least margin on its side, rounded down. Setup binds at SS and hold at FF, and the other corners leave more margin.
 

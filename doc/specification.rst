@@ -451,7 +451,7 @@ The clock enters at the north centre. The tree builder builds the whole tree ove
 
 The gates of each lane's word, partial-product and product stages are clocked at the registers' mean arrival, so that the multiply stages between them see no skew. Each takes whichever comes nearest the mean on the tree builder's estimate: its own tree level, one of the four levels above it, or one of the two latest early levels through a pad buffer of chosen size. Every other register gate only moves up the tree until what it clocks comes within 10 ps after the mean. A tree buffer that a moved gate leaves driving nothing is removed.
 
-The macros are clocked ahead of the registers (useful skew), with a target of 25 ps before the registers' mean arrival at SS. Every macro input must hold for 50 ps after the clock, derated by 10% for the typical-only view, and a read takes 218 ps, so an early macro clock helps hold at the inputs and setup on the read paths. The path into a macro input is a register and a wire, so its setup has the time to spare. The 25 ps is what the skew limit leaves, since the registers span about 45 ps at SS. The macros are tuned once the tree is balanced and restitched, since balancing had moved them again. A macro's gate takes the level and pad nearest the target as above, with the pad near its tree buffer so that the trunk carries little extra wire. The pads load the trunk nets and so move the registers' mean, so up to three more rounds move and size each pad along its line, retune a macro in full where that cannot reach, and finally size the gate between ``ICGx3`` and ``ICGx5`` where a macro is still more than 2 ps off. On the routed layout of the release 1.1 run the macros come 20.2 to 32.2 ps ahead at SS, so every macro lies within 5 ps late and 8 ps early of the target, against 0.9 to 40.9 ps in release 1.0.
+The macros are clocked ahead of the registers (useful skew), with a target of 25 ps before the registers' mean arrival at SS. Every macro input must hold for 50 ps after the clock, derated by 10% for the typical-only view, and a read takes 218 ps, so an early macro clock helps hold at the inputs and setup on the read paths. The path into a macro input is a register and a wire, so its setup has the time to spare. The 25 ps is what the skew limit leaves, since the registers span about 45 ps at SS. The macros are tuned once the tree is balanced and restitched, since balancing had moved them again. A macro's gate takes the level and pad nearest the target as above, with the pad near its tree buffer so that the trunk carries little extra wire. The pads load the trunk nets and so move the registers' mean, so up to three more rounds move and size each pad along its line, retune a macro in full where that cannot reach, and finally size the gate between ``ICGx3`` and ``ICGx5`` where a macro is still more than 2 ps off. On the routed layout of release 1.1 the macros come 18.3 to 33.2 ps ahead at SS, so every macro lies within 6.7 ps late and 8.2 ps early of the target, and 14.2 to 25.7 ps ahead at FF, against 0.9 to 40.9 ps and 2 to 27 ps in release 1.0. That is the tolerance of the target.
 
 The scan chains are stitched twice. After the first global placement they are stitched by place, so that placement sees their wires. After the tree is built they are stitched again by clock leaf, leaf after leaf in columns from west to east and each leaf from the flop nearest the last one, so that consecutive flops share a leaf wherever they can. A link between two leaves sees their skew, and its hold then needs padding.
 
