@@ -39,7 +39,7 @@ Hand-off package
 
 The Liberty models were compared with full timing of the same layout (``make check-models``). At TT and FF every one of the 964 arcs a corner was within 3% or 5 ps. At SS four arcs lie above flat timing by more than 5 ps: the hold arcs of ``s_prach_tvalid`` by 5.1 and 6.0 ps and the rising setup arcs of ``s_pusch_tvalid`` and ``s_pusch_tlast`` by 5.8 ps. They are pessimistic, so a chip timed with the models sees those inputs a little tighter than they are. The cause is not known, and the three inputs stand on the project's list of open items.
 
-``make check-handoff`` replays the hand-off SDC of both modes in OpenSTA on the final netlist. On the sign-off's own parasitics it gives the sign-off's worst slacks within 0.25 ps. The SPEF views come from the flow's extraction, which differs from the sign-off's, and with them the worst ``func`` setup slack at SS is +6.5 ps instead of +12.6 ps, and the worst hold slack at FF +10.3 ps instead of +9.2 ps.
+``make check-handoff`` replays the hand-off SDC of both modes in OpenSTA on the final netlist. On the sign-off's own parasitics it gives the sign-off's worst slacks within 0.31 ps. The SPEF views come from the flow's extraction, which differs from the sign-off's, and with them the worst ``func`` setup slack at SS is +15.3 ps instead of +14.7 ps, and the worst hold slack at FF +5.0 ps instead of +4.7 ps (release 1.1 run).
 
 Placement
 ---------

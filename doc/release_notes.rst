@@ -1,6 +1,93 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 recovers hold, clock and power repair that release 1.0 carried, with the same function, outline and sign-off bars, and with the testbench of release 1.0. The RTL did not change. Its figures come from the release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 70b631e with build/ linked to an empty folder, which gave SIGNOFF PASS with the release bars. The run record Release 1.1 holds the verdict lines and the before and after table.
+
+What changed
+~~~~~~~~~~~~
+
+* Hold is repaired after the tree on the placement estimate and after routing on extracted wires, no longer on the global-route estimate, and the repairs may use the HB delay cells. A stage after routing removes every hold cell that no check at SS, TT or FF in either mode needs with 6 ps in hand. The routed repair pads only the ends under its margin, and keeps 6 ps more at the macros' data inputs. Hold cells fell from 3,140 to 957.
+* In ``shift`` the hold checks from ``pclk`` to the D pins of the register file's scan flops are removed, since scan enable selects SI at every flop while shifting. The scan shift simulation checks scan enable at every scan flop on every shift edge. Keep ``scan_en`` high through every shift cycle.
+* The macros are clocked 18.3 to 33.2 ps ahead of the registers' mean at SS (release 1.0: 0.9 to 40.9 ps) and 14.2 to 25.7 ps at FF, and each lane's word, partial-product and product gates are clocked at the mean. Skew with the macros fell from 57.1 ps to 48.8 ps at SS.
+* The north pins stand at a 0.192 um pitch (was 0.288 um), so the APB run stays over rows and clear of the bank macro west of the centre. The kernel pair stands 2.70 um above the south core edge (was 2.16 um).
+
+Replace every view of release 1.0: the GDS, DEF and LEF (the north pins moved), the netlist, the three Liberty models and SPEF views, both SDC views (the ``shift`` view holds the new exception), the pin order and the scan description (the chains were stitched again on the new tree).
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit or target
+     - release 1.1
+     - release 1.0
+   * - setup, ``func``, SS
+     - 678 ps; not below +12.6 ps
+     - +14.7 ps
+     - +12.6 ps
+   * - hold at FF, both modes
+     - 0; not below +3 ps
+     - +4.7 ps
+     - +9.2 ps
+   * - ``shift`` setup at SS
+     - 10 ns
+     - +599 ps
+     - +534 ps
+   * - hold cells
+     - 1,500
+     - 957
+     - 3,140
+   * - standard-cell area
+     - below 6,454 um2
+     - 6,258.6 um2
+     - 6,454.3 um2
+   * - standard-cell power on the workload
+     - 5.2 mW
+     - 5.59 mW (missed)
+     - 5.48 mW
+   * - clock network power
+     - below 2.19 mW
+     - 2.36 mW (missed)
+     - 2.19 mW
+   * - clock insertion and skew, sign-off, SS
+     - 380 ps, 60 ps
+     - 248 ps, 30.4 ps
+     - 236 ps, 42.0 ps
+   * - skew with the macros, SS
+     - 60 ps
+     - 48.8 ps
+     - 57.1 ps
+   * - port registers from the mean arrival
+     - 30 ps
+     - 15.4 ps
+     - 9.3 ps
+   * - static IR drop, worst rail
+     - 2%
+     - 0.81% (estimate)
+     - 0.76%
+   * - placed cells
+     - 94,000
+     - 41,358
+     - 43,462
+   * - timing models against flat timing
+     - 3% or 5 ps an arc
+     - 3 control inputs at SS up to 6.0 ps (missed), all else within
+     - worst 1.08 ps
+
+Known weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Standard-cell power (5.59 mW) and clock network power (2.36 mW) miss the targets of this release and are higher than in release 1.0. The tree builder took 494 buffers on this placement against 455, and the lane and macro pads sit on trunk nets. A tree with fewer large buffers met the clock target but broke the skew limit with the macros.
+* At SS the timing models of ``s_prach_tvalid``, ``s_pusch_tvalid`` and ``s_pusch_tlast`` lie 5.1 to 6.0 ps above flat timing on four arcs, against 5 ps. The error is pessimistic, and its cause is not known.
+* Hold at FF is +4.7 ps against +9.2 ps in release 1.0. The flow keeps 6 ps in every scene and 12 ps at the macros' data inputs, where sign-off's extraction read up to 5.3 ps worse than the flow's.
+* Clock insertion rose from 236 ps to 248 ps, and the port registers lie 15.4 ps from the mean against 9.3 ps.
+* The weaknesses of release 1.0 below that concern mutants, the netlist proof, the occasion tag, OpenSTA's clock gates in shift and the design size still hold. Those about hold buffers and the macro offsets are replaced by the figures above.
+
 Release 1.0
 -----------
 

@@ -26,6 +26,7 @@ signoff_fourth      sign-off, PASS  46,909     +10.5  0      +11.5         1    
 closure             sign-off, PASS  43,462     +12.6  0      +9.2          0     0        6,454.3
 release_1_0         release, PASS   43,462     +12.6  0      +9.2          0     0        6,454.3
 hold_recovery       sign-off slack  41,426     +12.2  0      +1.4          0     0        6,287.1
+release_1_1         release, PASS   41,358     +14.7  0      +4.7          0     0        6,258.6
 =================== =============== ========== ====== ====== ============= ===== ======== =====================
 
 The first synthesis slack is the synthesis tool's own layout estimate. The
