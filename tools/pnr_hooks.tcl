@@ -31,3 +31,11 @@ proc check_routed_wiring {} {
 proc stream_layout {technology cells empty_pattern output} {
   write_gds -tech $technology -cells $cells -allow_empty $empty_pattern $output
 }
+
+# Time each gate input switching alone, as the flat timing of the models does
+# The tool's own timer by default speeds up a gate whose inputs share one source and switch together
+# (sta_joint_inputs). Flat timing has no such model, and the top that reads the views times them flat,
+# so the views must leave it out: with it, three reconvergent stream controls read 5 to 6 ps apart at SS.
+proc time_inputs_alone {} {
+  set ::sta_joint_inputs 0
+}
