@@ -21,7 +21,7 @@ VIEW_FILES := $(VIEW_COPIES) $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_PARASI
 STRIP_DATES = $(PYTHON) scripts/strip_view_dates.py
 
 .PHONY: views check-handoff test-handoff check-handoff-mirror check-handoff-abstract check-handoff-budgets
-.PHONY: check-handoff-sdc check-models test-models
+.PHONY: check-handoff-sdc check-models test-models model-probe
 
 # Every view in one folder, with its manifest, and the copies that the sign-off configuration reads
 views: $(VIEW_FILES) $(FINAL_COPIES)/$(DESIGN).def $(FINAL_COPIES)/$(DESIGN).gds
@@ -135,7 +135,7 @@ MODEL_FLAT := $(foreach corner,$(VIEW_CORNERS),$(MODEL_WORK)/$(corner).flat.txt)
 check-models: $(VIEW_MODELS) $(MODEL_FLAT)
 	@status=0; for corner in $(VIEW_CORNERS); do \
 	  $(PYTHON) scripts/check_models.py --corner $$corner --model $(VIEWS)/$(DESIGN)_$$corner.lib \
-	    --flat $(MODEL_WORK)/$$corner.flat.txt --pending signoff/pending || status=1; \
+	    --flat $(MODEL_WORK)/$$corner.flat.txt || status=1; \
 	done; exit $$status
 
 # The comparison must fail on a model with one arc spoiled
@@ -173,3 +173,12 @@ test-handoff: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN)_S
 	$(PIN_CPUS) $(PYTHON) scripts/test_handoff_checks.py --views $(VIEWS) --design $(DESIGN) --flat $(MODEL_WORK)/SS.flat.txt \
 	  --signoff $(SIGNOFF_RUN) --work $(HANDOFF_WORK)/spoiled --platform $(PLATFORM_DIR) --sta "$(STA)" \
 	  --jobs $(REPLAY_JOBS) --threads $(REPLAY_THREADS)
+
+# Flat timing of the stream controls' arcs at the model's index points, beside the model's tables
+PROBE_ARCS ?= hold s_prach_tvalid fall hold s_prach_tvalid rise setup s_pusch_tvalid rise setup s_pusch_tlast rise
+model-probe: $(VIEWS)/$(DESIGN)_SS.lib $(MODEL_WORK)/SS.flat.txt scripts/model_arc_probe.tcl scripts/model_probe_table.py
+	$(MODEL_ENV) MODEL_SPEF=$(VIEWS)/$(DESIGN)_SS.spef MODEL_CORNER=SS MODEL_SDC=constraints/model.sdc \
+	  MODEL_DRIVE=$(MODEL_WORK)/SS.drive.tcl PROBE_ARCS="$(PROBE_ARCS)" PROBE_CLOCK_SLEWS="0 5 10 20 40" \
+	  PROBE_DATA_SLEWS="0 5 10 20" $(PIN_CPUS) $(STA) -exit scripts/model_arc_probe.tcl > $(MODEL_WORK)/probe_SS.log 2>&1 \
+	  || (grep -v "^Warning" $(MODEL_WORK)/probe_SS.log | tail -20; exit 1)
+	$(PYTHON) scripts/model_probe_table.py --model $(VIEWS)/$(DESIGN)_SS.lib --probe $(MODEL_WORK)/probe_SS.log

@@ -9,8 +9,6 @@ import sys
 ABSOLUTE_PS = 5.0
 RELATIVE = 0.03
 WORST_SHOWN = 5
-# A listed miss still fails beyond this share of its limit
-LISTED_RATIO = 1.5
 
 
 class LibertyError(Exception):
@@ -208,25 +206,12 @@ def conditions(kind, pin, clock_port, edge, capacitance, ports):
     return {"input_net_transition": clock_slew, "total_output_net_capacitance": capacitance + load}
 
 
-def listed_ports(path, corner):
-    """Ports whose arcs at this corner stand on the pending list as misses."""
-    ports = set()
-    prefix = f"timing_model_{corner}_"
-    for line in open(path):
-        words = line.split()
-        if words and words[0].startswith(prefix):
-            ports.add(words[0][len(prefix):])
-    return ports
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True)
     parser.add_argument("--model", required=True)
     parser.add_argument("--flat", required=True)
-    parser.add_argument("--pending", help="the project's pending list, whose timing_model_CORNER_PORT rows are listed misses")
     options = parser.parse_args()
-    listed = listed_ports(options.pending, options.corner) if options.pending else set()
 
     print(f"model check {options.corner}: {options.model} against {options.flat}")
     try:
@@ -273,10 +258,7 @@ def main():
         print(f"  {' '.join(key):48s} model {model_value:9.2f} flat {flat_value:9.2f} ps"
               f" difference {difference:+7.2f} ps ({ratio:.2f} of limit) to {endpoint}")
     for ratio, key, model_value, flat_value, difference, _ in rows:
-        if ratio > 1 and key[1] in listed and ratio <= LISTED_RATIO:
-            print(f"listed: arc {' '.join(key)} model {model_value:.2f} ps, flat {flat_value:.2f} ps"
-                  f" ({ratio:.2f} of limit), a miss on the pending list")
-        elif ratio > 1:
+        if ratio > 1:
             faults.append(f"arc {' '.join(key)} model {model_value:.2f} ps, flat {flat_value:.2f} ps")
     if not rows:
         faults.append("no arc was compared")

@@ -12,12 +12,10 @@ import check_models
 SCALE = 1.2
 
 
-def run_check(model, flat, pending=None):
-    command = [sys.executable, os.path.join(os.path.dirname(__file__), "check_models.py"),
-               "--corner", "spoiled", "--model", model, "--flat", flat]
-    if pending:
-        command += ["--pending", pending]
-    result = subprocess.run(command, capture_output=True, text=True)
+def run_check(model, flat):
+    result = subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "check_models.py"),
+                             "--corner", "spoiled", "--model", model, "--flat", flat],
+                            capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -57,20 +55,14 @@ def main():
     # Scale one setup arc
     spoiled = os.path.join(options.work, "scaled.lib")
     open(spoiled, "w").write(scale_arc(text, pin, "setup_rising", "rise_constraint"))
-    cases.append((f"setup of {pin} scaled by {SCALE}", spoiled, f"FAIL: arc setup {pin} {clock} rise model", None))
-
-    # List the same port as a miss: an arc far beyond its limit must still fail
-    listed = os.path.join(options.work, "pending")
-    open(listed, "w").write(f"timing_model_spoiled_{pin}  listed for the self-test\n")
-    cases.append((f"setup of {pin} scaled by {SCALE} with the port listed", spoiled,
-                  f"FAIL: arc setup {pin} {clock} rise model", listed))
+    cases.append((f"setup of {pin} scaled by {SCALE}", spoiled, f"FAIL: arc setup {pin} {clock} rise model"))
 
     # Scale one clock-to-output arc
     outputs = sorted(key for key in flat if key[0] == "output_max" and key[3] == "fall")
     output_pin, output_clock = outputs[0][1], outputs[0][2]
     spoiled = os.path.join(options.work, "output.lib")
     open(spoiled, "w").write(scale_arc(text, output_pin, "rising_edge", "cell_fall"))
-    cases.append((f"clock to {output_pin} scaled by {SCALE}", spoiled, f"FAIL: arc output_min {output_pin} {output_clock} fall model", None))
+    cases.append((f"clock to {output_pin} scaled by {SCALE}", spoiled, f"FAIL: arc output_min {output_pin} {output_clock} fall model"))
 
     # Drop one timing group
     start = text.index(f'pin("{pin}")')
@@ -78,16 +70,16 @@ def main():
     end = text.index("\n      }\n", text.index("fall_constraint", group)) + len("\n      }\n")
     spoiled = os.path.join(options.work, "dropped.lib")
     open(spoiled, "w").write(text[:group] + text[end:])
-    cases.append((f"hold of {pin} removed", spoiled, f"FAIL: flat arc hold {pin} {clock} rise has no model arc", None))
+    cases.append((f"hold of {pin} removed", spoiled, f"FAIL: flat arc hold {pin} {clock} rise has no model arc"))
 
     # Cut the file short
     spoiled = os.path.join(options.work, "truncated.lib")
     open(spoiled, "w").write(text[:len(text) // 2])
-    cases.append(("model cut in half", spoiled, "cannot be read", None))
+    cases.append(("model cut in half", spoiled, "cannot be read"))
 
     misses = 0
-    for name, path, expected, pending in cases:
-        status, output = run_check(path, options.flat, pending)
+    for name, path, expected in cases:
+        status, output = run_check(path, options.flat)
         lines = output.splitlines()
         new_faults = [line for line in lines if line.startswith("FAIL:") and line not in failing_before]
         found = any(expected in line for line in lines)

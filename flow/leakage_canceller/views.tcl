@@ -72,4 +72,8 @@ if {$kind eq "constraints"} {
 # Write the timing model of this corner
 # The constraints here carry no driving cell, because the writer counts the clock port's driver into every arc.
 read_sdc $::env(VIEW_SDC)
+
+# Time gate inputs one at a time, as the top's flat timing does
+source $::env(TOOL_HOOKS)
+time_inputs_alone
 write_timing_model -library_name ${design}_$corner -cell_name $design $output/${design}_$corner.lib
