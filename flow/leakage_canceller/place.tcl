@@ -100,6 +100,9 @@ foreach blockage $pin_channels {
   odb::dbBlockage_destroy $blockage
 }
 
+# Add the spare cell groups beside the logic that they serve
+source $::env(FLOW_DIR)/spares.tcl
+
 # Put a buffer on every switching port, as the chip's wires reach the block through one
 # An LVT buffer, like the port registers, keeps the rising and falling edges of the port paths close.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

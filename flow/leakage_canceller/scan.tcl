@@ -291,7 +291,8 @@ proc remove_idle_buffers {} {
 }
 
 # Stitch the chains again after the clock tree, in leaf order
-# The gates, lockup latch and chain count stay as the placement stitched them.
+# The gates, lockup latch and chain count stay as the placement stitched them. Spare flops stay off the
+# chains with their scan inputs tied, until a metal change puts one to use.
 proc restitch_scan_chains {} {
   global scan_chain_count scan_flop_pattern
   set block [ord::get_db_block]
@@ -301,6 +302,7 @@ proc restitch_scan_chains {} {
   set apb_flops {}
   foreach inst [$block getInsts] {
     if {![regexp $scan_flop_pattern [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set root [clock_root [$inst findITerm CLK]]
     dict set domains [$inst getName] $root
     switch $root {
