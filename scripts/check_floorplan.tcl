@@ -430,8 +430,26 @@ if {$stage ne "floorplan"} {
   if {$lockups != 1} {
     fault "$lockups lockup latches, not 1"
   }
-  if {[dict size $on_chain] != [llength $scan_flops]} {
-    fault "[expr {[llength $scan_flops] - [dict size $on_chain]}] scan flops are on no chain"
+  # Spare flops stay off the chains while their scan in and scan enable are tied low
+  set parked 0
+  foreach inst $scan_flops {
+    if {[dict exists $on_chain [$inst getName]] || ![string match spare_* [$inst getName]]} continue
+    set tied 1
+    foreach pin {SE SI} {
+      set source [data_source [$inst findITerm $pin]]
+      if {[llength $source] != 2 || [lindex $source 0] ne "inst" || ![string match TIELO* [[[lindex $source 1] getMaster] getName]]} {
+        set tied 0
+      }
+    }
+    if {$tied} {
+      incr parked
+    } else {
+      fault "spare flop [$inst getName] is on no chain, but its scan in or scan enable is not tied low"
+    }
+  }
+  puts "floorplan check: $parked spare flops parked off the chains"
+  if {[dict size $on_chain] + $parked != [llength $scan_flops]} {
+    fault "[expr {[llength $scan_flops] - [dict size $on_chain] - $parked}] scan flops are on no chain"
   }
 }
 
