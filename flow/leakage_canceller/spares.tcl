@@ -20,19 +20,21 @@ set spare_units {
   prach 1 {u_prach_input.}
 }
 
-# Cells of one group: master, count, what drives its inputs
+# Cells of one group: kind, master, count, and the level on every input but a flop's clock
+# Each gate's inputs sit at the level of its lowest leakage in the Liberty (NAND2x2 756 pW with both low
+# against 1951 pW with both high). The flops keep scan in and scan enable low, off the chains.
 set spare_mix {
-  SDFHx2_ASAP7_75t_L 3 flop
-  NAND2x2_ASAP7_75t_L 6 low
-  NOR2x2_ASAP7_75t_L 4 high
-  INVx2_ASAP7_75t_L 5 low
-  INVx4_ASAP7_75t_L 1 low
-  BUFx4_ASAP7_75t_L 2 low
-  AOI22x1_ASAP7_75t_L 2 low
-  AOI21x1_ASAP7_75t_L 1 low
-  OAI22x1_ASAP7_75t_L 2 high
-  OAI21x1_ASAP7_75t_L 1 high
-  XOR2x2_ASAP7_75t_L 3 low
+  flop SDFHx1_ASAP7_75t_L 3 low
+  nand2 NAND2x2_ASAP7_75t_L 6 low
+  nor2 NOR2x2_ASAP7_75t_L 4 high
+  inv INVx2_ASAP7_75t_L 5 high
+  inv INVx4_ASAP7_75t_L 1 high
+  buf BUFx4_ASAP7_75t_L 2 low
+  aoi22 AOI22x1_ASAP7_75t_L 2 high
+  aoi21 AOI21x1_ASAP7_75t_L 1 high
+  oai22 OAI22x1_ASAP7_75t_L 2 high
+  oai21 OAI21x1_ASAP7_75t_L 1 low
+  xor2 XOR2x2_ASAP7_75t_L 3 low
 }
 set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_tie_high TIEHIx1_ASAP7_75t_L
@@ -198,14 +200,16 @@ foreach group $groups {
   lassign [tie_net $name $spare_tie_low L] low_tie low_net
   lassign [tie_net $name $spare_tie_high H] high_tie high_net
   set cells [list $low_tie $high_tie]
-  foreach {master count drive} $spare_mix {
-    set kind [string tolower [lindex [split $master _] 0]]
+  set numbers {}
+  foreach {kind master count drive} $spare_mix {
     for {set index 0} {$index < $count} {incr index} {
-      set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_${kind}_$index]
+      set number [expr {[dict exists $numbers $kind] ? [dict get $numbers $kind] : 0}]
+      dict set numbers $kind [expr {$number + 1}]
+      set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_${kind}_$number]
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         set pin [[$iterm getMTerm] getName]
-        if {$drive eq "flop" && $pin eq "CLK"} {
+        if {$pin eq "CLK"} {
           $iterm connect $clock_net
         } else {
           $iterm connect [expr {$drive eq "high" ? $high_net : $low_net}]
