@@ -74,8 +74,10 @@ def main():
     in_netlist = sum(1 for cell, _pins in instances.values() if scan_chains.FLOP.match(cell))
     if len(set(on_chains)) != len(on_chains):
         faults.append(f"{len(on_chains) - len(set(on_chains))} flops are on two chains")
-    if len(set(on_chains)) != in_netlist:
-        faults.append(f"{in_netlist - len(set(on_chains))} of {in_netlist} scan flops are on no chain")
+    parked, spare_faults = scan_chains.parked_spares(instances, drivers, set(on_chains))
+    faults.extend(spare_faults)
+    if len(set(on_chains)) + len(parked) != in_netlist:
+        faults.append(f"{in_netlist - len(set(on_chains)) - len(parked)} of {in_netlist} scan flops are on no chain")
 
     for fault in faults:
         print(f"scan description: FAIL {fault}")
@@ -95,9 +97,14 @@ def main():
             output.write(f"chain {chain} scan_in[{chain}] scan_out[{chain}] flops {flops} lockup_latches {latches} out_polarity {polarity}\n")
             for number, kind, name, cell, clock, at in rows:
                 output.write(f"{chain} {number} {kind} {name.lstrip(BACKSLASH)} {cell} {clock} {at}\n")
+        output.write("# Spare flops, off the chains with scan in and scan enable tied low until a metal change uses one.\n")
+        output.write("# spare <instance> <cell> <clock>\n")
+        for name in parked:
+            output.write(f"spare {name.lstrip(BACKSLASH)} {instances[name][0]} {clock_of(name, instances, drivers)}\n")
     lengths = sorted(set(flops for _, _, _, flops in chains))
     print(f"scan description: {len(chains)} chains of {lengths[0]} to {lengths[-1]} flops, "
-          f"{sum(1 for _, rows, _, _ in chains for row in rows if row[1] == 'latch')} lockup latches, wrote {arguments.output}")
+          f"{sum(1 for _, rows, _, _ in chains for row in rows if row[1] == 'latch')} lockup latches, "
+          f"{len(parked)} spare flops parked, wrote {arguments.output}")
 
 
 if __name__ == "__main__":

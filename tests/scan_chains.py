@@ -113,6 +113,32 @@ def reaches_port(net, port, instances, drivers, limit=32):
     return False
 
 
+def plain_name(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def tied_low(net, instances, drivers):
+    """Tell whether a net comes straight from a TIELO cell."""
+    if net not in drivers:
+        return False
+    name, _pin = drivers[net]
+    return instances[name][0].startswith("TIELO")
+
+
+def parked_spares(instances, drivers, on_chains):
+    """Spare flops off the chains, each of which must have scan in and scan enable tied low."""
+    parked = []
+    faults = []
+    for name, (cell, pins) in sorted(instances.items()):
+        if not FLOP.match(cell) or not plain_name(name).startswith("spare_") or name in on_chains:
+            continue
+        if all(tied_low(pins.get(pin, ""), instances, drivers) for pin in ("SE", "SI")):
+            parked.append(name)
+        else:
+            faults.append(f"spare flop {plain_name(name)} is on no chain, but its scan enable or scan in is not tied low")
+    return parked, faults
+
+
 def trace_chain(chain, instances, drivers):
     """Follow scan_out[chain] back to a scan input; return the path from scan_in to scan_out."""
     scan_in = re.compile(r"^scan_in\[(\d+)\]$")
@@ -206,8 +232,10 @@ def main():
              "  first flop / last flop"]
     for chain, length, inverts, latches, inverters, buffers, first, last in rows:
         lines.append(f"{chain:>5} {length:>6} {inverts:>7} {latches:>7} {inverters:>9} {buffers:>7}  {first} / {last}")
-    off_chains = flops_in_netlist - len(on_chains)
-    lines.append(f"scan flops on chains: {len(on_chains)} of {flops_in_netlist}")
+    parked, faults = parked_spares(instances, drivers, on_chains)
+    failures.extend(faults)
+    off_chains = flops_in_netlist - len(on_chains) - len(parked)
+    lines.append(f"scan flops on chains: {len(on_chains)} of {flops_in_netlist}, {len(parked)} spare flops parked")
     for line in lines:
         print(f"scan chains: {line}")
     with open(arguments.table, "w") as table:
