@@ -14,7 +14,7 @@ VIEW_PARASITICS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner)
 VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 VIEW_COPIES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN).v
 VIEW_FILES := $(VIEW_COPIES) $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_PARASITICS) $(VIEW_CONSTRAINTS) \
-  $(VIEWS)/$(DESIGN).pins $(VIEWS)/$(DESIGN).scan
+  $(VIEWS)/$(DESIGN).pins $(VIEWS)/$(DESIGN).scan $(VIEWS)/$(DESIGN).spares
 
 # Every view is cleared of dates as it is written, so that two builds of one commit give the same checksums.
 # Today's writers put in none, and the step stays in case a writer changes.
@@ -108,6 +108,29 @@ $(VIEWS)/$(DESIGN).pins: $(VIEWS)/$(DESIGN).def scripts/pin_order.py
 
 $(VIEWS)/$(DESIGN).scan: $(VIEWS)/$(DESIGN).v scripts/scan_description.py tests/scan_chains.py
 	$(PYTHON) scripts/scan_description.py $< $@ --design $(DESIGN)
+
+# Spare cells: the list for metal-only changes, and the check that each is tied and unread
+SPARE_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SPARE_LEF_FLAGS := $(foreach lef,$(SPARE_LEFS),--lef $(lef))
+SPARE_WORK := $(VIEW_WORK)/spares
+$(VIEWS)/$(DESIGN).spares: $(VIEWS)/$(DESIGN).def scripts/spare_list.py scripts/unit_map.py
+	$(PYTHON) scripts/spare_list.py $< $@ $(SPARE_LEF_FLAGS)
+
+.PHONY: check-spares test-spares
+check-spares: $(VIEWS)/$(DESIGN).v
+	$(PYTHON) scripts/check_spares.py $< $(SPARE_LEF_FLAGS)
+
+# The check must fail on a spare input moved to a logic net, and on a spare output that a gate reads
+test-spares: $(VIEWS)/$(DESIGN).v
+	$(PYTHON) tests/spoil.py spare-input $< $(SPARE_WORK)/spare-input/netlist.v
+	tests/run_check.sh --expect-exit 1 test-spares-input 120 $(SPARE_WORK)/spare-input/check.log \
+	  '^spare check: FAIL spare_.*/A is on .*, driven by .*not by a spare tie' -- \
+	  $(PYTHON) scripts/check_spares.py $(SPARE_WORK)/spare-input/netlist.v $(SPARE_LEF_FLAGS)
+	$(PYTHON) tests/spoil.py spare-output $< $(SPARE_WORK)/spare-output/netlist.v
+	tests/run_check.sh --expect-exit 1 test-spares-output 120 $(SPARE_WORK)/spare-output/check.log \
+	  '^spare check: FAIL spare_.*/Y is read by ' -- \
+	  $(PYTHON) scripts/check_spares.py $(SPARE_WORK)/spare-output/netlist.v $(SPARE_LEF_FLAGS)
 
 # Timing models against flat timing of the extracted layout, each corner on its own
 MODEL_WORK := $(VIEW_WORK)/models

@@ -66,8 +66,10 @@ scan-sim:
 
 # A swapped pair and a cut chain must each fail the trace, and the shift against the real chains
 # A flop with its scan enable tied low must fail the scan enable check
+# A spare flop off the chains with its scan enable on scan_en must fail the trace
 SCAN_SPOILS := swap-scan:0 cut-scan:5
 SCAN_ENABLE_SPOIL := $(CHECKS)/scan-selftest/scan-enable-low
+SPARE_ENABLE_SPOIL := $(CHECKS)/scan-selftest/spare-scan-enable
 scan-sim-selftest:
 	$(call require,$(STITCHED_NETLIST) $(MACRO_MODELS) tests/scan_shift_tb.sv)
 	@mkdir -p $(CHECKS)/scan-selftest
@@ -84,6 +86,11 @@ scan-sim-selftest:
 	    "^scan shift: FAIL chain $$chain " -- \
 	    $(call simulate,$$folder/netlist.f,scan_shift_tb,$(CHECK_SEED),$(SIM_GATE_LEVEL) $(SIM_INCLUDE)$(CHECKS)/scan-selftest); \
 	done
+	$(CHECK_PYTHON) tests/spoil.py spare-scan-enable $(STITCHED_NETLIST) $(SPARE_ENABLE_SPOIL)/netlist.v
+	$(RUN_CHECK) --expect-exit 1 scan-trace-spare-scan-enable 60 $(SPARE_ENABLE_SPOIL)/trace.log \
+	  '^scan chains: FAIL spare flop spare_.* is on no chain, but its scan enable' -- \
+	  $(CHECK_PYTHON) tests/scan_chains.py $(SPARE_ENABLE_SPOIL)/netlist.v --include $(SPARE_ENABLE_SPOIL)/scan_chains.svh \
+	  --table $(SPARE_ENABLE_SPOIL)/chains.txt
 	$(CHECK_PYTHON) tests/spoil.py scan-enable-low $(STITCHED_NETLIST) $(SCAN_ENABLE_SPOIL)/netlist.v
 	$(call cell_models,$(SCAN_ENABLE_SPOIL)/netlist.f,$(SCAN_ENABLE_SPOIL)/netlist.v tests/scan_shift_tb.sv)
 	$(RUN_CHECK) --expect-exit $(SIM_FAILED_EXIT) scan-sim-scan-enable-low $(SIM_LIMIT) $(SCAN_ENABLE_SPOIL)/shift.log \

@@ -77,6 +77,55 @@ def scan_enable_low(source, target):
     print(f"spoil: chain 9 has the scan enable of {flop} tied low")
 
 
+def first_instance(instances, cell_pattern, spare):
+    for name in sorted(instances):
+        cell, pins = instances[name]
+        if name.startswith("spare_") == spare and re.match(cell_pattern, cell):
+            return name, pins
+    sys.exit(f"spoil: no {'spare' if spare else 'logic'} instance of {cell_pattern}")
+
+
+def connect_pin(text, name, pin, net):
+    """Set a pin of an instance, adding the connection where the netlist leaves it out."""
+    start, end = statement(text, name)
+    body = text[start:end]
+    if re.search(r"\." + pin + r"\(", body):
+        return set_pin(text, name, pin, net)
+    body = re.sub(r"\)\s*;\s*$", f",\n    .{pin}({net}));", body)
+    return text[:start] + body + text[end:]
+
+
+def spare_input(source, target):
+    """Move input A of the first spare NAND2 from its tie to the data input of a logic flop."""
+    text = open(source).read()
+    instances = scan_chains.parse_netlist(source)
+    spare, _pins = first_instance(instances, r"^NAND2", True)
+    flop, pins = first_instance(instances, r"^SDFH", False)
+    open(target, "w").write(set_pin(text, spare, "A", pins["D"]))
+    print(f"spoil: {spare}/A is on {pins['D']}, the data input of {flop}")
+
+
+def spare_output(source, target):
+    """Let input A of the first logic NAND2 read the output of the first spare XOR2."""
+    text = open(source).read()
+    instances = scan_chains.parse_netlist(source)
+    spare, _pins = first_instance(instances, r"^XOR2", True)
+    gate, _pins = first_instance(instances, r"^NAND2", False)
+    net = "spoiled_spare_output"
+    text = connect_pin(text, spare, "Y", net)
+    open(target, "w").write(set_pin(text, gate, "A", net))
+    print(f"spoil: {gate}/A reads {spare}/Y")
+
+
+def spare_scan_enable(source, target):
+    """Put the first spare flop on scan enable while it stays off the chains."""
+    text = open(source).read()
+    instances = scan_chains.parse_netlist(source)
+    flop, _pins = first_instance(instances, r"^SDFH", True)
+    open(target, "w").write(set_pin(text, flop, "SE", "scan_en"))
+    print(f"spoil: {flop} takes scan_en but is on no chain")
+
+
 def gate_function(source, target):
     """Turn the first XOR2 of the core logic into an XNOR2."""
     text = open(source).read()
@@ -116,7 +165,8 @@ def output_inverter(source, target):
 
 def main():
     actions = {"base-reset": base_reset, "swap-scan": swap_scan, "cut-scan": cut_scan, "scan-enable-low": scan_enable_low,
-               "gate-function": gate_function,
+               "gate-function": gate_function, "spare-input": spare_input, "spare-output": spare_output,
+               "spare-scan-enable": spare_scan_enable,
                "output-inverter": output_inverter}
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=sorted(actions))

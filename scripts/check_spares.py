@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+# Spare cell check
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from unit_map import MapError, read_lef  # noqa: E402
+
+SPARE = re.compile(r"^spare_(.+)_(\d+)_(\w+?)(?:_(\d+))?$")
+TIE = re.compile(r"^TIE(HI|LO)x\d+_ASAP7_75t_\w+$")
+CLOCK_PATH = re.compile(r"^(BUF|CKINV|INV)\w*_ASAP7_75t_\w+$")
+FLOP = re.compile(r"^SDFH")
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
+
+
+class CheckError(Exception):
+    pass
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_netlist(path):
+    """Map each instance to its cell and connections, and list the top module's ports."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise CheckError(f"cannot read netlist {path}: {error}")
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    tokens = TOKEN.findall(text)
+    instances = {}
+    ports = {}
+    modules = 0
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "endmodule":
+            index += 1
+            continue
+        if token in ("module", "wire", "inout", "assign", "input", "output"):
+            if token == "module":
+                modules += 1
+            statement = []
+            index += 1
+            while index < len(tokens) and tokens[index] != ";":
+                statement.append(tokens[index])
+                index += 1
+            index += 1
+            if token in ("input", "output"):
+                names = [part for part in statement if re.match(r"^(\\|[A-Za-z_])", part)]
+                bus = re.findall(r"\[\s*(\d+)\s*:\s*(\d+)\s*\]", " ".join(statement))
+                for name in names:
+                    if bus:
+                        high, low = (int(value) for value in bus[0])
+                        for bit in range(min(high, low), max(high, low) + 1):
+                            ports[f"{plain(name)}[{bit}]"] = token
+                    else:
+                        ports[plain(name)] = token
+            if token == "assign":
+                raise CheckError("the netlist holds an assign statement, which this check does not follow")
+            continue
+        if index + 2 >= len(tokens) or tokens[index + 2] != "(":
+            raise CheckError(f"cannot read the statement at '{' '.join(tokens[index:index + 3])}'")
+        cell, name = token, plain(tokens[index + 1])
+        index += 3
+        pins = {}
+        while tokens[index] != ")":
+            if tokens[index] == ",":
+                index += 1
+                continue
+            if tokens[index] != ".":
+                raise CheckError(f"instance {name} has a connection by order")
+            pin = tokens[index + 1]
+            index += 3
+            net = []
+            depth = 1
+            while True:
+                if tokens[index] == "(":
+                    depth += 1
+                elif tokens[index] == ")":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                net.append(tokens[index])
+                index += 1
+            index += 1
+            if net and net[0] == "{":
+                # A bus pin: the concatenation lists the bits from the highest down
+                bits = [plain(part) for part in net[1:-1] if part != ","]
+                for bit, part in enumerate(reversed(bits)):
+                    pins[f"{pin}[{bit}]"] = part
+            else:
+                pins[pin] = plain("".join(net).strip()) if net else ""
+        if tokens[index + 1] != ";":
+            raise CheckError(f"instance {name} does not end with ';'")
+        index += 2
+        if name in instances:
+            raise CheckError(f"instance {name} appears twice")
+        instances[name] = (cell, pins)
+    if modules != 1:
+        raise CheckError(f"{modules} modules in the netlist, where one flat module was expected")
+    return instances, ports
+
+
+def build_nets(instances, masters):
+    """Drivers and loads of every net, with each pin's direction from the LEF."""
+    drivers = {}
+    loads = {}
+    for name, (cell, pins) in instances.items():
+        if cell not in masters:
+            raise CheckError(f"instance {name} uses cell {cell}, which no LEF defines")
+        directions = masters[cell]["pins"]
+        for pin, net in pins.items():
+            if pin not in directions:
+                raise CheckError(f"instance {name} connects pin {pin}, which {cell} does not have")
+            if not net:
+                continue
+            if directions[pin][0] == "OUTPUT":
+                if net in drivers:
+                    raise CheckError(f"net {net} has two drivers")
+                drivers[net] = (name, pin)
+            else:
+                loads.setdefault(net, []).append((name, pin))
+    return drivers, loads
+
+
+def clock_source(net, instances, drivers, limit=40):
+    """Port behind a clock net, through the tree's buffers and inverters."""
+    for _ in range(limit):
+        if net not in drivers:
+            return net
+        name, _pin = drivers[net]
+        cell, pins = instances[name]
+        if not CLOCK_PATH.match(cell):
+            return None
+        net = pins.get("A", "")
+    return None
+
+
+def check(netlist, lefs):
+    masters = read_lef(lefs)
+    instances, ports = read_netlist(netlist)
+    drivers, loads = build_nets(instances, masters)
+    print(f"spare check: {len(instances)} instances and {len(ports)} ports read from {netlist}")
+
+    spares = {name: record for name, record in instances.items() if name.startswith("spare_")}
+    if not spares:
+        raise CheckError("the netlist holds no spare cell")
+    faults = []
+    groups = {}
+    ties = 0
+    area = 0.0
+    for name, (cell, pins) in sorted(spares.items()):
+        match = SPARE.match(name)
+        if not match:
+            faults.append(f"{name} does not follow the spare naming")
+            continue
+        group = f"{match.group(1)}_{match.group(2)}"
+        groups.setdefault(group, 0)
+        area += masters[cell]["width"] * masters[cell]["height"]
+        directions = masters[cell]["pins"]
+
+        # A tie of the group drives only spare inputs
+        if TIE.match(cell):
+            ties += 1
+            for pin, net in pins.items():
+                for load, load_pin in loads.get(net, []):
+                    if not load.startswith("spare_"):
+                        faults.append(f"{name} drives {load}/{load_pin}, which is no spare")
+            continue
+        groups[group] += 1
+
+        # Every input tied, the flop clock aside
+        for pin, (direction, _use) in directions.items():
+            if direction == "OUTPUT":
+                continue
+            net = pins.get(pin, "")
+            if FLOP.match(cell) and pin == "CLK":
+                if clock_source(net, instances, drivers) != "clk":
+                    faults.append(f"{name}/CLK is not on the clk tree (net '{net}')")
+                continue
+            if not net:
+                faults.append(f"{name}/{pin} is open")
+            elif net not in drivers:
+                faults.append(f"{name}/{pin} is on net {net}, which no cell drives")
+            else:
+                driver, _driver_pin = drivers[net]
+                driver_cell = instances[driver][0]
+                if not TIE.match(driver_cell) or not driver.startswith("spare_"):
+                    faults.append(f"{name}/{pin} is on net {net}, driven by {driver} ({driver_cell}), not by a spare tie")
+
+        # Every output read by nothing
+        for pin, (direction, _use) in directions.items():
+            if direction != "OUTPUT":
+                continue
+            net = pins.get(pin, "")
+            if not net:
+                continue
+            readers = [f"{load}/{load_pin}" for load, load_pin in loads.get(net, [])]
+            if net in ports:
+                readers.append(f"port {net}")
+            if readers:
+                faults.append(f"{name}/{pin} is read by {', '.join(readers[:3])}")
+
+    gates = sum(groups.values())
+    flops = sum(1 for cell, _pins in spares.values() if FLOP.match(cell))
+    print(f"spare check: {len(spares)} spare cells in {len(groups)} groups: {gates - flops} gates, {flops} flops, "
+          f"{ties} ties, {area:.1f} um2")
+    empty = [group for group, count in groups.items() if count == 0]
+    if empty:
+        faults.append(f"{len(empty)} groups hold only ties, such as {empty[0]}")
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check that every spare cell is tied and unread")
+    parser.add_argument("netlist")
+    parser.add_argument("--lef", action="append", required=True)
+    arguments = parser.parse_args()
+    try:
+        faults = check(arguments.netlist, arguments.lef)
+    except (CheckError, MapError) as error:
+        print(f"spare check: FAIL, {error}")
+        return 1
+    for fault in faults[:20]:
+        print(f"spare check: FAIL {fault}")
+    if faults:
+        print(f"spare check: FAIL, {len(faults)} faults")
+        return 1
+    print("spare check: PASS, every spare input is tied and no spare output is read")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
