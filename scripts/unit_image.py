@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -33,8 +34,12 @@ COLOURS = {
     "control_registers": 0xFABED4,
     "apb_bridge": 0xFFD8B1,
     "clock_reset": 0x000000,
+    "spares": 0xFF0000,
     None: 0xA9A9A9,
 }
+SPARE_FRAME = 0xFF0000
+SPARE_MARGIN = 1.5
+SPARE_GROUP = re.compile(r"^(spare_.+_\d+)_\w+$")
 MACRO_FILL = 0xDDDDDD
 MACRO_FRAME = 0x404040
 DIE_FRAME = 0x808080
@@ -95,8 +100,8 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("UNITS")
 
-    # One layer a unit, in legend order
-    keys = [key for key, _ in UNITS] + [None]
+    # One layer a unit, in legend order, with the spare cells last so that they are drawn over the rest
+    keys = [key for key, _ in UNITS if key != "spares"] + [None, "spares"]
     layer_of = {key: layout.layer(index + 1, 0) for index, key in enumerate(keys)}
     counts = dict.fromkeys(keys, 0)
     for unit, _, _, box in cells.values():
@@ -105,6 +110,19 @@ def main():
             return 1
         top.shapes(layer_of[unit]).insert(micron_box(layout, box))
         counts[unit] += 1
+
+    # Frame each group of spare cells
+    spare_layer = layout.layer(102, 0)
+    groups = {}
+    for name, (unit, _, _, box) in cells.items():
+        match = SPARE_GROUP.match(name)
+        if unit == "spares" and match:
+            left, bottom, right, top_edge = groups.get(match.group(1), box)
+            groups[match.group(1)] = (min(left, box[0]), min(bottom, box[1]), max(right, box[2]), max(top_edge, box[3]))
+    for left, bottom, right, top_edge in groups.values():
+        outer = (left - SPARE_MARGIN, bottom - SPARE_MARGIN, right + SPARE_MARGIN, top_edge + SPARE_MARGIN)
+        inner = (left - SPARE_MARGIN + 0.4, bottom - SPARE_MARGIN + 0.4, right + SPARE_MARGIN - 0.4, top_edge + SPARE_MARGIN - 0.4)
+        top.shapes(spare_layer).insert(db.Region(micron_box(layout, outer)) - db.Region(micron_box(layout, inner)))
 
     # Die outline and macros
     die_layer = layout.layer(100, 0)
@@ -128,6 +146,8 @@ def main():
 
     # Legend below the die
     entries = [(key, label) for key, label in UNITS + [(None, "unassigned")] if counts[key]]
+    if groups:
+        entries = [(key, f"{label} in {len(groups)} groups" if key == "spares" else label) for key, label in entries]
     rows = -(-len(entries) // LEGEND_COLUMNS)
     column_width = (x1 - x0) / LEGEND_COLUMNS
     legend_top = y0 - MARGIN
@@ -147,7 +167,7 @@ def main():
     index = view.show_layout(layout, False)
     view.max_hier()
     styles = [(layer_of[key], COLOURS[key], COLOURS[key]) for key in keys]
-    styles += [(die_layer, DIE_FRAME, DIE_FRAME), (macro_layer, MACRO_FILL, MACRO_FRAME)]
+    styles += [(die_layer, DIE_FRAME, DIE_FRAME), (macro_layer, MACRO_FILL, MACRO_FRAME), (spare_layer, SPARE_FRAME, SPARE_FRAME)]
     view.clear_layers()
     for layer, fill, frame in styles:
         properties = lay.LayerPropertiesNode()

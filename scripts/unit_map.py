@@ -26,6 +26,7 @@ UNITS = [
     ("control_registers", "control registers"),
     ("apb_bridge", "APB bridge"),
     ("clock_reset", "clock tree and resets"),
+    ("spares", "spare cells"),
 ]
 UNIT_LABELS = dict(UNITS)
 
@@ -189,6 +190,8 @@ def read_def(path):
 
 
 def unit_by_name(name, entries):
+    if name.startswith("spare_"):
+        return "spares"
     lane = LANE_NAME.match(name)
     if lane:
         return f"lane{lane.group(1)}"
