@@ -38,6 +38,12 @@ set macro_clock_gate ICGx4_ASAP7_75t_L
 set macro_gate_sizes {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set gate_skew_allowance 10
 set macro_clock_advance 25
+
+# Longest wire from a macro gate's pad to the gate
+# The placement estimate drifts from the routed layout with that wire. Against the registers, a BUFx2 pad
+# 102 um from its gate came 22 ps earlier on the routed layout than estimated, and pads up to 61 um away
+# within 8 ps.
+set pad_reach 60.0
 set pad_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # Arrival error that the gate and macro tuning leaves alone, on the tree builder's estimate

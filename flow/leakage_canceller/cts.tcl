@@ -118,10 +118,12 @@ proc mean_arrival {probes} {
 # Each level from the gate's own net up to four levels higher is tried alone, and the two latest levels
 # that come early are tried again through a pad of each size at a tenth and at 40% of the way from their
 # tree buffer to the gate. A pad near its tree buffer adds little wire to the trunk, which clocks many
-# registers. The nearest wins, and a pad only where it comes more than a picosecond nearer.
+# registers. The nearest wins, and a pad only where it comes more than a picosecond nearer. No pad is
+# placed farther from the gate than the pad reach.
 proc tune_gate {gate probes target} {
-  global pad_buffers gate_tolerance
+  global pad_buffers gate_tolerance pad_reach
   set block [ord::get_db_block]
+  set reach [expr {$pad_reach * [$block getDbUnitsPerMicron]}]
   set clock_pin [$gate findITerm CLK]
   set start [mean_arrival $probes]
 
@@ -184,6 +186,7 @@ proc tune_gate {gate probes target} {
     foreach share {0.1 0.4} {
       set x [expr {round($driver_x + $share * ($gate_x - $driver_x))}]
       set y [expr {round($driver_y + $share * ($gate_y - $driver_y))}]
+      if {abs($gate_x - $x) + abs($gate_y - $y) > $reach} continue
       $pad setLocation $x $y
       foreach master $pad_buffers {
         replace_cell [get_cells [$pad getName]] $master
@@ -220,8 +223,9 @@ proc tune_gate {gate probes target} {
 # Move and size a gate's pad along the line from its tree buffer to the gate, its level kept
 # Later rounds use this, since a new level or pad for one macro would move the others on that trunk.
 proc retune_pad {gate probes target} {
-  global pad_buffers gate_tolerance
+  global pad_buffers gate_tolerance pad_reach
   set block [ord::get_db_block]
+  set reach [expr {$pad_reach * [$block getDbUnitsPerMicron]}]
   set pad [$block findInst "[$gate getName]_pad"]
   set start [mean_arrival $probes]
   if {$pad eq "NULL" || abs($start - $target) <= $gate_tolerance} {
@@ -239,7 +243,10 @@ proc retune_pad {gate probes target} {
   set best [list [$pad getLocation] [[$pad getMaster] getName]]
   set best_gap [expr {abs($start - $target)}]
   foreach share {0.1 0.25 0.4 0.55 0.7} {
-    $pad setLocation [expr {round($driver_x + $share * ($gate_x - $driver_x))}] [expr {round($driver_y + $share * ($gate_y - $driver_y))}]
+    set x [expr {round($driver_x + $share * ($gate_x - $driver_x))}]
+    set y [expr {round($driver_y + $share * ($gate_y - $driver_y))}]
+    if {abs($gate_x - $x) + abs($gate_y - $y) > $reach} continue
+    $pad setLocation $x $y
     foreach master $pad_buffers {
       replace_cell [get_cells [$pad getName]] $master
       estimate_parasitics -placement
