@@ -33,7 +33,9 @@ Hand-off package
    * - pin order
      - every signal pin with its edge, layer and offset, read from the final DEF
    * - scan description
-     - for each chain its ports, its flops in shift order, the lockup latch and the polarity
+     - for each chain its ports, its flops in shift order, the lockup latch and the polarity, and the spare flops off the chains
+   * - spare cells
+     - every spare cell with its cell, place, orientation, group and unit, read from the final DEF
    * - manifest
      - size and SHA-256 of every view, and the commit that they were built from
 
@@ -199,12 +201,27 @@ Scan
      - ``scan_en`` = 1 and ``test_mode`` = 1 while shifting, both 0 in functional mode
    * - tester clock
      - ``clk`` and ``pclk`` at 100 MHz from one source
+   * - spare flops
+     - 69 ``SDFHx1`` on ``clk``, off the chains with SI and SE tied low, listed at the end of the scan description
 
 The chains are stitched by clock leaf once the clock tree is built, so that consecutive flops share a leaf wherever they can, and their lengths differ by one flop, well within the 5% allowed. The ASAP7 scan flop (``SDFH``) has only a QN output, and each flop's scan input takes the QN of the flop before it, so every flop inverts. A chain inverts from end to end when its flops and the inverters on its scan path add up to an odd number, which holds for the four 423-flop chains. The scan description in the package gives every flop's place in its chain, from which you set the polarity of each bit. Both ends of every chain are ANDed with ``scan_en`` inside, so in functional mode ``scan_out`` is 0 and ``scan_in`` is ignored.
 
 The constraints time shift only. In ``shift`` both clocks run at 10 ns and switch together at the pins, and the scan, stream and APB ports get 4 ns budgets. Hold from ``pclk`` to ``clk`` is not checked at the D pins of the register file's scan flops, where the APB side lands (``set_false_path -hold``), because SE is 1 at every flop while shifting and D is never captured. The scan links between the two clocks keep their hold checks. The exception is safe only while ``scan_en`` stays high through every shift cycle. The release 1.1 run gave +599 ps of setup slack at SS and +4.7 ps of hold slack at FF in that mode. Capture has no mode of its own, and with ``test_mode`` high every macro's ``ce_in`` is held low, so the macros take part in no pattern. ``make scan-sim`` traces the chains from the final netlist into build/checks/scan/chains.txt and shifts a pattern through every chain while it checks SE at every scan flop on every shift edge, and it passed on this layout.
 
 The ``shift`` SDC holds ``scan_en`` at 1, and OpenSTA passes no clock edge through an ICG whose SE is held at 1. If you time shift mode in OpenSTA with the stock ASAP7 Liberty, every register behind a clock gate is therefore left untimed. The replay in ``make check-handoff`` avoids this with copies of the sequential Liberty, made at run time, from which the condition of the ICG clock arc is removed (30 arcs at each corner), so that the arc holds in every state. Do the same before you judge shift timing. The flow's own shift checks free ``scan_en`` instead (``unset_case_analysis``).
+
+Metal-only changes
+------------------
+
+From release 1.2 on, the base layers hold 23 groups of spare cells beside the units, each with three ``SDFHx1`` flip-flops, 27 gates and a ``TIELO`` and a ``TIEHI`` cell (specification, section Spare cells). Every spare input is tied and every output is open. The spare list among the views gives each cell with its place, group and unit, so that you can pick the cells of a change from the group beside the logic that it touches, or from the nearest other group. On the layout of release 1.2, 99.2% of the logic cells lie within 30 um of a group.
+
+A change of release 1.3 uses the spares in metal only, so the cells and their places stay as they are:
+
+#. Move each input of a chosen spare from its tie net to the function's net, and join its output to the loads. An input that the function does not need may stay on the group's ``TIELO`` or ``TIEHI`` net.
+#. For a spare flip-flop, keep CLK where it is, since it is already a leaf of the balanced ``clk`` tree, and join it to a scan chain as the specification describes. Its chain then grows by one flop and flips its polarity, so take the polarity from the new scan description.
+#. Route only the changed nets, extract, write the views again and time them at every corner. The change has its own sign-off configuration with a ``[frozen]`` table that keeps ``base_layers`` against the release 1.2 database.
+
+The spares cost no timing on release 1.2. Its sign-off run of slack and electrical checks gave +21.2 ps of setup at SS and +3.9 ps of hold at FF, and every slew and capacitance within its limit. ``make check-spares`` holds every spare to its ties and open outputs, so a change that uses spares must also tell that check which ones it uses.
 
 Supply and IR drop
 ------------------
