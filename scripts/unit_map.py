@@ -243,8 +243,10 @@ def build_map(def_path, lef_paths):
             endpoint_units.append(unit)
         return endpoint_ids[key]
 
+    # Spares serve no unit yet, so that the clock buffers beside them keep the unit of their other loads
+    spares = {name for name, unit in logic.items() if unit == "spares"}
     for name, unit in logic.items():
-        if unit is not None:
+        if unit is not None and name not in spares:
             endpoint((name, ""), unit)
 
     def macro_side(name, pin):
@@ -288,6 +290,9 @@ def build_map(def_path, lef_paths):
         if not drivers:
             continue
         driver, driver_pin = drivers[0]
+        if driver in spares:
+            continue
+        sinks = [(sink, pin) for sink, pin in sinks if sink not in spares]
         if driver in free and is_clock:
             clock_cells.add(driver)
 
@@ -354,7 +359,10 @@ def build_map(def_path, lef_paths):
     for name in sorted(free):
         forward = tally(fanout_function[name]) or tally(fanout_scan[name])
         backward = tally(fanin[name])
-        if name in clock_cells and forward:
+        if name in clock_cells and not forward:
+            # A tree buffer that clocks only spare flops belongs to the shared tree
+            assignment[name] = ("clock_reset", "connectivity")
+        elif name in clock_cells and forward:
             # A buffer of the shared clock tree takes a unit only where most of what it clocks is that unit
             total = sum(count for count, _ in forward)
             if forward[0][0] * 2 > total:
