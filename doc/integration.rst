@@ -221,7 +221,7 @@ A change of release 1.3 uses the spares in metal only, so the cells and their pl
 #. For a spare flip-flop, keep CLK where it is, since it is already a leaf of the balanced ``clk`` tree, and join it to a scan chain as the specification describes. Its chain then grows by one flop and flips its polarity, so take the polarity from the new scan description.
 #. Route only the changed nets, extract, write the views again and time them at every corner. The change has its own sign-off configuration with a ``[frozen]`` table that keeps ``base_layers`` against the release 1.2 database.
 
-The spares cost no timing on release 1.2. Its sign-off run of slack and electrical checks gave +21.2 ps of setup at SS and +3.9 ps of hold at FF, and every slew and capacitance within its limit. ``make check-spares`` holds every spare to its ties and open outputs, so a change that uses spares must also tell that check which ones it uses.
+With the spares in, the sign-off's slack and electrical checks on the release 1.2 layout gave +21.2 ps of setup at SS and +3.9 ps of hold at FF, and every slew and capacitance within its limit. ``make check-spares`` holds every spare to its ties and open outputs, so a change that uses spares must also tell that check which ones it uses.
 
 Supply and IR drop
 ------------------

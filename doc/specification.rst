@@ -512,14 +512,14 @@ Release 1.3 changes the function in metal only, so from release 1.2 on the base 
      - none
      - the tied levels of the group
 
-A group holds 27 gates and three flip-flops, more gates than a change needs, because a change rarely uses the mix exactly. NAND2, NOR2 and inverters build any function, and each AOI, OAI or XOR cell gives a term that would otherwise take two to four of them, which keeps the delay of a change down. The two-input gates and inverters are x2, so that they drive a few loads over 30 um of wire, and ``INVx4`` and ``BUFx4`` drive a longer wire or a new enable of wide fanout. Every spare is LVT, like the logic that synthesis maps first, so that a spare times like the gate that it stands in for, and ``SDFHx1`` is the scan flip-flop of every register in the design.
+A group holds 27 gates and three flip-flops, more gates than a change needs, because a change rarely uses the mix exactly. NAND2, NOR2 and inverters build any function, and each AOI, OAI or XOR cell gives a term that would otherwise take two to four of them, which keeps the delay of a change down. The two-input gates and inverters are x2, so that they drive a few loads over 30 um of wire, and ``INVx4`` and ``BUFx4`` drive a longer wire or a new enable of wide fanout. Every spare is LVT, like the logic that synthesis maps first, so that a spare times like the gate that it stands in for, and ``SDFHx1`` is the size of most of the design's registers.
 
 Every input but a flip-flop's clock is tied to the group's own ``TIELO`` or ``TIEHI`` cell, at the level at which the gate leaks least in the TT Liberty. ``NAND2x2`` leaks 756 pW with both inputs low against 1,951 pW with both high, and ``NOR2x2`` 573 pW with both high. The outputs are left open. The gates, the tie cells and the tie nets are ``dont_touch``, so that no repair sizes, buffers or removes them. The flip-flops are left free, because the tree builder stops on a ``dont_touch`` flip-flop (ODB-0370).
 
 Clock and scan
 ~~~~~~~~~~~~~~
 
-A spare flip-flop's CLK is on ``clk`` before the tree is built, so the tree builder gives it a leaf and balances it with the registers. A metal change cannot add clock buffers, so a flip-flop left unclocked could never reach the tree's latency. D, SI and SE are tied low, and the flip-flop stays off the 16 scan chains. The scan trace of ``make scan-sim``, the scan description among the views and the floorplan check accept a spare flip-flop off the chains only while its SI and SE are tied low, and the scan description lists it.
+A spare flip-flop's CLK is on ``clk`` before the tree is built, so the tree builder gives it a leaf and balances it with the registers. A metal change cannot add clock buffers, so a flip-flop left unclocked could never reach the tree's latency. The 69 clock pins cost the tree three leaf buffers that clock spare flops alone on the release 1.2 layout, and the placement repair sizes the spare flops like any register. D, SI and SE are tied low, and the flip-flop stays off the 16 scan chains. The scan trace of ``make scan-sim``, the scan description among the views and the floorplan check accept a spare flip-flop off the chains only while its SI and SE are tied low, and the scan description lists it.
 
 When a change uses a spare flip-flop, it joins the chain of a flop on its own clock leaf:
 
