@@ -521,13 +521,13 @@ Clock and scan
 
 A spare flip-flop's CLK is on ``clk`` before the tree is built, so the tree builder gives it a leaf and balances it with the registers. A metal change cannot add clock buffers, so a flip-flop left unclocked could never reach the tree's latency. The 69 clock pins cost the tree three leaf buffers that clock spare flops alone on the release 1.2 layout, and the placement repair sizes the spare flops like any register. D, SI and SE are tied low, and the flip-flop stays off the 16 scan chains. The scan trace of ``make scan-sim``, the scan description among the views and the floorplan check accept a spare flip-flop off the chains only while its SI and SE are tied low, and the scan description lists it.
 
-When a change uses a spare flip-flop, it joins the chain of a flop on its own clock leaf:
+When a change uses a spare flip-flop, it joins the chain of a nearby flop F, on the spare's own clock leaf where the leaf has other registers:
 
 #. SE moves from the tie to the nearest scan enable buffer's net (``scan_enable_<level>_<index>``).
-#. SI takes the QN of a flop F on the same leaf, and the flop that followed F takes the spare's QN on its SI.
+#. SI takes the QN of F, and the flop that followed F takes the spare's QN on its SI.
 #. D takes the function's net. The function reads QN, since ``SDFH`` has no Q, so the change inverts at D or at the loads.
 
-The chain then grows by one flop, well within the 5% balance of the chains, and its polarity from end to end flips. ``make views`` writes the scan description again, from which the tester takes the new polarity, and ``make scan-sim`` shifts through the changed chain. A link between two flops of one leaf sees almost no skew, so it needs no hold padding, which a metal change could not add.
+The chain then grows by one flop, well within the 5% balance of the chains, and its polarity from end to end flips. ``make views`` writes the scan description again, from which the tester takes the new polarity, and ``make scan-sim`` shifts through the changed chain. A link between two flops of one leaf sees almost no skew and needs no hold padding, which a metal change could not add. Where the spare's leaf clocks spares alone, the links cross leaves, and their hold in ``shift`` at FF must be checked before the change is taken.
 
 Places
 ~~~~~~
@@ -602,7 +602,7 @@ The groups are added by ``flow/leakage_canceller/spares.tcl``, run from placemen
      - 1
      - 10.4, 47.1
 
-On the layout of release 1.2 with the spares (``make views`` on this revision), the 736 spare cells take 104.0 um2 by LEF, 1.66% of the 6,258.6 um2 of standard cells of release 1.1 and 1.63% of the 6,366.9 um2 of this layout. 99.2% of the 41,489 logic cells lie within 30 um of a group's centre, 95% within 22.3 um, and the farthest 34.4 um away. The spare list among the views gives every spare with its cell, place, group and unit, and ``make views`` prints these figures as it writes the list.
+On the release 1.2 layout with the spares, as ``make views`` built it, the 736 spare cells take 104.0 um2 by LEF, 1.66% of the 6,258.6 um2 of standard cells of release 1.1 and 1.63% of the 6,366.9 um2 of this layout. 99.2% of the 41,489 logic cells lie within 30 um of a group's centre, 95% within 22.3 um, and the farthest 34.4 um away. The spare list among the views gives every spare with its cell, place, group and unit, and ``make views`` prints these figures as it writes the list.
 
 Every spare must keep its inputs tied and its outputs unread until a change uses it. ``make check-spares`` reads the netlist of the views and fails where a spare input is not driven by a tie cell of a spare group, a spare flip-flop's clock is not on the ``clk`` tree, a spare output is read by a cell or a port, or a spare tie drives anything but spares. The sign-off's structure check raises no constant output, unread input or undriven net on the spares, so its configuration lists none of them.
 
