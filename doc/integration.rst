@@ -3,7 +3,7 @@ Integration notes
 
 The leakage canceller is a hard ASAP7 block that the chip places eight times, one instance for each group of 16 receive antennas, between the PRACH FFT and the preamble correlator. Each instance has its own ``clk`` (1474.56 MHz) and ``pclk`` (100 MHz) pins, its own two resets and 16 scan chains, and takes its supply from the chip's M8 grid through its M7 straps. Its ports and registers, and the outcome of every request, are given in the leakage canceller interface specification.
 
-Layout and timing figures in these notes come from the release 1.1 run (run record Release 1.1), which rebuilt the block from a clean clone and passed sign-off. The sign-off's port register figure is its worst over the corners.
+Layout and timing figures in these notes come from the release 1.2 run (run record Release 1.2), which rebuilt the block from a clean clone and passed sign-off, except where a figure names release 1.1.
 
 Hand-off package
 ----------------
@@ -41,7 +41,7 @@ Hand-off package
 
 The Liberty models were compared with full timing of the same layout (``make check-models``), and every one of the 964 arcs a corner is within 3% or 5 ps at SS, TT and FF. The models are written with each gate input timed alone, as flat timing in OpenSTA does. A timer that speeds up gates whose inputs switch together from one source reads up to 6 ps less hold and setup margin at the stream controls ``s_prach_tvalid``, ``s_pusch_tvalid`` and ``s_pusch_tlast`` than these models give, because their logic reconverges on such gates. If your chip is timed with that model, allow the difference at those three inputs.
 
-``make check-handoff`` replays the hand-off SDC of both modes in OpenSTA on the final netlist. On the sign-off's own parasitics it gives the sign-off's worst slacks within 0.31 ps. The SPEF views come from the flow's extraction, which differs from the sign-off's, and with them the worst ``func`` setup slack at SS is +15.3 ps instead of +14.7 ps, and the worst hold slack at FF +5.0 ps instead of +4.7 ps (release 1.1 run).
+``make check-handoff`` replays the hand-off SDC of both modes in OpenSTA on the final netlist. On the sign-off's own parasitics it gives the sign-off's worst slacks within 0.90 ps. The SPEF views come from the flow's extraction, which differs from the sign-off's, and with them the worst ``func`` setup slack at SS is +17.5 ps instead of +21.2 ps, and the worst hold slack at FF +4.7 ps instead of +3.9 ps (release 1.2 run).
 
 Placement
 ---------
@@ -105,54 +105,54 @@ The balancing point of the core clock is the ``clk`` pin at the north centre. On
      - mean (ps)
    * - SS
      - sign-off
-     - 234.0 to 264.5
-     - 247.5
+     - 232.5 to 262.9
+     - 249.4
      - 30.4
-     - 15.4
-     - 80.9 to 82.2
-     - 81.5
+     - 12.6
+     - 86.4 to 90.4
+     - 87.5
    * - SS
      - clock check
-     - 219.1 to 268.0
-     - 252.4
-     - 48.8
-     - 9.7
-     - 78.7 to 87.0
-     - 86.2
+     - 217.8 to 266.0
+     - 253.8
+     - 48.1
+     - 11.5
+     - 84.6 to 93.3
+     - 92.1
    * - TT
      - sign-off
-     - 172.9 to 198.1
-     - 183.6
-     - 25.3
-     - within 15.4
-     - 57.4 to 60.9
-     - 59.8
+     - 172.9 to 196.7
+     - 184.9
+     - 23.8
+     - 8.4
+     - 62.7 to 65.1
+     - 63.7
    * - TT
      - clock check
-     - 157.8 to 199.8
-     - 186.3
-     - 42.1
-     - 5.7
-     - 57.3 to 64.0
-     - 62.9
+     - 156.5 to 198.0
+     - 187.2
+     - 41.4
+     - 7.4
+     - 61.4 to 67.2
+     - 66.7
    * - FF
      - sign-off
-     - 137.2 to 160.8
-     - 147.9
-     - 23.6
-     - within 15.4
-     - 44.4 to 49.1
-     - 47.6
+     - 138.1 to 160.1
+     - 148.9
+     - 22.0
+     - 6.6
+     - 48.2 to 51.1
+     - 50.4
    * - FF
      - clock check
-     - 123.5 to 161.5
-     - 149.2
-     - 38.0
-     - 3.1
-     - 45.0 to 51.2
-     - 49.7
+     - 122.1 to 160.4
+     - 150.0
+     - 38.3
+     - 4.6
+     - 48.3 to 53.3
+     - 52.5
 
-Both checks are in ``func`` mode on the extracted layout. The sign-off rows come from the sign-off's own extraction and cover the registers alone. The clock check (``make check-clock``) times the flow's extraction without derates and covers the 18 macro clock pins as well. The macros are clocked ahead of the registers on purpose (useful skew), by 18 to 33 ps at SS, as the leakage canceller specification explains (section Clock tree and power grid), so the clock check gives the larger skew. The specification's limits are 380 ps of insertion and 60 ps of skew, macros included.
+Both checks are in ``func`` mode on the extracted layout. The sign-off rows come from the sign-off's own extraction and cover the registers alone. The clock check (``make check-clock``) times the flow's extraction without derates and covers the 18 macro clock pins as well. The macros are clocked ahead of the registers on purpose (useful skew), by 16 to 36 ps at SS, as the leakage canceller specification explains (section Clock tree and power grid), so the clock check gives the larger skew. The specification's limits are 380 ps of insertion and 60 ps of skew, macros included.
 
 ``pclk`` is asynchronous to ``clk`` and needs a tree of its own, balanced to the APB master. Every crossing between the two domains is synchronized inside, so the two trees need no relation in functional mode. In ``shift`` both pins take one tester clock (see Scan).
 
@@ -206,7 +206,7 @@ Scan
 
 The chains are stitched by clock leaf once the clock tree is built, so that consecutive flops share a leaf wherever they can, and their lengths differ by one flop, well within the 5% allowed. The ASAP7 scan flop (``SDFH``) has only a QN output, and each flop's scan input takes the QN of the flop before it, so every flop inverts. A chain inverts from end to end when its flops and the inverters on its scan path add up to an odd number, which holds for the four 423-flop chains. The scan description in the package gives every flop's place in its chain, from which you set the polarity of each bit. Both ends of every chain are ANDed with ``scan_en`` inside, so in functional mode ``scan_out`` is 0 and ``scan_in`` is ignored.
 
-The constraints time shift only. In ``shift`` both clocks run at 10 ns and switch together at the pins, and the scan, stream and APB ports get 4 ns budgets. Hold from ``pclk`` to ``clk`` is not checked at the D pins of the register file's scan flops, where the APB side lands (``set_false_path -hold``), because SE is 1 at every flop while shifting and D is never captured. The scan links between the two clocks keep their hold checks. The exception is safe only while ``scan_en`` stays high through every shift cycle. The release 1.1 run gave +599 ps of setup slack at SS and +4.7 ps of hold slack at FF in that mode. Capture has no mode of its own, and with ``test_mode`` high every macro's ``ce_in`` is held low, so the macros take part in no pattern. ``make scan-sim`` traces the chains from the final netlist into build/checks/scan/chains.txt and shifts a pattern through every chain while it checks SE at every scan flop on every shift edge, and it passed on this layout.
+The constraints time shift only. In ``shift`` both clocks run at 10 ns and switch together at the pins, and the scan, stream and APB ports get 4 ns budgets. Hold from ``pclk`` to ``clk`` is not checked at the D pins of the register file's scan flops, where the APB side lands (``set_false_path -hold``), because SE is 1 at every flop while shifting and D is never captured. The scan links between the two clocks keep their hold checks. The exception is safe only while ``scan_en`` stays high through every shift cycle. The release 1.2 run gave +596 ps of setup slack at SS and +3.9 ps of hold slack at FF in that mode. Capture has no mode of its own, and with ``test_mode`` high every macro's ``ce_in`` is held low, so the macros take part in no pattern. ``make scan-sim`` traces the chains from the final netlist into build/checks/scan/chains.txt and shifts a pattern through every chain while it checks SE at every scan flop on every shift edge, and it passed on this layout.
 
 The ``shift`` SDC holds ``scan_en`` at 1, and OpenSTA passes no clock edge through an ICG whose SE is held at 1. If you time shift mode in OpenSTA with the stock ASAP7 Liberty, every register behind a clock gate is therefore left untimed. The replay in ``make check-handoff`` avoids this with copies of the sequential Liberty, made at run time, from which the condition of the ICG clock arc is removed (30 arcs at each corner), so that the arc holds in every state. Do the same before you judge shift timing. The flow's own shift checks free ``scan_en`` instead (``unset_case_analysis``).
 
@@ -254,14 +254,14 @@ The block was judged under an assumed chip M8 grid of 1.6 um straps at a pitch o
      - corner and power
      - VDD
      - VSS
-   * - sign-off, release 1.1 run
-     - TT at 0.70 V, the power of the workload run (42.0 mW), with each macro at its Liberty power plus its stated power
-     - 0.74%
-     - 0.81%
+   * - sign-off, release 1.2 run
+     - TT at 0.70 V, the power of the workload run (42.4 mW), with each macro at its Liberty power plus its stated power
+     - 0.69%
+     - 0.76%
    * - flow's own estimate, final stage
      - SS at 0.63 V, activity 0.1, each macro charged 3.97 mW of free-running clock energy plus its stated power
-     - 1.49%
-     - 1.84%
+     - 1.47%
+     - 1.44%
 
 Both treat the feed points as ideal supplies, so the drop of the chip's grid down to those points adds to the block's. The limit is 2% for each rail. If your M8 grid differs, set ``chip_m8_pitch`` and ``chip_m8_width`` in the flow settings (flow/leakage_canceller/config.tcl), rebuild the final stage, write the new feed points with ``make feeds`` and judge the drop again. The rows stay at a quarter and three quarters of the pitch.
 
@@ -296,11 +296,11 @@ Port budgets and limits of use
      - ``clk``, ``pclk``
      - 4 ns
 
-A budget is the delay outside the block, counted from the mean clock arrival, for the interface's inputs and outputs alike, with 0 as the minimum for hold. An input must arrive within its budget after the clock edge, and an output gives the budget to the logic that captures it. The stream port registers are held in strips 6 um wide along the west and east core edges, over the northern 51 um of the core where the stream pins are, and every switching port has an LVT buffer at its pin, so the paths inside are short. The tightest port path is ``m_clean_tready`` into the output buffer, at +21.3 ps of setup slack at SS in the release 1.1 run, against the block's worst path of +14.7 ps (a bank macro's address input).
+A budget is the delay outside the block, counted from the mean clock arrival, for the interface's inputs and outputs alike, with 0 as the minimum for hold. An input must arrive within its budget after the clock edge, and an output gives the budget to the logic that captures it. The stream port registers are held in strips 6 um wide along the west and east core edges, over the northern 51 um of the core where the stream pins are, and every switching port has an LVT buffer at its pin, so the paths inside are short. The tightest port path is ``m_clean_tready`` into the output buffer, at +21.2 ps of setup slack at SS in the release 1.2 run, which is also the block's worst path.
 
-If you join the ``m_clean`` pins of instance k to the ``s_prach`` pins of instance k+1, the signals in both directions stay within the budgets while the mean clock arrival of k+1 is between 45 ps earlier and 55 ps later than that of k, for joining wires without delay. The delay of the wires comes off the 45 ps, and the 55 ps holds for wires of up to 45 ps.
+If you join the ``m_clean`` pins of instance k to the ``s_prach`` pins of instance k+1, the signals in both directions stay within the budgets while the mean clock arrival of k+1 is between 65 ps earlier and 55 ps later than that of k, for joining wires without delay. The delay of the wires comes off the 65 ps, and the 55 ps holds for wires of up to 50 ps.
 
-These bounds follow from the worst output slacks of the release 1.1 run, which the sign-off's timing reports give for each output port. Counted from the mean clock arrival, an output arrives no later than the period less its budget, the 20 ps of setup uncertainty and its setup slack, and no earlier than its hold slack plus the 10 ps of hold uncertainty, since its minimum budget is 0.
+These bounds follow from the worst output slacks of the release 1.2 run, which the sign-off's timing reports give for each output port. Counted from the mean clock arrival, an output arrives no later than the period less its budget, the 20 ps of setup uncertainty and its setup slack, and no earlier than its hold slack plus the 10 ps of hold uncertainty, since its minimum budget is 0.
 
 .. list-table::
    :header-rows: 1
@@ -312,24 +312,24 @@ These bounds follow from the worst output slacks of the release 1.1 run, which t
      - margin at the input it drives
    * - ``m_clean_*`` of k
      - setup, SS
-     - +128.2 ps (``m_clean_tdata[2]``)
-     - 224.8 ps at the latest
-     - 45.2 ps within the 270 ps of ``s_prach``
+     - +151.5 ps (``m_clean_tdata[9]``)
+     - 201.5 ps at the latest
+     - 68.5 ps within the 270 ps of ``s_prach``
    * - ``s_prach_tready`` of k+1
      - setup, SS
-     - +183.8 ps
-     - 204.2 ps at the latest
-     - 100.8 ps within the 305 ps of ``m_clean_tready``
+     - +189.3 ps
+     - 198.7 ps at the latest
+     - 106.3 ps within the 305 ps of ``m_clean_tready``
    * - ``m_clean_*`` of k
      - hold, FF
-     - +45.6 ps (``m_clean_tuser[8]``)
-     - 55.6 ps at the earliest
-     - 55.6 ps
+     - +47.8 ps (``m_clean_tuser[8]``)
+     - 57.8 ps at the earliest
+     - 57.8 ps
    * - ``s_prach_tready`` of k+1
      - hold, FF
-     - +76.3 ps
-     - 86.3 ps at the earliest
-     - 86.3 ps
+     - +75.5 ps
+     - 85.5 ps at the earliest
+     - 85.5 ps
 
 A later clock at k+1 takes from the setup margin at ``m_clean_tready`` and the hold margin at ``s_prach``, and an earlier one from the other two, so each bound is the least margin on its side, rounded down. Setup binds at SS and hold at FF, and the other corners leave more margin.
 
@@ -345,4 +345,4 @@ The interface has these limits of use:
 Estimates
 ---------
 
-The SRAM macros come with a typical-only Liberty view, so every timing figure through a macro is an estimate. To cover that, the constraints derate the macro cells by 10% (early 0.90, late 1.10) at every corner, twice the 5% of the standard cells. The power on the workload (41.9 mW, 36.4 mW of it in the macros) and both IR drop figures rest on the same Liberty and on the stated macro power of 1.2 mW for each 256x32 macro and 3.5 mW for each 256x128 macro. The IR drop also rests on the assumed M8 feed points, which stand in for the chip's grid until you give yours.
+The SRAM macros come with a typical-only Liberty view, so every timing figure through a macro is an estimate. To cover that, the constraints derate the macro cells by 10% (early 0.90, late 1.10) at every corner, twice the 5% of the standard cells. The power on the workload (42.4 mW, 36.4 mW of it in the macros) and both IR drop figures rest on the same Liberty and on the stated macro power of 1.2 mW for each 256x32 macro and 3.5 mW for each 256x128 macro. The IR drop also rests on the assumed M8 feed points, which stand in for the chip's grid until you give yours.

@@ -1,6 +1,95 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 brings the timing models within their limit at every arc and puts spare cells into the base layers for the metal-only changes of release 1.3. The RTL and the testbench did not change. Its figures come from the release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 1c9ca8e with build/ linked to an empty folder, which gave SIGNOFF PASS with the release bars. The run record Release 1.2 holds the verdict lines and the before and after table.
+
+What changed
+~~~~~~~~~~~~
+
+* The timing models are written with each gate input timed alone, as OpenSTA times the chip flat. The place-and-route tool's timer, which writes them, had sped up gates whose inputs switch together from one source, which made the SS models of ``s_prach_tvalid``, ``s_pusch_tvalid`` and ``s_pusch_tlast`` 5.1 to 6.0 ps pessimistic. Every arc now lies within 0.5 ps of flat timing, and the model check fails any arc over 3% or 5 ps, with no allowance for listed ports.
+* 23 groups of spare cells (736 cells, 104.0 um2) stand beside the units: two in each lane and one in each other unit. Each holds three ``SDFHx1`` flip-flops, 27 gates and a ``TIELO`` and a ``TIEHI``. The gates' inputs are tied and their outputs open. The flip-flops are clocked by the tree, with D, SI and SE tied low, off the scan chains. The integration notes describe how a metal-only change uses them.
+* A new view, ``leakage_canceller.spares``, lists every spare with its cell, place, group and unit, and the scan description lists the parked spare flip-flops.
+* The macros' clock pads stay within 60 um of their gates.
+
+Replace every view of release 1.1 but the pin order, which is the same file: the placement changed with the spares, so the GDS, DEF, LEF, netlist, Liberty models, SPEF, both SDC views and the scan description differ, and the spare list is new. The pins and the outline did not move.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit or target
+     - release 1.2
+     - release 1.1
+   * - setup, ``func``, SS
+     - 678 ps; not below +12.6 ps
+     - +21.2 ps
+     - +14.7 ps
+   * - hold at FF, both modes
+     - 0; not below +3 ps
+     - +3.9 ps
+     - +4.7 ps
+   * - ``shift`` setup at SS
+     - 10 ns
+     - +596 ps
+     - +599 ps
+   * - timing models against flat timing
+     - 3% or 5 ps an arc
+     - worst 0.47 ps (SS), 0.39 ps (TT), 0.34 ps (FF)
+     - 3 control inputs at SS up to 6.0 ps (missed)
+   * - hold cells
+     - 1,500
+     - 941
+     - 957
+   * - standard-cell area
+     - 6,258.6 um2 plus the spares
+     - 6,366.9 um2, of it 104.0 um2 spare cells
+     - 6,258.6 um2
+   * - standard-cell power on the workload
+     - 5.2 mW
+     - 5.97 mW (missed), 0.43 mW of it for the spares
+     - 5.59 mW (missed)
+   * - clock network power
+     - below 2.19 mW
+     - 2.62 mW (missed)
+     - 2.36 mW (missed)
+   * - clock insertion and skew, sign-off, SS
+     - 380 ps, 60 ps
+     - 249 ps, 30.4 ps
+     - 248 ps, 30.4 ps
+   * - skew with the macros, SS
+     - 60 ps
+     - 48.1 ps
+     - 48.8 ps
+   * - port registers from the mean arrival
+     - 30 ps
+     - 12.6 ps
+     - 15.4 ps
+   * - static IR drop, worst rail
+     - 2%
+     - 0.76% (estimate)
+     - 0.81% (estimate)
+   * - placed cells
+     - 94,000
+     - 42,225
+     - 41,358
+
+Known weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Standard-cell power (5.97 mW) and clock network power (2.62 mW) miss their targets. The clocked spare flip-flops take 0.43 mW of it, 0.31 mW in the clock network. With their clocks tied, a trial layout read 5.54 mW and 2.32 mW.
+* The standard-cell area lies 4.3 um2 over release 1.1 plus the spare cells. The tree buffers that the spare clocks cost (7.5 um2) cover it.
+* ``make check-spares`` holds every spare to its ties and open outputs, so a change that uses spares must tell it which ones it uses.
+* A used spare flip-flop on a leaf that clocks spares alone needs its scan links checked for hold in ``shift`` at FF before the change is taken.
+* A timer that speeds up gates whose inputs switch together reads up to 6 ps less margin at the three stream controls than the models give (integration notes).
+* Hold at FF is +3.9 ps against +4.7 ps in release 1.1.
+* The weaknesses of release 1.1 and 1.0 below that concern mutants, the netlist proof, the occasion tag, OpenSTA's clock gates in shift and the design size still hold.
+
 Release 1.1
 -----------
 
@@ -117,6 +206,8 @@ Contents
      - ``leakage_canceller_func.sdc``, ``leakage_canceller_shift.sdc``
    * - pins and scan
      - ``leakage_canceller.pins`` (pin order), ``leakage_canceller.scan`` (the 16 chains with their ports, flops in shift order, lockup latch and polarity)
+   * - spare cells
+     - ``leakage_canceller.spares`` (from release 1.2: every spare cell with its cell, place, group and unit)
 
 How to place, clock, reset, test and supply an array of eight instances is in the leakage canceller integration notes.
 

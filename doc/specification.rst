@@ -519,7 +519,7 @@ Every input but a flip-flop's clock is tied to the group's own ``TIELO`` or ``TI
 Clock and scan
 ~~~~~~~~~~~~~~
 
-A spare flip-flop's CLK is on ``clk`` before the tree is built, so the tree builder gives it a leaf and balances it with the registers. A metal change cannot add clock buffers, so a flip-flop left unclocked could never reach the tree's latency. The 69 clock pins cost the tree three leaf buffers that clock spare flops alone on the release 1.2 layout, and the placement repair sizes the spare flops like any register. D, SI and SE are tied low, and the flip-flop stays off the 16 scan chains. The scan trace of ``make scan-sim``, the scan description among the views and the floorplan check accept a spare flip-flop off the chains only while its SI and SE are tied low, and the scan description lists it.
+A spare flip-flop's CLK is on ``clk`` before the tree is built, so the tree builder gives it a leaf and balances it with the registers. A metal change cannot add clock buffers, so a flip-flop left unclocked could never reach the tree's latency. The 69 clock pins cost the tree three leaf buffers that clock spare flops alone on the release 1.2 layout, and the placement repair sizes the spare flops like any register. Against a trial layout with their clocks tied low, the clocked spares took 0.43 mW of the workload's power and 7.5 um2 more of tree buffers (run record Release 1.2). A tied clock would save that, but a change would then have to join each flip-flop that it uses to a leaf net by hand, off the balanced tree. D, SI and SE are tied low, and the flip-flop stays off the 16 scan chains. The scan trace of ``make scan-sim``, the scan description among the views and the floorplan check accept a spare flip-flop off the chains only while its SI and SE are tied low, and the scan description lists it.
 
 When a change uses a spare flip-flop, it joins the chain of a nearby flop F, on the spare's own clock leaf where the leaf has other registers:
 

@@ -27,7 +27,10 @@ closure             sign-off, PASS  43,462     +12.6  0      +9.2          0    
 release_1_0         release, PASS   43,462     +12.6  0      +9.2          0     0        6,454.3
 hold_recovery       sign-off slack  41,426     +12.2  0      +1.4          0     0        6,287.1
 release_1_1         release, PASS   41,358     +14.7  0      +4.7          0     0        6,258.6
+release_1_2         release, PASS   42,225     +21.2  0      +3.9          0     0        6,366.9
 =================== =============== ========== ====== ====== ============= ===== ======== =====================
+
+From ``release_1_2`` the cells and the area include the 736 spare cells (104.0 um2).
 
 The first synthesis slack is the synthesis tool's own layout estimate. The
 RTL changed between ``first_route`` and ``supply_feeds``, and the later runs
