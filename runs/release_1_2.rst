@@ -93,11 +93,12 @@ index points, which would vary across a cell of the table, and
 characterization at another slew or load, which would shift with the
 slews. The slopes along both axes matched flat timing, so the clock's
 latency and any derate were the same, and no endpoint of these ports is a
-clock gate. Only these four arcs, and two falling ones at 3.2 ps, were off
-by more than 0.6 ps. All of them lead through gates that two inputs of one
-source reach (``s_prach_tvalid`` enters ``bin_taken`` through an
+clock gate. Apart from these four arcs and two falling ones at 3.2 ps,
+every arc lay within 1.4 ps of flat timing, and all but a few within
+0.7 ps. The six arcs lead through gates that two inputs from one source
+reach. ``s_prach_tvalid``, for one, enters ``bin_taken`` through an
 ``OAI22x1`` whose ``A1`` and ``B2`` are both buffered copies of one
-``AND2`` output).
+``AND2`` output.
 
 The place-and-route tool's timer, which writes the models, has a model of
 its own for gate inputs that switch together from one source, and it is on
@@ -108,8 +109,9 @@ the hold path of ``s_prach_tvalid`` read 147.26 ps with the joint model,
 the value in the 1.1 model, and 141.19 ps without it, against 141.27 ps in
 OpenSTA. The writer follows its timer faithfully, so no 'tool:' row is
 needed. The views session now turns the joint model off before it writes
-a model (the hook ``time_inputs_alone``), and the layout stages keep it,
-where it errs on the safe side.
+a model (the hook ``time_inputs_alone``). The layout stages keep the
+tool's default. On the four paths above it read the more pessimistic value,
+and its effect across the flow was not measured.
 
 The model check is back to one rule: any arc beyond 3% or 5 ps fails,
 and its self-test fails on a scaled setup arc, a scaled clock-to-output
