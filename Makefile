@@ -95,6 +95,9 @@ eco: $(BUILD)/final.odb
 # Views for integration, their manifest and the integration checks
 include handoff.mk
 
+# The metal-only change of release 1.3
+include eco/eco.mk
+
 # Layout checks
 OPENROAD ?= openroad
 PYTHON ?= python3

@@ -1,6 +1,6 @@
 # Leakage canceller sign-off
 include = ["signoff/leakage_canceller.limits.toml", "signoff/leakage_canceller.feeds.toml"]
-design = "design.json"
+design = "eco/design.json"
 patience = 3
 
 [files]
