@@ -19,15 +19,16 @@ export PLATFORM_DIR THREADS
 export DESIGN_TOP := $(DESIGN)
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth floorplan pdn scan place cts grt route recover final gds views checks clean FORCE
+.PHONY: all synth floorplan pdn scan place cts grt route recover base final gds views checks clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
 
 # Stage order and what each stage reads besides the database before it
-STAGES := floorplan pdn scan place cts grt route recover final
+# The last stage writes the base layers of release 1.2, on which eco/eco.mk makes the final layout
+STAGES := floorplan pdn scan place cts grt route recover base
 STAGE_SCRIPT_floorplan := floorplan.tcl
-STAGE_SCRIPT_final := finish.tcl
+STAGE_SCRIPT_base := finish.tcl
 previous_floorplan := synth/$(DESIGN)
 previous_pdn := floorplan
 previous_scan := pdn
@@ -36,14 +37,14 @@ previous_cts := place
 previous_grt := cts
 previous_route := grt
 previous_recover := route
-previous_final := recover
+previous_base := recover
 extra_floorplan := $(FLOW)/pins.tcl
 extra_place := $(FLOW)/scan.tcl $(FLOW)/spares.tcl $(FLOW)/report.tcl
 extra_cts := $(FLOW)/scan.tcl $(FLOW)/report.tcl tools/pnr_hooks.tcl
 extra_grt := $(FLOW)/report.tcl tools/pnr_hooks.tcl
 extra_route := $(FLOW)/report.tcl tools/pnr_hooks.tcl
 extra_recover := $(FLOW)/report.tcl tools/pnr_hooks.tcl
-extra_final := $(FLOW)/report.tcl $(FLOW)/ir.tcl tools/pnr_hooks.tcl
+extra_base := $(FLOW)/report.tcl $(FLOW)/ir.tcl tools/pnr_hooks.tcl
 
 stage_script = $(FLOW)/$(or $(STAGE_SCRIPT_$(1)),$(1).tcl)
 stage_input = $(if $(filter floorplan,$(1)),$(SYNTH_NETLIST),$(BUILD)/$(previous_$(1)).odb)

@@ -1,8 +1,7 @@
 diff --git a/rtl/control_registers.v b/rtl/control_registers.v
-index 7f9f3b5..db1b407 100644
 --- a/rtl/control_registers.v
 +++ b/rtl/control_registers.v
-@@ -23,6 +23,8 @@ module control_registers (
+@@ -23,6 +23,8 @@
    input              bin_range_error,
    input              occasion_bypassed,
    input              occasion_cancelled,
@@ -11,7 +10,7 @@ index 7f9f3b5..db1b407 100644
    input        [5:0] status
  );
  
-@@ -135,6 +137,8 @@ module control_registers (
+@@ -135,6 +137,8 @@
    // Control and status
    reg        enable;
    reg        error_bin_range;
@@ -20,7 +19,7 @@ index 7f9f3b5..db1b407 100644
    reg [15:0] bypass_count;
    reg [15:0] cancel_count;
  
-@@ -153,6 +157,17 @@ module control_registers (
+@@ -153,6 +157,17 @@
        error_bin_range <= bin_range_error | (error_bin_range & ~(write_strobe & hit_error & access_data[0]));
    end
  
@@ -38,20 +37,29 @@ index 7f9f3b5..db1b407 100644
    // Occasion counters, saturating, cleared by a write
    wire clear_bypass = write_strobe & hit_bypass_count;
    wire clear_cancel = write_strobe & hit_cancel_count;
-@@ -286,7 +301,7 @@ module control_registers (
-     if (hit_status)
-       read_value = {26'd0, status};
-     if (hit_error)
--      read_value = {31'd0, error_bin_range};
-+      read_value = {29'd0, error_set_unread, error_pusch_late, error_bin_range};
-     if (hit_bypass_count)
-       read_value = {16'd0, bypass_count};
-     if (hit_cancel_count)
+@@ -299,6 +314,9 @@
+       read_value = {23'd0, kernel_command};
+   end
+ 
++  // Read the sequencing errors beside the other fields
++  wire [31:0] error_read = {29'd0, error_set_unread & hit_error, error_pusch_late & hit_error, 1'b0};
++
+   // Hold the response for the bridge, also through a core reset
+   wire response_clock;
+ 
+@@ -310,7 +328,7 @@
+   );
+ 
+   always @(posedge response_clock) begin
+-    response_data <= execute ? (access_write ? 32'd0 : read_value) : response_data;
++    response_data <= execute ? (access_write ? 32'd0 : read_value | error_read) : response_data;
+     response_error <= execute ? ~mapped : response_error;
+   end
+ 
 diff --git a/rtl/leakage_canceller.v b/rtl/leakage_canceller.v
-index 891215e..c03d001 100644
 --- a/rtl/leakage_canceller.v
 +++ b/rtl/leakage_canceller.v
-@@ -115,6 +115,7 @@ module leakage_canceller #(
+@@ -115,6 +115,7 @@
    wire         write_done;
    wire [1:0]   clear_start;
    wire [1:0]   clear_done;
@@ -59,7 +67,7 @@ index 891215e..c03d001 100644
  
    occasion_control u_occasion_control (
      .clk                (clk),
-@@ -137,6 +138,7 @@ module leakage_canceller #(
+@@ -137,6 +138,7 @@
      .read_base          (read_base),
      .occasion_bypassed  (occasion_bypassed),
      .occasion_cancelled (occasion_cancelled),
@@ -67,7 +75,7 @@ index 891215e..c03d001 100644
      .status             (status)
    );
  
-@@ -215,6 +217,8 @@ module leakage_canceller #(
+@@ -215,6 +217,8 @@
      .bin_range_error      (bin_range_error),
      .occasion_bypassed    (occasion_bypassed),
      .occasion_cancelled   (occasion_cancelled),
@@ -77,10 +85,9 @@ index 891215e..c03d001 100644
    );
  
 diff --git a/rtl/occasion_control.v b/rtl/occasion_control.v
-index c27e1d5..f6e22b5 100644
 --- a/rtl/occasion_control.v
 +++ b/rtl/occasion_control.v
-@@ -21,6 +21,7 @@ module occasion_control (
+@@ -21,6 +21,7 @@
    output reg [127:0] read_base,
    output reg         occasion_bypassed,
    output reg         occasion_cancelled,
@@ -88,7 +95,7 @@ index c27e1d5..f6e22b5 100644
    output       [5:0] status
  );
  
-@@ -49,6 +50,7 @@ module occasion_control (
+@@ -49,6 +50,7 @@
    wire [1:0] filling;
    wire [1:0] match;
    wire [1:0] keep;
@@ -96,7 +103,7 @@ index c27e1d5..f6e22b5 100644
  
    generate
      for (s = 0; s < 2; s = s + 1) begin : set_match
-@@ -61,9 +63,17 @@ module occasion_control (
+@@ -61,9 +63,17 @@
      end
    endgenerate
  
@@ -115,7 +122,7 @@ index c27e1d5..f6e22b5 100644
    // Decide on the first beat of a PUSCH occasion
    wire [1:0] request_distance = pusch_request_tag - prach_tag;
    wire decide = pusch_request & tag_known & ~prach_start & ~pusch_claim & ~pusch_drop;
-@@ -239,6 +249,14 @@ module occasion_control (
+@@ -239,6 +249,14 @@
      end
    end
  

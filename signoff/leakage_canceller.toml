@@ -4,9 +4,14 @@ design = "eco/design.json"
 patience = 3
 
 [files]
-synth = "build/flow/synth/leakage_canceller.v"
+synth = "build/flow/eco/synth/leakage_canceller.v"
 def = "build/flow/final/leakage_canceller.def"
 gds = "build/flow/final/leakage_canceller.gds"
+
+# Release 1.3 changes the function in metal only, on the base layers of release 1.2
+[frozen]
+start = "build/flow/base.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # Modes
 [[mode]]
