@@ -11,16 +11,31 @@ expect_lanes=${EXPECT_LANES:-4}
 run_limit=${RUN_LIMIT:-60}
 top_file=rtl/leakage_canceller.v
 
-# Read the file list, the bench and the clock period from design.json
-rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || exit 1
-bench_top=$(python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])") || exit 1
-bench_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") || exit 1
-period_ns=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])") || exit 1
-mapfile -t runs < <(python3 -c "import json; [print(p) for p in json.load(open('design.json'))['bench']['plusargs']]")
-if [ ${#runs[@]} -eq 0 ]; then
-  echo "lanes4: FAIL, design.json lists no bench runs"
+# Read the file list, the bench and the clock period from the design file, by default the patched copy of release 1.3
+design=${LANES4_DESIGN:-eco/design.json}
+if [ ! -f "$design" ]; then
+  echo "lanes4: FAIL, no design file $design"
   exit 1
 fi
+rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))") || exit 1
+bench_top=$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])") || exit 1
+bench_files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['bench']['files']))") || exit 1
+period_ns=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])") || exit 1
+mapfile -t runs < <(python3 -c "import json; [print(p) for p in json.load(open('$design'))['bench']['plusargs']]")
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "lanes4: FAIL, $design lists no bench runs"
+  exit 1
+fi
+
+# Stop on a missing source, such as a patched copy that make eco-sources has not written
+for file in $rtl_files $bench_files; do
+  if [ ! -f "$file" ]; then
+    echo "lanes4: FAIL, missing $file"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
+  fi
+done
+echo "lanes4: sources of $design"
 
 # Copy the RTL and change the default of the top's parameter
 rm -rf "$out"
