@@ -142,8 +142,46 @@ def clock_source(net, instances, drivers, limit=40):
     return None
 
 
-def check(netlist, lefs):
+def read_used(path):
+    """Spare instances that a change uses, from its patch table."""
+    used = set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read the patch table {path}: {error}")
+    for line in lines:
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 5:
+            raise CheckError(f"unread line of {path}: {line}")
+        if fields[0] in ("gate", "flop"):
+            used.add(plain(fields[1].replace("\\", "")))
+    if not used:
+        raise CheckError(f"the patch table {path} uses no spare")
+    return used
+
+
+def check_used(name, cell, pins, directions, drivers, loads, ports, instances):
+    """A used spare has every input on logic and its output read."""
+    faults = []
+    for pin, (direction, _use) in directions.items():
+        net = pins.get(pin, "")
+        if direction == "OUTPUT":
+            readers = loads.get(net, []) if net else []
+            if not readers and net not in ports:
+                faults.append(f"{name} is listed as used, but its {pin} is read by nothing")
+            continue
+        if not net:
+            faults.append(f"{name} is listed as used, but its {pin} is open")
+        elif net in drivers and TIE.match(instances[drivers[net][0]][0]) and drivers[net][0].startswith("spare_"):
+            faults.append(f"{name} is listed as used, but its {pin} is still on the spare tie {drivers[net][0]}")
+    return faults
+
+
+def check(netlist, lefs, used_table=None):
     masters = read_lef(lefs)
+    used = read_used(used_table) if used_table else set()
     instances, ports = read_netlist(netlist)
     drivers, loads = build_nets(instances, masters)
     print(f"spare check: {len(instances)} instances and {len(ports)} ports read from {netlist}")
@@ -174,6 +212,13 @@ def check(netlist, lefs):
                         faults.append(f"{name} drives {load}/{load_pin}, which is no spare")
             continue
         groups[group] += 1
+
+        # A used spare is connected, and is checked no further
+        if name in used:
+            faults.extend(check_used(name, cell, pins, directions, drivers, loads, ports, instances))
+            if FLOP.match(cell) and clock_source(pins.get("CLK", ""), instances, drivers) != "clk":
+                faults.append(f"{name}/CLK is not on the clk tree")
+            continue
 
         # Every input tied, the flop clock aside
         for pin, (direction, _use) in directions.items():
@@ -207,10 +252,13 @@ def check(netlist, lefs):
             if readers:
                 faults.append(f"{name}/{pin} is read by {', '.join(readers[:3])}")
 
+    missing = sorted(used - set(spares))
+    if missing:
+        faults.append(f"{len(missing)} spares of the patch table are not in the netlist, such as {missing[0]}")
     gates = sum(groups.values())
     flops = sum(1 for cell, _pins in spares.values() if FLOP.match(cell))
     print(f"spare check: {len(spares)} spare cells in {len(groups)} groups: {gates - flops} gates, {flops} flops, "
-          f"{ties} ties, {area:.1f} um2")
+          f"{ties} ties, {area:.1f} um2; {len(used)} used by the change, the rest free")
     empty = [group for group, count in groups.items() if count == 0]
     if empty:
         faults.append(f"{len(empty)} groups hold only ties, such as {empty[0]}")
@@ -221,9 +269,10 @@ def main():
     parser = argparse.ArgumentParser(description="Check that every spare cell is tied and unread")
     parser.add_argument("netlist")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--used", help="patch table of the change, whose spares must be connected")
     arguments = parser.parse_args()
     try:
-        faults = check(arguments.netlist, arguments.lef)
+        faults = check(arguments.netlist, arguments.lef, arguments.used)
     except (CheckError, MapError) as error:
         print(f"spare check: FAIL, {error}")
         return 1
@@ -232,7 +281,7 @@ def main():
     if faults:
         print(f"spare check: FAIL, {len(faults)} faults")
         return 1
-    print("spare check: PASS, every spare input is tied and no spare output is read")
+    print("spare check: PASS, every used spare is connected, and every free spare input is tied and no free spare output is read")
     return 0
 
 
