@@ -9,10 +9,11 @@ LANES ?= 8
 CHECK_PYTHON ?= python3
 SIM_LIMIT ?= 300
 FLOW_BUILD ?= build/flow
-GATE_NETLIST ?= $(FLOW_BUILD)/synth/leakage_canceller.v
+GATE_NETLIST ?= $(FLOW_BUILD)/eco/synth/leakage_canceller.v
 STITCHED_NETLIST ?= $(FLOW_BUILD)/final.v
 CELL_MODELS_KIT ?= $(PLATFORM_DIR)/verilog/stdcell
-CHECK_RTL_FILES ?= $(shell $(CHECK_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CHECK_DESIGN ?= eco/design.json
+CHECK_RTL_FILES ?= $(shell $(CHECK_PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['files']))")
 MACRO_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeram_256x128.v
 RTL_MODELS := tb/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS)
 RUN_CHECK := tests/run_check.sh
@@ -32,7 +33,9 @@ cell_models = $(CHECK_PYTHON) tests/cell_models.py --kit $(CELL_MODELS_KIT) --ou
 
 # Run one check at a time, each on its four threads
 .NOTPARALLEL: project-checks project-checks-selftest
-project-checks: xcheck scan-sim equivalence
+# The checks read the changed RTL and its netlist
+project-checks: eco-synth
+	$(MAKE) xcheck scan-sim equivalence
 project-checks-selftest: xcheck-selftest scan-sim-selftest equivalence-selftest
 
 # Power-up from unknown values, on the RTL and on the synthesized netlist
