@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R14 come from the first review of the plan, rows S1 to S4 from a second one, and S5 from the RTL since. The test names are runs of the top-level testbench (see the test plan), or flow runs with their records in runs/.
+The plan was reviewed from the requirements and the plan alone, working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R14 come from the first review of the plan, rows S1 to S4 from a second one, S5 from the RTL since, and S6 from the residual limit of the occasion tag, which release 1.3 takes up. The test names are runs of the top-level testbench (see the test plan), or flow runs with their records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -107,5 +107,10 @@ The plan was reviewed from the requirements and the plan alone, working concrete
      - minor
      - No change. A pending kernel command holds ``s_prach_tready`` low, so every access completes within a few ``clk`` cycles, far inside the minimum bridge reset of 4 ``pclk`` cycles (59 ``clk`` cycles).
      - reasoning only, with ``test=apb`` covering bridge resets with short accesses
+   * - S6
+     - The occasion tag is 2 bits wide, so a PUSCH source that lags PRACH by two occasions is taken as leading by two (and by three as leading by one). Its sets are read by the PRACH occasion four after their own, and nothing at the ports or in the registers showed the drift, which software must see at integration.
+     - serious
+     - ``ERROR`` gains two sticky bits with the rules of ``BIN_RANGE``. ``PUSCH_LATE`` (bit 1) is set when a PUSCH occasion is dropped as late (first beat at d = 0 or 3), and ``SET_UNREAD`` (bit 2) when an occasion start frees a ready set unread (d = 2 or 3, or the later of two sets with d = 0). A source that falls back by less than two occasions at a time has a first beat at d = 0 or 3 on the way and sets ``PUSCH_LATE``, and a set that becomes ready after its occasion started sets ``SET_UNREAD``. A lag of two or three that holds sets neither bit, since every first beat then comes at d = 2 or 1 and every set is read at d = 0. A source that resumes after a pause already two or three occasions behind skips the late occasions and shows only in ``BYPASS_COUNT``.
+     - ``test=occasions``, ``test=resets``, ``test=apb``. The lag that holds and the resumption after a pause by reasoning only.
 
-A residual limit stays open. The occasion tag is 2 bits wide at the ports, so a PUSCH stream that lags PRACH by two occasions cannot be told from one that leads by two. The interface specification requires the source to keep within one occasion.
+The occasion tag stays 2 bits wide at the ports, so this residual limit stays open in part (row S6). A lag of two or three occasions that holds is not seen, and the interface specification requires the source to keep within one occasion.

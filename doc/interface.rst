@@ -206,7 +206,7 @@ The first beat of each PUSCH occasion (once the stream is taken) is handled by i
    * - d = 2
      - the beat waits until the PRACH stream starts its next occasion
    * - d = 0 or d = 3
-     - the whole occasion is accepted and dropped (it is late)
+     - the whole occasion is accepted and dropped (it is late), and ``ERROR.PUSCH_LATE`` is set
 
 Once accepted, the rest of an occasion's beats are taken at one a cycle. When its ``s_pusch_tlast`` beat has been written, the set becomes ready with tag t.
 
@@ -222,23 +222,26 @@ At the start of each PRACH occasion with tag p, each ready set is handled by d =
    * - d = 1
      - the set is kept for the next occasion
    * - d = 2 or d = 3
-     - the set is freed
+     - the set is freed without being read, and ``ERROR.SET_UNREAD`` is set
 
 If no ready set has d = 0, the occasion is bypassed and ``BYPASS_COUNT`` counts it. In every case the previous read set is freed. A freed set is cleared to zero (all eight banks over 256 cycles) before it can be filled, so an RE that an occasion did not send reads as zero.
 
-If two ready sets both have d = 0 (a duplicated PUSCH occasion while both sets were free), the one that became ready first is read and the other is freed. ``CANCEL_COUNT`` and ``STATUS.CANCELLING`` count an occasion that has a read set whatever ``CONTROL.ENABLE`` says.
+If two ready sets both have d = 0 (a duplicated PUSCH occasion while both sets were free), the one that became ready first is read and the other is freed, which sets ``ERROR.SET_UNREAD``. ``CANCEL_COUNT`` and ``STATUS.CANCELLING`` count an occasion that has a read set whatever ``CONTROL.ENABLE`` says.
 
 A set counts as ready for a PRACH occasion whose first bin is accepted at least 64 cycles after the set's ``s_pusch_tlast`` beat. With a shorter gap, the occasion is either cancelled with that set or bypassed, and the order is free. A freed set can be claimed at most 300 cycles after the occasion start that freed it. A first PUSCH beat that waits within 32 cycles of a PRACH occasion start may be judged against the old or the new tag p, and the order is free.
 
-PUSCH may lead PRACH by at most one occasion and lag it by at most one. The tag is 2 bits wide, so a PUSCH stream that lags by two occasions is taken as leading by two and waits, and is later used for the wrong occasion. The source must keep within one occasion.
+PUSCH may lead PRACH by at most one occasion and lag it by at most one. The block sees only d, so a PUSCH stream that lags by two occasions is taken as leading by two, and one that lags by three as leading by one. Such a stream still fills a set, and the set is read by the PRACH occasion four after its own, which is then cancelled with the wrong leakage. The source must keep within one occasion.
+
+The ``ERROR`` bits show a stream on its way to such a lag, but not a lag that holds. A stream whose first beats fall back by less than two occasions at a time has at least one first beat at d = 0 or d = 3 on the way, which sets ``PUSCH_LATE``, and a set that becomes ready only after its occasion has started sets ``SET_UNREAD`` when it is freed. Once the lag is two or three occasions and stays there, every first beat comes at d = 2 or d = 1 and each set is read at d = 0 if it fills in time, so neither bit is set and the occasions are cancelled as if the stream were in time. A source that pauses and resumes two or three occasions behind skips the late occasions, and only ``BYPASS_COUNT`` shows the occasions that had no set. The bits are also set by other faults, such as a duplicated PUSCH occasion or a missing PRACH occasion (see the examples). To see a drift as it happens, read and clear ``ERROR`` regularly and watch ``BYPASS_COUNT`` as well.
 
 Examples, with PRACH in occasion k:
 
-* PUSCH k+1 arrives during k. It fills a set, and k+1 is cancelled.
-* PUSCH k+1 ends 100 cycles after PRACH k+1 starts. Occasion k+1 is bypassed. The late set is ready with tag k+1 and is freed at the start of k+2, which is cancelled if PUSCH k+2 arrived in time.
-* PUSCH k+1 comes twice. The second copy waits for a free set, and when PRACH k+1 starts it is late (d = 0) and is dropped.
-* PRACH occasion k+1 is missing (the tags go from k to k+2). The set of k+1 is freed at the start of k+2, and PUSCH k+2, waiting with d = 2, is late and dropped. Occasion k+3 is cancelled.
-* A core reset while PRACH is in k and PUSCH waits with k+2. PUSCH drops k+2 up to its first TLAST and waits with k+3 (p unknown). PRACH passes k unchanged, starts k+1 (bypassed, and PUSCH k+3 now has d = 2), starts k+2 (bypassed, PUSCH k+3 fills a set), and k+3 is cancelled.
+* PUSCH k+1 arrives during k. It fills a set, and k+1 is cancelled. No ``ERROR`` bit is set.
+* PUSCH k+1 ends 100 cycles after PRACH k+1 starts. Occasion k+1 is bypassed. The late set is ready with tag k+1 and is freed unread at the start of k+2 (d = 3), which sets ``SET_UNREAD``. Occasion k+2 is cancelled if PUSCH k+2 arrived in time.
+* PUSCH k+1 comes twice. The second copy waits for a free set, and when PRACH k+1 starts it is late (d = 0) and is dropped, which sets ``PUSCH_LATE``.
+* PRACH occasion k+1 is missing (the tags go from k to k+2). The set of k+1 is freed unread at the start of k+2, and PUSCH k+2, waiting with d = 2, is late and dropped, so both ``SET_UNREAD`` and ``PUSCH_LATE`` are set. Occasion k+3 is cancelled.
+* The set of PUSCH k+1 becomes ready only after PRACH k+2 starts. Occasions k+1 and k+2 are bypassed, and PUSCH k+2, which follows, is late (d = 0) and dropped, which sets ``PUSCH_LATE``. At the start of k+3 the set of k+1 has d = 2 and is freed unread, which sets ``SET_UNREAD``, and k+3 is cancelled if PUSCH k+3 arrived in time.
+* A core reset while PRACH is in k and PUSCH waits with k+2. PUSCH drops k+2 up to its first TLAST and waits with k+3 (p unknown). PRACH passes k unchanged, starts k+1 (bypassed, and PUSCH k+3 now has d = 2), starts k+2 (bypassed, PUSCH k+3 fills a set), and k+3 is cancelled. The reset clears ``ERROR``, and the beats dropped before the first TLAST set no bit, so ``ERROR`` stays 0.
 
 APB registers
 -------------
@@ -267,7 +270,7 @@ Registers are 32 bits wide at word addresses. Bits not listed read as 0 and igno
      - ``ERROR``
      - RW1C
      - 0
-     - bit 0 ``BIN_RANGE``: a bin 839 to 1023 was accepted
+     - bit 0 ``BIN_RANGE`` (a bin 839 to 1023 was accepted), bit 1 ``PUSCH_LATE`` (a PUSCH occasion was dropped as late), bit 2 ``SET_UNREAD`` (an occasion start freed a ready set that was not read)
    * - 0x00C
      - ``BYPASS_COUNT``
      - RW
@@ -294,7 +297,9 @@ Registers are 32 bits wide at word addresses. Bits not listed read as 0 and igno
      - 0
      - bits 7:0 ``WORD`` and bit 8 ``READ``, and a write runs the command
 
-``CONTROL.ENABLE`` is sampled for each bin at its acceptance. A write to ``STATUS`` is ignored without ``PSLVERR``, ``prdata`` is 0 on a write, and ``KERNEL_CMD`` reads back the ``WORD`` and ``READ`` of the last command. If a counter counts in the cycle of a write that clears it, it reads 1 afterwards, and a bin range error in the cycle of a write-one-to-clear of ``ERROR`` leaves ``BIN_RANGE`` set.
+``CONTROL.ENABLE`` is sampled for each bin at its acceptance. A write to ``STATUS`` is ignored without ``PSLVERR``, ``prdata`` is 0 on a write, and ``KERNEL_CMD`` reads back the ``WORD`` and ``READ`` of the last command. If a counter counts in the cycle of a write that clears it, it reads 1 afterwards.
+
+Each ``ERROR`` bit is set a few ``clk`` cycles after its event and stays set until you write a one to it or the core is reset (a reset of the bridge alone leaves it). An event that reaches ``ERROR`` in the cycle in which the core executes a write of one to its bit leaves the bit set, and this holds for ``BIN_RANGE``, ``PUSCH_LATE`` and ``SET_UNREAD`` alike. An event during a clearing write, or in the few cycles before it, can therefore leave its bit set or cleared, and the next read tells which. An event after the write has completed always leaves its bit set.
 
 ``BASE[a]`` places antenna a in every bank: RE r of antenna a is held in bank r mod 8 at address (``BASE[a]`` + r / 8) mod 256. The 16 bases are copied when a PUSCH occasion claims a set, and that copy serves every write to the set and every read from it. A change of ``BASE`` therefore applies from the next claimed set, and a set that is already filled or being read is never moved. With the reset values, each antenna has its own 16 addresses in every bank.
 

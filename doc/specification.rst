@@ -315,10 +315,20 @@ Control and status
      - ``occasion_control``
      - ``control_registers``
      - pulses at each occasion start
+   * - ``set_unread``
+     - ``occasion_control``
+     - ``control_registers``
+     - pulse: an occasion start freed a ready set without reading it (d = 2 or 3, or the later of two sets with d = 0)
+   * - ``pusch_drop``
+     - ``occasion_control``
+     - ``pusch_remodulator``, ``control_registers`` (as ``pusch_late``)
+     - pulse: the waiting first beat of a PUSCH occasion is late (d = 0 or 3), and the occasion is dropped
    * - ``status[5:0]``
      - ``occasion_control``
      - ``control_registers``
      - the ``STATUS`` fields
+
+``control_registers`` holds the three ``ERROR`` bits. Each is set at the edge after its pulse and cleared at the edge that executes a write of one to its bit, and a pulse in the cycle of that write wins, so the bit stays set. Apart from such a write, only ``core_reset`` clears them, so a bridge reset alone leaves them. ``occasion_control`` decides on a waiting first PUSCH beat in one cycle and registers ``pusch_drop`` at the edge that ends it, so ``PUSCH_LATE`` is set two edges after the decision. That is the edge at which ``s_pusch_tready`` rises for the dropped occasion, one cycle before its first beat is accepted. ``set_unread`` is registered at the edge that ends the ``prach_start`` cycle, so ``SET_UNREAD`` is set two edges after the occasion start, together with the count of the occasion in ``BYPASS_COUNT`` or ``CANCEL_COUNT``. Bits 31:3 of ``ERROR`` read 0.
 
 Clocks, resets and modes
 ------------------------
