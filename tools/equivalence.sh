@@ -60,8 +60,15 @@ if [ "$lanes" != 8 ]; then
   echo "equivalence: FAIL, the reference takes the RTL's default LANES = 8, not $lanes"
   exit 5
 fi
+# A netlist that no synthesis run wrote, such as the base with a metal-only patch, gets no hints:
+# the changed RTL's stages name nets that the patched base lacks, and they misled the search.
+hints="hints: ['in/stages']"
 synthesis=$work/synthesis
 rm -rf "$synthesis" "$work/in/stages"
+if [ "${EQUIVALENCE_HINTS:-1}" = 0 ]; then
+  hints=""
+  echo "equivalence: no synthesis hints, since the netlist is not one that synthesis wrote"
+else
 mkdir -p "$synthesis"
 sed 's/^synthesize$/synthesize -stages $::env(SYNTH_STAGES)/' tools/synth.tcl > "$synthesis/synth.tcl"
 if [ "$(grep -c '^synthesize -stages' "$synthesis/synth.tcl")" != 1 ]; then
@@ -85,6 +92,7 @@ if [ -n "$SYNTH_NETLIST" ] && cmp -s "$synthesis/leakage_canceller.v" "$SYNTH_NE
 else
   echo "equivalence: note, the stages' synthesis differs from the flow's netlist ${SYNTH_NETLIST:-(none given)}"
 fi
+fi
 
 # Hold scan off and list both clocks
 # The two clocks are asynchronous, so control_rule is off and crossings stay with the crossing check.
@@ -93,7 +101,7 @@ cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
   - ['in/netlist.v', 'in/reference.v.boxes']
-hints: ['in/stages']
+$hints
 verilog_design1_top: 'leakage_canceller'
 verilog_design2_top: 'leakage_canceller'
 liberty_files: [${quoted%, }]
