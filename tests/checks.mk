@@ -33,7 +33,9 @@ cell_models = $(CHECK_PYTHON) tests/cell_models.py --kit $(CELL_MODELS_KIT) --ou
 
 # Run one check at a time, each on its four threads
 .NOTPARALLEL: project-checks project-checks-selftest
-# The checks read the changed RTL and its netlist
+# The checks read the changed RTL and its netlist. The final netlist is the base's synthesis with a
+# metal-only patch, so the equivalence search gets no hints from a synthesis of the changed RTL.
+EQUIVALENCE_HINTS := 0
 project-checks: eco-synth
 	$(MAKE) xcheck scan-sim equivalence
 project-checks-selftest: xcheck-selftest scan-sim-selftest equivalence-selftest
