@@ -3,6 +3,7 @@
 
 import argparse
 import gzip
+import itertools
 import math
 import pathlib
 import random
@@ -349,6 +350,64 @@ def sinks(netlist, cells):
     return result
 
 
+def read_network(path, known_inputs):
+    """Nodes of a BLIF written by ABC, and the inputs that they read."""
+    nodes = []
+    used = set()
+    current = None
+    for line in pathlib.Path(path).read_text().replace("\\\n", " ").splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#") or words[0] in (".model", ".inputs", ".outputs", ".end"):
+            continue
+        if words[0] == ".names":
+            current = [words[1:-1], words[-1], []]
+            nodes.append(current)
+            used.update(word for word in words[1:-1] if word in known_inputs)
+        elif current is not None:
+            current[2].append(words)
+        else:
+            fail(f"unread line in {path}: {line}")
+    return nodes, used
+
+
+def evaluate_network(nodes, values, mask):
+    values = dict(values)
+    values.setdefault("const0", 0)
+    values.setdefault("const1", mask)
+    for inputs, output, rows in nodes:
+        value = 0
+        for row in rows:
+            cube = "" if len(row) == 1 else row[0]
+            term = mask
+            for name, bit in zip(inputs, cube):
+                if bit == "1":
+                    term &= values[name]
+                elif bit == "0":
+                    term &= mask ^ values[name]
+            value |= term
+        values[output] = value
+    return values
+
+
+def write_network(path, inputs, outputs, nodes, constants):
+    with open(path, "w") as handle:
+        handle.write(".model network\n.inputs " + " ".join(inputs) + "\n.outputs " + " ".join(outputs) + "\n")
+        for name, value in constants.items():
+            handle.write(f".names {name}\n" + ("1\n" if value else ""))
+        for node_inputs, output, rows in nodes:
+            handle.write(".names " + " ".join(node_inputs + [output]) + "\n")
+            handle.write("".join(" ".join(row) + "\n" for row in rows))
+        handle.write(".end\n")
+
+
+def collapse_network(source, target, log):
+    result = subprocess.run(["yosys-abc", "-c", f"read_blif {source}; strash; collapse; strash; dc2; write_blif {target}"],
+                            capture_output=True, text=True)
+    pathlib.Path(log).write_text(result.stdout + result.stderr)
+    if result.returncode or not pathlib.Path(target).exists():
+        fail(f"a difference could not be collapsed, see {log}")
+
+
 # Proofs by SAT: both netlists' logic between the registers as one miter, one output a pair of nets
 
 def truth_table(cell, pin):
@@ -456,6 +515,8 @@ class Miter:
                             names[shared] = f"s{len(names)}"
                             inputs.append(names[shared])
                         terms.append(names[shared])
+                    elif name.startswith("b:"):
+                        terms.append(node("b", name[2:]))
                     else:
                         terms.append(f"d_{name}")
                 lines.append(".names " + " ".join(terms + [f"d_{output}"]))
@@ -464,7 +525,7 @@ class Miter:
         outputs = []
         for index, (new_net, base_net, inverted) in enumerate(pairs):
             left = f"d_{new_net[1]}" if isinstance(new_net, tuple) else node("n", new_net)
-            right = node("b", base_net)
+            right = f"d_{base_net[1]}" if isinstance(base_net, tuple) else node("b", base_net)
             output = f"m{index}"
             outputs.append(output)
             lines.append(f".names {left} {right} {output}")
@@ -630,69 +691,76 @@ def main():
     for number, ((template, kind), group) in enumerate(sorted(templates.items())):
         pairs = [(new_sinks[sink], base_sinks[sink], False) for sink in group]
         path = miter.prove(pairs, work, f"difference_{number}", kind=kind, write_only=True)
+        input_names = dict(miter.input_names)
         collapsed = work / f"difference_{number}_collapsed.blif"
-        result = subprocess.run(["yosys-abc", "-c", f"read_blif {path}; strash; collapse; strash; dc2; write_blif {collapsed}"],
-                                capture_output=True, text=True)
-        (work / f"difference_{number}.log").write_text(result.stdout + result.stderr)
-        if result.returncode or not collapsed.exists():
-            fail(f"the differences could not be collapsed, see {work / f'difference_{number}.log'}")
-        nodes = []
-        used_inputs = set()
-        current = None
-        for line in collapsed.read_text().replace("\\\n", " ").splitlines():
-            words = line.split()
-            if not words or words[0].startswith("#") or words[0] in (".model", ".inputs", ".outputs", ".end"):
-                continue
-            if words[0] == ".names":
-                current = [words[1:-1], words[-1], []]
-                nodes.append(current)
-                used_inputs.update(word for word in words[1:-1] if word in miter.input_names)
-            elif current is not None:
-                current[2].append(words)
-            else:
-                fail(f"unread line in {collapsed}: {line}")
+        collapse_network(path, collapsed, work / f"difference_{number}.log")
+        nodes, used_inputs = read_network(collapsed, input_names)
         if len(used_inputs) > 32 or len(nodes) > 40 * len(group):
             fail(f"the differences read {len(used_inputs)} registers in {len(nodes)} nodes")
-        # Evaluate the nodes and cut them where a base net is proven to carry the same function
-        network_inputs = {name: miter.input_names[name] for name in used_inputs}
-        node_values = {}
-        for name, shared in network_inputs.items():
-            node_values[name] = drawn[shared] if shared[0] == "state" else (0 if shared[1] in FUNCTIONAL_LOW else drawn[shared])
-        node_values["const0"] = 0
-        node_values["const1"] = mask
-        for inputs, output, rows in nodes:
-            value = 0
-            for row in rows:
-                cube = "" if len(row) == 1 else row[0]
-                term = mask
-                for name, bit in zip(inputs, cube):
-                    if bit == "1":
-                        term &= node_values[name]
-                    elif bit == "0":
-                        term &= mask ^ node_values[name]
-                value |= term
-            node_values[output] = value
-        cut_pairs = []
-        for inputs, output, rows in nodes:
-            candidates = index.get(node_values[output], [])
-            if inputs and candidates:
-                best = min(candidates, key=lambda item: (distance(place_of_net(item[0]) or centre, centre), item))
-                cut_pairs.append((("d", output), best[0], best[1]))
-        cuts = {}
-        if cut_pairs:
-            results = miter.prove(cut_pairs, work, f"difference_{number}_cuts", network=(nodes, network_inputs))
-            for (node_name, base_net, inverted), proven in zip(cut_pairs, results):
-                if proven:
-                    cuts[node_name[1]] = (base_net, inverted)
-        print(f"eco patch: {len(cuts)} of {len(cut_pairs)} difference nodes proven equal to base nets")
+        network_inputs = {name: input_names[name] for name in used_inputs}
+        input_values = {name: (0 if shared[0] == "port" and shared[1] in FUNCTIONAL_LOW else drawn[shared])
+                        for name, shared in network_inputs.items()}
+        outputs = [f"m{position}" for position in range(len(group))]
+        values = evaluate_network(nodes, input_values, mask)
+
+        # Take a base net d that holds wherever a difference does, and drop the registers that d settles,
+        # so that h = d & h' reads the base's own decode in place of the registers behind it
+        covered = 0
+        for output in outputs:
+            covered |= values[output]
+        divisor = None
+        for net, value in base_values.items():
+            if net.startswith("spare_") or net in ("1'b0", "1'b1") or net not in base_drivers:
+                continue
+            for candidate, inverted in ((value, False), (mask ^ value, True)):
+                if covered & (mask ^ candidate) == 0 and candidate != mask:
+                    score = (bin(candidate).count("1"), distance(place_of_net(net) or (1e9, 1e9), centre), net)
+                    if divisor is None or score < divisor[0]:
+                        divisor = (score, net, inverted, candidate)
+        forced = {}
+        if divisor is not None:
+            _, divisor_net, divisor_inverted, divisor_value = divisor
+            for name in sorted(used_inputs):
+                for constant in (0, mask):
+                    trial = dict(forced)
+                    trial[name] = constant
+                    trial_values = evaluate_network(nodes, {**input_values, **trial}, mask)
+                    if all(divisor_value & trial_values[output] == values[output] for output in outputs):
+                        forced = trial
+                        break
+        divided = False
+        if forced:
+            reduced_source = work / f"difference_{number}_reduced_in.blif"
+            reduced = work / f"difference_{number}_reduced.blif"
+            write_network(reduced_source, sorted(used_inputs - set(forced)), outputs, nodes,
+                          {name: 1 if value else 0 for name, value in forced.items()})
+            collapse_network(reduced_source, reduced, work / f"difference_{number}_reduced.log")
+            reduced_nodes, reduced_inputs = read_network(reduced, input_names)
+            combined = [[[name if name in used_inputs else f"o_{name}" for name in inputs], f"o_{output}", rows]
+                        for inputs, output, rows in nodes]
+            combined += [[[name if name in used_inputs else f"r_{name}" for name in inputs], f"r_{output}", rows]
+                         for inputs, output, rows in reduced_nodes]
+            combined += [[[f"b:{divisor_net}", f"r_{output}"], f"h_{output}", [["01" if divisor_inverted else "11", "1"]]]
+                         for output in outputs]
+            results = miter.prove([(("d", f"o_{output}"), ("d", f"h_{output}"), False) for output in outputs],
+                                  work, f"difference_{number}_divided", network=(combined, network_inputs))
+            if all(results):
+                divided = True
+                print(f"eco patch: the differences read base net {divisor_net} in place of {len(forced)} registers "
+                      f"({len(reduced_nodes)} nodes over {len(reduced_inputs)} registers and the base net)")
+            else:
+                print(f"eco patch: base net {divisor_net} was not proven to divide the differences; they stay whole")
         prefix = f"d{number}_"
         expressions = []
-        for output, leaf in cuts.items():
-            difference_leaves[f"{prefix}cut_{output}"] = leaf
+        if divided:
+            difference_leaves[f"{prefix}divisor"] = (divisor_net, divisor_inverted)
+            nodes = [[inputs, f"r_{output}", rows] for inputs, output, rows in
+                     [[[name if name in used_inputs else f"r_{name}" for name in inputs], output, rows]
+                      for inputs, output, rows in reduced_nodes]]
+            used_inputs = reduced_inputs
+            for output in outputs:
+                expressions.append((f"{prefix}{output}", f"{prefix}divisor & {prefix}r_{output}"))
         for inputs, output, rows in nodes:
-            if output in cuts:
-                expressions.append((f"{prefix}{output}", f"{prefix}cut_{output}"))
-                continue
             terms = []
             for row in rows:
                 cube, value = ("", row[0]) if len(row) == 1 else row
@@ -702,7 +770,7 @@ def main():
                 terms.append(" & ".join(literals) if literals else "1'b1")
             expressions.append((f"{prefix}{output}", " | ".join(f"({term})" for term in terms) if terms else "1'b0"))
         for name in used_inputs:
-            shared = miter.input_names[name]
+            shared = input_names[name]
             if shared[0] == "port":
                 leaf = (shared[1], False)
             elif shared[1] in new_registers:
@@ -720,6 +788,63 @@ def main():
                                  f"{prefix}m{position}")
         print(f"eco patch: {len(group)} changed register inputs of the base = old {template} a difference, "
               f"{len(nodes)} nodes over {len(used_inputs)} registers")
+
+    # Fold an OR difference into the old input's driver, on inputs away from its deepest one,
+    # so that the old path keeps its delay: a base cell may take new nets on its inputs
+    depth = {}
+
+    def depth_of(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in depth:
+                stack.pop()
+                continue
+            if current not in base_drivers:
+                depth[current] = 0
+                stack.pop()
+                continue
+            instance, _ = base_drivers[current]
+            pins = [pin for pin in cells[base.masters[instance]].inputs if pin in base.instances[instance]]
+            pending = [base.instances[instance][pin] for pin in pins if base.instances[instance][pin] not in depth]
+            if pending:
+                stack.extend(pending)
+                continue
+            depth[current] = 1 + max([depth[base.instances[instance][pin]] for pin in pins] or [0])
+            stack.pop()
+        return depth[net]
+
+    absorbed = {}
+    for sink, (template, expressions, old, difference) in differences.items():
+        if template != "or" or base_sinks[sink] not in base_drivers:
+            continue
+        driver, driver_pin = base_drivers[base_sinks[sink]]
+        cell = cells[base.masters[driver]]
+        function = compile_function(cell.outputs[driver_pin], cell.name)
+        pins = [pin for pin in cell.inputs if pin in base.instances[driver]]
+        deepest = max(pins, key=lambda pin: (depth_of(base.instances[driver][pin]), pin))
+        found = None
+        for size in (1, 2):
+            for chosen_pins in itertools.combinations([pin for pin in pins if pin != deepest], size):
+                good = True
+                for row in range(1 << (len(pins) + 1)):
+                    values = {pin: (row >> bit) & 1 for bit, pin in enumerate(pins)}
+                    h = (row >> len(pins)) & 1
+                    changed_values = dict(values)
+                    for pin in chosen_pins:
+                        changed_values[pin] = values[pin] & (1 - h)
+                    if function(changed_values, 1) != (function(values, 1) | h):
+                        good = False
+                        break
+                if good:
+                    found = chosen_pins
+                    break
+            if found:
+                break
+        if found:
+            absorbed[sink] = (driver, found)
+            print(f"eco patch: {sink[0]} keeps its input; the difference enters {driver} "
+                  f"({cell.name}) on {', '.join(found)}, away from its deepest input {deepest}")
 
     # Cut each changed cone where a base net is proven to carry the same function
     refuted = set()
@@ -816,6 +941,7 @@ def main():
         outputs = ", ".join(f".{pin}({cone_name(pins[pin])})" for pin in cell.outputs if pin in pins)
         lines.append(f"  {new.masters[name]} g{len(lines)} ({connections}, {outputs});")
     sink_ports = {}
+    absorb_ports = {}
     for sink in changed:
         port = f"sink{len(sink_ports)}"
         sink_ports[port] = sink
@@ -826,10 +952,22 @@ def main():
         for name, expression in expressions:
             words = re.sub(r"\b(d\d+_\w+)", lambda match: cone_name(match.group(1)), expression)
             lines.append(f"  assign {cone_name(name)} = {words};")
+        if sink in absorbed:
+            del sink_ports[port]
+            driver, chosen_pins = absorbed[sink]
+            for pin in chosen_pins:
+                input_net = base.instances[driver][pin]
+                leaf_port = f"leaf{len(leaf_ports)}"
+                leaf_ports[leaf_port] = (input_net, False)
+                absorb_port = f"absorb{len(absorb_ports)}"
+                absorb_ports[absorb_port] = (driver, pin, input_net, sink)
+                lines.append(f"  assign {absorb_port} = {leaf_port} & ~{cone_name(difference)};")
+            continue
         operator = {"or": "|", "and": "& ~", "xor": "^"}[template]
         lines.append(f"  assign {port} = {cone_name(old)} {operator} {cone_name(difference)};")
-    module = ["module cone(" + ", ".join(list(leaf_ports) + list(sink_ports)) + ");"]
-    module += [f"  input {port};" for port in leaf_ports] + [f"  output {port};" for port in sink_ports]
+    module = ["module cone(" + ", ".join(list(leaf_ports) + list(sink_ports) + list(absorb_ports)) + ");"]
+    module += [f"  input {port};" for port in leaf_ports]
+    module += [f"  output {port};" for port in list(sink_ports) + list(absorb_ports)]
     module += [f"  wire {name};" for name in cone_nets.values()]
     module += lines + ["endmodule"]
     (work / "cone.v").write_text("\n".join(module) + "\n")
@@ -859,8 +997,15 @@ def main():
             free.setdefault(master, []).append(name)
     used = set()
 
+    # An inverter may take either size, so that a change finds one near
+    alike = {}
+    for master in free:
+        if master.startswith("INVx"):
+            alike.setdefault("INV", []).append(master)
+
     def nearest(master, place):
-        options = [name for name in free.get(master, []) if name not in used]
+        masters = alike["INV"] if master.startswith("INVx") and "INV" in alike else [master]
+        options = [name for kind in masters for name in free.get(kind, []) if name not in used]
         if not options:
             fail(f"no free spare {master} left")
         best = min(options, key=lambda name: (distance(base.places[name], place), name))
@@ -909,6 +1054,8 @@ def main():
                     sink = sink_ports[net]
                     target = register_spares.get(sink[0], sink[0])
                     points.append(base.places[target])
+                if net in absorb_ports:
+                    points.append(base.places[absorb_ports[net][0]])
             place = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)) if points else centre
             if name in gate_spares:
                 used.discard(gate_spares[name])
@@ -957,6 +1104,9 @@ def main():
             sink = sink_ports[net]
             owner = register_spares.get(sink[0], sink[0])
             return "eco_" + re.sub(r"\W+", "_", key(owner)).strip("_") + "_D"
+        if net in absorb_ports:
+            driver, pin, _, _ = absorb_ports[net]
+            return "eco_" + re.sub(r"\W+", "_", key(driver)).strip("_") + f"_{pin}"
         if net not in internal:
             internal[net] = f"eco_net_{len(internal)}"
         return internal[net]
@@ -966,7 +1116,7 @@ def main():
         cell = spare_cells[mapped.masters[name]]
         connections = [f"{pin}={patch_net(pins[pin], base.places[spare])}" for pin in cell.inputs + list(cell.outputs)
                        if pin in pins]
-        rows.append(("gate", base.def_names[spare], mapped.masters[name], "-", " ".join(connections)))
+        rows.append(("gate", base.def_names[spare], base.masters[spare], "-", " ".join(connections)))
     register_links = {}
 
     # Join each used spare flop to the chain of a flop F beside it, on its own clock leaf where it can
@@ -1019,6 +1169,9 @@ def main():
         rows.append(("flop", base.def_names[spare], base.masters[spare], name,
                      f"D={patch_net(port)} QN={net_of['new:' + name]} SI={scan_in} SE={base.def_names.get(enable)}"))
     rows.extend(scan_rows)
+    for port, (driver, pin, input_net, sink) in absorb_ports.items():
+        rows.append(("input", base.def_names[driver], base.masters[driver], f"driver of the old input of {sink[0]}",
+                     f"{pin}={patch_net(port)} was={base.def_names.get(input_net, input_net)}"))
     for port, sink in sink_ports.items():
         if sink[0] in base.instances:
             rows.append(("input", base.def_names[sink[0]], base.masters[sink[0]], sink[0],
@@ -1053,12 +1206,22 @@ def main():
         if not progress:
             fail("the mapped patch has a loop or an undriven net")
         pending = [name for name in pending if name not in progress]
-    for port in sink_ports:
+    for port in list(sink_ports) + list(absorb_ports):
         mapped_values[port] = value_of(port)
+    for sink, (driver, chosen_pins) in absorbed.items():
+        cell = cells[base.masters[driver]]
+        output_pin = next(pin for pin in cell.outputs if base.instances[driver].get(pin) == base_sinks[sink])
+        inputs = {pin: patched_values[base.instances[driver][pin]] for pin in cell.inputs if pin in base.instances[driver]}
+        for port, (port_driver, pin, _, _) in absorb_ports.items():
+            if port_driver == driver:
+                inputs[pin] = mapped_values[port]
+        if compile_function(cell.outputs[output_pin], cell.name)(inputs, mask) != new_values[new_sinks[sink]]:
+            fail(f"the folded patch differs from the new netlist at {sink[0]}/{sink[1]}")
     for port, sink in sink_ports.items():
         if mapped_values.get(port) != new_values[new_sinks[sink]]:
             fail(f"the mapped patch differs from the new netlist at {sink[0]}/{sink[1]}")
-    print(f"eco patch: the mapped patch equals the new netlist at all {len(sink_ports)} inputs on {SIGNATURE_BITS} patterns")
+    print(f"eco patch: the mapped patch equals the new netlist at all {len(sink_ports) + len(absorbed)} inputs "
+          f"on {SIGNATURE_BITS} patterns")
 
     # Write the table
     with open(arguments.output, "w") as handle:
