@@ -215,13 +215,15 @@ Metal-only changes
 
 From release 1.2 on, the base layers hold 23 groups of spare cells beside the units, each with three ``SDFHx1`` flip-flops, 27 gates and a ``TIELO`` and a ``TIEHI`` cell (specification, section Spare cells). Every spare input is tied and every output is open. The spare list among the views gives each cell with its place, group and unit, so that you can pick the cells of a change from the group beside the logic that it touches, or from the nearest other group. On the layout of release 1.2, 99.2% of the logic cells lie within 30 um of a group.
 
-A change of release 1.3 uses the spares in metal only, so the cells and their places stay as they are:
+Release 1.3 is such a change. It adds the ``ERROR`` bits ``PUSCH_LATE`` and ``SET_UNREAD`` (interface specification, section APB registers) with 31 spare gates and 3 spare flip-flops, and every cell of release 1.2, filler included, keeps its master, place and orientation. It was made as follows, and a later change can follow the same steps:
 
-#. Move each input of a chosen spare from its tie net to the function's net, and join its output to the loads. An input that the function does not need may stay on the group's ``TIELO`` or ``TIEHI`` net.
-#. For a spare flip-flop, keep CLK where it is, since it is already a leaf of the balanced ``clk`` tree, and join it to a scan chain as the specification describes. Its chain then grows by one flop and flips its polarity, so take the polarity from the new scan description.
-#. Route only the changed nets, extract, write the views again and time them at every corner. The change has its own sign-off configuration with a ``[frozen]`` table that keeps ``base_layers`` against the release 1.2 database.
+#. The base is rebuilt from the frozen RTL and scripts, and its GDS, DEF and netlist are held to the checksums of the release 1.2 manifest (``eco/base.sha256``).
+#. The changed RTL (``eco/rtl.patch`` applied to a copy) is synthesized as the frozen RTL was. ``scripts/eco_patch.py`` finds the register inputs that changed, builds their cones from base nets proven equal by SAT, maps them onto the spare gates alone and writes the patch table ``eco/spare_patch.tsv`` (new gate, spare instance, nets). Each gate takes the nearest free spare of its kind.
+#. ``flow/leakage_canceller/metal_eco.tcl`` moves each used spare input from its tie to its net, joins the outputs to their loads, reroutes only the touched nets and writes the final database, GDS and views. It stops if any cell has moved or changed.
+#. A used spare flip-flop keeps CLK where it is, on a leaf of the balanced ``clk`` tree, and joins a scan chain as the specification describes. The three flops of release 1.3 sit in one run on chain 7, on the same clock leaf as the flops beside them, so the chain grows from 423 to 426 flops and flips its polarity. Take the polarity from the new scan description.
+#. The sign-off configuration keeps its name and gains a ``[frozen]`` table that keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` against the rebuilt base.
 
-With the spares in, the sign-off's slack and electrical checks on the release 1.2 layout gave +21.2 ps of setup at SS and +3.9 ps of hold at FF, and every slew and capacitance within its limit. ``make check-spares`` holds every spare to its ties and open outputs, so a change that uses spares must also tell that check which ones it uses.
+The flow inserts no metal fill, so there is no fill to redo after a change. The spare list among the views marks each spare used or free, and ``make check-spares`` holds the used ones to their connections and every free one to its ties and open outputs.
 
 Supply and IR drop
 ------------------

@@ -16,6 +16,7 @@ CHECK_DESIGN ?= eco/design.json
 CHECK_RTL_FILES ?= $(shell $(CHECK_PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['files']))")
 MACRO_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeram_256x128.v
 RTL_MODELS := tb/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS)
+CHECK_REGISTER_FILE = $(filter %/control_registers.v,$(CHECK_RTL_FILES))
 RUN_CHECK := tests/run_check.sh
 
 # Stop unless every file exists
@@ -38,7 +39,8 @@ cell_models = $(CHECK_PYTHON) tests/cell_models.py --kit $(CELL_MODELS_KIT) --ou
 EQUIVALENCE_HINTS := 0
 project-checks: eco-synth
 	$(MAKE) xcheck scan-sim equivalence
-project-checks-selftest: xcheck-selftest scan-sim-selftest equivalence-selftest
+project-checks-selftest: eco-synth
+	$(MAKE) xcheck-selftest scan-sim-selftest equivalence-selftest
 
 # Power-up from unknown values, on the RTL and on the synthesized netlist
 xcheck:
@@ -53,8 +55,8 @@ xcheck:
 # BASE[3] without its reset must show as unknown
 xcheck-selftest:
 	$(call require,$(CHECK_RTL_FILES) $(RTL_MODELS) tests/power_up_tb.sv)
-	$(CHECK_PYTHON) tests/spoil.py base-reset rtl/control_registers.v $(CHECKS)/xcheck-selftest/control_registers.v
-	$(call file_list,$(CHECKS)/xcheck-selftest/rtl.f,$(patsubst rtl/control_registers.v,$(CHECKS)/xcheck-selftest/control_registers.v,$(CHECK_RTL_FILES)) $(RTL_MODELS) tests/power_up_tb.sv)
+	$(CHECK_PYTHON) tests/spoil.py base-reset $(CHECK_REGISTER_FILE) $(CHECKS)/xcheck-selftest/control_registers.v
+	$(call file_list,$(CHECKS)/xcheck-selftest/rtl.f,$(patsubst $(CHECK_REGISTER_FILE),$(CHECKS)/xcheck-selftest/control_registers.v,$(CHECK_RTL_FILES)) $(RTL_MODELS) tests/power_up_tb.sv)
 	$(RUN_CHECK) --expect-exit $(SIM_FAILED_EXIT) xcheck-selftest $(SIM_LIMIT) $(CHECKS)/xcheck-selftest/rtl.log \
 	  '^power-up: FAIL at .*BASE\[3\] read' -- \
 	  $(call simulate,$(CHECKS)/xcheck-selftest/rtl.f,power_up_tb,$(CHECK_SEED))
