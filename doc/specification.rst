@@ -614,7 +614,9 @@ The groups are added by ``flow/leakage_canceller/spares.tcl``, run from placemen
 
 On the release 1.2 layout with the spares, as ``make views`` built it, the 736 spare cells take 104.0 um2 by LEF, 1.66% of the 6,258.6 um2 of standard cells of release 1.1 and 1.63% of the 6,366.9 um2 of this layout. 99.2% of the 41,489 logic cells lie within 30 um of a group's centre, 95% within 22.3 um, and the farthest 34.4 um away. The spare list among the views gives every spare with its cell, place, group and unit, and ``make views`` prints these figures as it writes the list.
 
-Every spare must keep its inputs tied and its outputs unread until a change uses it. ``make check-spares`` reads the netlist of the views and fails where a spare input is not driven by a tie cell of a spare group, a spare flip-flop's clock is not on the ``clk`` tree, a spare output is read by a cell or a port, or a spare tie drives anything but spares. The sign-off's structure check raises no constant output, unread input or undriven net on the spares, so its configuration lists none of them.
+Every spare must keep its inputs tied and its outputs unread until a change uses it. ``make check-spares`` reads the netlist of the views and the change's patch table, and fails where a free spare input is not driven by a tie cell of a spare group, a spare flip-flop's clock is not on the ``clk`` tree, a free spare output is read by a cell or a port, a spare tie drives anything but spares, or a spare of the table still has an input on its tie or an output that nothing reads. The sign-off's structure check raises no constant output, unread input or undriven net on the spares, so its configuration lists none of them.
+
+Release 1.3 uses 34 of the spares: 31 gates and 3 flip-flops, most from the groups ``control_0`` and ``subtract_0`` beside the register file (run record Release 1.3). The three flip-flops share one clock leaf with the flops beside them and sit in one run on scan chain 7. The spare list marks each spare used or free.
 
 Sizes and margins
 -----------------
