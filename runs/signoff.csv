@@ -14,6 +14,6 @@ leakage_canceller,max_delays_ns,0.678
 leakage_canceller,period_ns,0.678
 leakage_canceller,power_mw,42.356
 leakage_canceller,setup_slack_ns,0.021249
-leakage_canceller,synth_cells,37817
+leakage_canceller,synth_cells,38598
 leakage_canceller,timed_endpoints,29356
 leakage_canceller,wire_length_um,330209
