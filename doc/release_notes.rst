@@ -1,6 +1,151 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds two bits to ``ERROR`` in metal only, on the base layers of release 1.2: ``PUSCH_LATE`` (bit 1), set when a PUSCH occasion is accepted and dropped as late, and ``SET_UNREAD`` (bit 2), set when an occasion start frees a ready set that was never read. Both follow the rules of ``BIN_RANGE``. The occasion tag is 2 bits wide, so a PUSCH source that drifted outside one occasion was used for the wrong occasion and nothing showed it. The bits show such a drift to software while it happens, though not a lag that holds steady (interface specification, section Occasion sequencing; design review table, row S6). No port, other register, latency or throughput changed. The run record Release 1.3 holds the figures, the way the patch was found and the verdict lines.
+
+What changed
+~~~~~~~~~~~~
+
+* 31 spare gates and 3 spare flip-flops are wired in metal, and two OAI22 gates of the read path take new nets on two inputs. No cell was added, removed, resized or moved, filler included, and 68 nets were rerouted.
+* The three flip-flops join scan chain 7, which grows from 423 to 426 flops and flips its polarity.
+* The spare list marks each spare used or free.
+
+Which views to replace
+~~~~~~~~~~~~~~~~~~~~~~
+
+Replace the GDS, DEF, netlist, LEF, the three Liberty models, the three SPEF files, both SDC views, the scan description and the spare list. The pin order is the same file. The LEF differs only in its routing obstructions, and the SDC views only in the register that each port budget names as its reference pin, since the writer picks one among equals. The pins and the outline did not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.2 (sha256)
+     - release 1.3 (sha256)
+   * - ``leakage_canceller.def``
+     - 0d16cdff67838cd5
+     - c8e1f2d11d880d32
+   * - ``leakage_canceller.gds``
+     - d0db4e8044436e42
+     - a547ab7ad8cd5b5a
+   * - ``leakage_canceller.lef``
+     - 14c0b884fe00afb9
+     - 3943ea6f434d966e
+   * - ``leakage_canceller.pins``
+     - c0e4f0d8ea26f735
+     - c0e4f0d8ea26f735 (equal)
+   * - ``leakage_canceller.scan``
+     - 9614475a7b7b494a
+     - f95064dab537e02f
+   * - ``leakage_canceller.spares``
+     - 01be12693cbe34e4
+     - 4d32c8079f5fa262
+   * - ``leakage_canceller.v``
+     - 1297a2c0521956a7
+     - efddcbb019b29b13
+   * - ``leakage_canceller_FF.lib``
+     - e6a5070ec9878051
+     - 9f8b26dff40e554e
+   * - ``leakage_canceller_FF.spef``
+     - fa97c372d4b49094
+     - ad0417fc7c5fd207
+   * - ``leakage_canceller_SS.lib``
+     - b02b79ffcea8e397
+     - 20580ffeb89c0a80
+   * - ``leakage_canceller_SS.spef``
+     - 2ffe227427a8e96c
+     - e2cf93074f03c512
+   * - ``leakage_canceller_TT.lib``
+     - af5b42321ff41bfb
+     - 40ccb23172891de9
+   * - ``leakage_canceller_TT.spef``
+     - cedfd0c209921198
+     - 2c390d49f3190c9e
+   * - ``leakage_canceller_func.sdc``
+     - 5fb73e189e9f9f61
+     - 38caef0a0edf11f4
+   * - ``leakage_canceller_shift.sdc``
+     - 2d4ea650ae27c9a7
+     - e4527059e640c099
+
+Figures
+~~~~~~~
+
+The figures come from the sign-off run on the release 1.3 layout in the working copy (run record Release 1.3) and from the project's checks on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit or target
+     - release 1.3
+     - release 1.2
+   * - cells added, removed, resized, moved
+     - 0
+     - 0, 0, 0, 0 (68 nets rerouted)
+     - (no frozen start)
+   * - setup, ``func``, SS
+     - 678 ps; not below +12.6 ps
+     - +21.4 ps; worst new path +46.1 ps
+     - +21.2 ps
+   * - hold at FF, both modes
+     - 0; not below +3 ps
+     - +3.9 ps; the new scan links +25.0 ps or more
+     - +3.9 ps
+   * - ``shift`` setup at SS
+     - 10 ns
+     - +596 ps
+     - +596 ps
+   * - timing models against flat timing
+     - 3% or 5 ps an arc
+     - worst 0.47 ps (SS), 0.39 ps (TT), 0.33 ps (FF)
+     - 0.47, 0.39, 0.34 ps
+   * - standard-cell area
+     - 6,258.6 um2 plus the spares
+     - 6,366.9 um2, of it 104.0 um2 spare cells
+     - 6,366.9 um2
+   * - standard-cell power on the workload
+     - 5.2 mW
+     - 5.97 mW (missed), 0.006 mW of it for the used spares
+     - 5.97 mW (missed)
+   * - clock network power
+     - below 2.19 mW
+     - 2.62 mW (missed)
+     - 2.62 mW (missed)
+   * - clock insertion and skew, sign-off, SS
+     - 380 ps, 60 ps
+     - 249 ps, 31.1 ps
+     - 249 ps, 30.4 ps
+   * - skew with the macros, SS
+     - 60 ps
+     - 48.8 ps
+     - 48.1 ps
+   * - port registers from the mean arrival
+     - 30 ps
+     - 12.6 ps
+     - 12.6 ps
+   * - static IR drop, worst rail
+     - 2%
+     - 0.76% (estimate)
+     - 0.76% (estimate)
+   * - placed cells
+     - 94,000
+     - 42,225
+     - 42,225
+
+Known weaknesses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off's equiv check leaves the next states of 28 to 59 lane 4 registers undecided, because synthesis of the changed RTL built lane 4's products in another form than the base keeps. The project's netlist proof proves the final netlist equal to the changed RTL, and sign-off's rtl check passes, so the release stands on them for this item, which is listed as a tool row. The release is therefore not signed off by the release bars.
+* The bits show a drift into a lag of two occasions, but not a lag that holds steady, nor a source that comes back already two behind (interface specification, section Occasion sequencing). Those two cases are worked out from the sequencing rules and were seen once in a trial outside the testbench.
+* The testbench cannot see the cycle of a clearing write in which an event is kept, because the interface leaves the delay from an event to ``ERROR`` open and the bench may not look inside the block (test plan).
+* The bench change alters two lines of the release 1.2 bench beyond added checks: a schedule guard and the model's ``BIN_RANGE`` clear (test plan).
+* The patch generator finds changed register inputs outside the register file and the occasion control by simulation only. The proof of the whole netlist covers that.
+* 16 of the 31 spare gates are inverters, taken for the polarity of register outputs, so eight groups gave cells, and fewer inverters are left near the register file for a later change.
+* The weaknesses of release 1.2 below still hold, but for the 2-bit tag, which the new bits now partly show.
+
 Release 1.2
 -----------
 
