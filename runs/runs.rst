@@ -28,9 +28,11 @@ release_1_0         release, PASS   43,462     +12.6  0      +9.2          0    
 hold_recovery       sign-off slack  41,426     +12.2  0      +1.4          0     0        6,287.1
 release_1_1         release, PASS   41,358     +14.7  0      +4.7          0     0        6,258.6
 release_1_2         release, PASS   42,225     +21.2  0      +3.9          0     0        6,366.9
+release_1_3 (first) sign-off slack  42,225     -1.9   -1.9   +3.9          0     0        6,366.9
+release_1_3         release, FAIL   42,225     +21.4  0      +3.9          0     0        6,366.9
 =================== =============== ========== ====== ====== ============= ===== ======== =====================
 
-From ``release_1_2`` the cells and the area include the 736 spare cells (104.0 um2).
+From ``release_1_2`` the cells and the area include the 736 spare cells (104.0 um2). ``release_1_3 (first)`` is the first metal-only patch, whose sign-off run was stopped during its equiv check. ``release_1_3`` failed only sign-off's equiv check, which is listed as a tool row (run record Release 1.3).
 
 The first synthesis slack is the synthesis tool's own layout estimate. The
 RTL changed between ``first_route`` and ``supply_feeds``, and the later runs
