@@ -31,7 +31,11 @@ This is release 1.3. It adds the `ERROR` bits `PUSCH_LATE` and `SET_UNREAD`, whi
 | placed cells | 94,000 | 42,225 | 42,225 | sign-off placement |
 | power on the workload, all | | 42.36 mW, 36.38 mW of it macros (estimate) | 42.36 mW | sign-off power |
 
-Release 1.2 stays reproducible from commit 1c9ca8e, release 1.1 from commit 70b631e and release 1.0 from commit 7ae1510. The release notes in doc/ list what changed, which views the integrator replaces and which stay equal, and the known weaknesses.
+The release notes in doc/ list what changed, which views the integrator replaces and which stay equal, and the known weaknesses. The earlier releases stay reproducible from their commits:
+
+- Release 1.2, commit 1c9ca8e: timing models within their limit at every arc and 736 spare cells in the base layers. Its clean-clone release run gave SIGNOFF PASS (29 passed), with setup +21.2 ps at SS and hold +3.9 ps at FF.
+- Release 1.1, commit 70b631e: hold, clock and power repair recovered. SIGNOFF PASS (29 passed), setup +14.7 ps, hold +4.7 ps.
+- Release 1.0, commit 7ae1510: the first hand-off. SIGNOFF PASS (28 passed), setup +12.6 ps, hold +9.2 ps.
 
 ## What is closed and what is open
 
