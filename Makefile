@@ -171,7 +171,8 @@ signoff-early: $(BUILD)/place.odb
 
 # The integration checks, the hold-fix table and the worst paths read the sign-off's report, so they come after it
 SIGNOFF_FLAGS ?=
-signoff: views checks check-spares test-spares check-models project-checks test-lanes4
+signoff: views checks check-spares test-spares check-models project-checks prove-clear-rule prove-clear-rule-selftest \
+  test-lanes4
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-handoff test-handoff hold-report test-hold-report worst-paths test-units clock-report test-clock-report test-recover
 
@@ -185,7 +186,8 @@ include tests/clock.mk
 # Continuous integration: the test command of the README
 .PHONY: ci
 CI_STEPS := signoff-function test-lanes4 views signoff-early checks test-checks test-gate test-recover check-spares \
-  test-spares check-models test-models check-handoff-mirror check-handoff-abstract project-checks project-checks-selftest
+  test-spares check-models test-models check-handoff-mirror check-handoff-abstract project-checks project-checks-selftest \
+  prove-clear-rule prove-clear-rule-selftest
 .PHONY: print-ci-steps
 ci: $(CI_STEPS)
 

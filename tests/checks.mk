@@ -42,6 +42,23 @@ project-checks: eco-synth
 project-checks-selftest: eco-synth
 	$(MAKE) xcheck-selftest scan-sim-selftest equivalence-selftest
 
+# ERROR's clearing-write rule, proved on the changed control register unit
+CLEAR_RULE = $(CHECK_PYTHON) tests/formal/clear_rule.py --properties tests/formal/clear_rule.sv \
+  --synchronizer $(filter %/synchronizer.v,$(CHECK_RTL_FILES))
+.PHONY: prove-clear-rule prove-clear-rule-selftest
+prove-clear-rule: eco-sources
+	$(RUN_CHECK) prove-clear-rule 300 $(CHECKS)/clear_rule/proof.log '^clear rule: PASS' -- \
+	  $(CLEAR_RULE) --unit $(CHECK_REGISTER_FILE) --work $(CHECKS)/clear_rule/proof
+
+# Each bit's rule must fail on a copy in which a clearing write wins over its event
+prove-clear-rule-selftest: eco-sources
+	@for bit in 0 1 2; do \
+	  $(CHECK_PYTHON) tests/spoil.py clear-wins-$$bit $(CHECK_REGISTER_FILE) $(CHECKS)/clear_rule/spoiled_$$bit/control_registers.v || exit 1; \
+	  $(RUN_CHECK) --expect-exit 1 prove-clear-rule-selftest-$$bit 300 $(CHECKS)/clear_rule/spoiled_$$bit.log \
+	    "^clear rule: failed clear_rule_event_$$bit$$" -- $(CLEAR_RULE) \
+	    --unit $(CHECKS)/clear_rule/spoiled_$$bit/control_registers.v --work $(CHECKS)/clear_rule/spoiled_$$bit/proof || exit 1; \
+	done
+
 # Power-up from unknown values, on the RTL and on the synthesized netlist
 xcheck:
 	$(call require,$(CHECK_RTL_FILES) $(RTL_MODELS) $(GATE_NETLIST) tests/power_up_tb.sv)

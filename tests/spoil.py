@@ -163,11 +163,25 @@ def output_inverter(source, target):
     print(f"spoil: {name}, behind pslverr, is a buffer instead of an inverter")
 
 
+def clear_wins(register):
+    """Let a clearing write win over an event in the same cycle, for one ERROR bit."""
+    def action(source, target):
+        text = open(source).read()
+        pattern = re.compile(r"(" + register + r" <= )(\w+) \| \((" + register + r") & (~\([^;]*\))\);")
+        spoiled, count = pattern.subn(r"\1(\2 | \3) & \4;", text)
+        if count != 1:
+            sys.exit(f"spoil: the update of {register} is not where it was")
+        open(target, "w").write(spoiled)
+        print(f"spoil: a clearing write wins over an event in {register}")
+    return action
+
+
 def main():
     actions = {"base-reset": base_reset, "swap-scan": swap_scan, "cut-scan": cut_scan, "scan-enable-low": scan_enable_low,
                "gate-function": gate_function, "spare-input": spare_input, "spare-output": spare_output,
                "spare-scan-enable": spare_scan_enable,
-               "output-inverter": output_inverter}
+               "output-inverter": output_inverter, "clear-wins-0": clear_wins("error_bin_range"),
+               "clear-wins-1": clear_wins("error_pusch_late"), "clear-wins-2": clear_wins("error_set_unread")}
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=sorted(actions))
     parser.add_argument("source")
