@@ -17,18 +17,43 @@ $(ECO_SRC)/applied: $(BUILD)/hash/eco_sources.sha256
 	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	cp $< $@
 
-# Synthesize the changed RTL as the frozen RTL was, for sign-off's equivalence and the patch
+# The operator choices of the release 1.2 synthesis: the frozen RTL, script and constraints
+# synthesized again from a copy of the script that also writes the choices; the copy must
+# write the release 1.2 synthesized netlist byte for byte (eco/synth.sha256)
+ECO_CHOICES_DIR := $(ECO_DIR)/choices
+ECO_CHOICES := $(ECO_CHOICES_DIR)/choices.txt
+INPUTS_eco_choices = $(RTL_FILES) tools/synth.tcl tools/synth_variant.sh $(SDC_FILES) tools/tools.mk eco/synth.sha256
+SETTINGS_eco_choices = LANES=$(LANES)
+.PHONY: eco-choices
+eco-choices: $(ECO_CHOICES)
+$(ECO_CHOICES): $(BUILD)/hash/eco_choices.sha256
+	@mkdir -p $(@D)
+	rm -f $@ $(@D)/$(DESIGN).v
+	$(SYNTH_VARIANT) choices $(@D)/synth.tcl
+	DESIGN_TOP=$(DESIGN) LANES=$(LANES) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc \
+	  SYNTH_DIR=$(@D) SYNTH_NETLIST=$(@D)/$(DESIGN).v SYNTH_CHOICES=$@.new \
+	  $(SYNTHESIZE_COPY) $(@D)/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; rm -f $@.new; exit 1)
+	cd $(@D) && sha256sum --check --strict $(CURDIR)/eco/synth.sha256 || \
+	  (echo "eco choices: FAIL, the copy of the synthesis script did not write the release 1.2 netlist"; rm -f $@.new; exit 1)
+	test -s $@.new
+	mv $@.new $@
+
+# Synthesize the changed RTL as the frozen RTL was, with its operators built as the
+# release 1.2 choices tell, for sign-off's equivalence and the patch
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SYNTH := $(ECO_DIR)/synth/$(DESIGN).v
-INPUTS_eco_synth = $(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILES) tools/tools.mk
+INPUTS_eco_synth = $(ECO_RTL_FILES) tools/synth.tcl tools/synth_variant.sh $(SDC_FILES) tools/tools.mk $(ECO_CHOICES)
 SETTINGS_eco_synth = LANES=$(LANES)
 eco-synth: $(ECO_SYNTH)
-$(BUILD)/hash/eco_synth.sha256: | $(ECO_SRC)/applied
-$(ECO_SYNTH): $(BUILD)/hash/eco_synth.sha256 | $(ECO_SRC)/applied
+$(BUILD)/hash/eco_synth.sha256: | $(ECO_SRC)/applied $(ECO_CHOICES)
+$(ECO_SYNTH): $(BUILD)/hash/eco_synth.sha256 | $(ECO_SRC)/applied $(ECO_CHOICES)
 	@mkdir -p $(@D)
+	$(SYNTH_VARIANT) like $(@D)/synth.tcl
 	DESIGN_TOP=$(DESIGN) LANES=$(LANES) RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=constraints/func.sdc \
-	  SYNTH_DIR=$(@D) SYNTH_NETLIST=$@ $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	  SYNTH_DIR=$(@D) SYNTH_NETLIST=$@ SYNTH_LIKE=$(ECO_CHOICES) SYNTH_CHOICES=$(@D)/choices.txt \
+	  $(SYNTHESIZE_COPY) $(@D)/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@$(SYNTH_SUMMARY) $(@D)/synth.log
+	@$(SYNTH_FOLLOWED) $(@D)/synth.log
 
 # Check the rebuilt base against the layout, netlist and GDS of release 1.2
 .PHONY: eco-base eco-patch final

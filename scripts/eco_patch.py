@@ -13,6 +13,7 @@ import sys
 
 SIGNATURE_BITS = 8192
 MATCH_MINIMUM = 16
+LOAD_LIMIT = 8
 SPARE_PATTERN = re.compile(r"^spare_(\w+?)_(\d+)_(\w+?)_(\d+)$")
 SPARE_TIE = re.compile(r"^spare_\w+_\d+_tie[LH]$")
 FUNCTIONAL_LOW = ("scan_en", "test_mode")
@@ -669,6 +670,26 @@ def main():
             return base.places[driver[0]]
         return None
 
+    # A new reader slows every path through the net that it reads, most where the driver is weak for the
+    # readers that it has: of base nets with the same function, read one whose driver has at most
+    # LOAD_LIMIT readers per unit of drive (the x number of its cell), and the nearest of those
+    base_readers = {}
+    for name, pins in base.instances.items():
+        cell = cells.get(base.masters[name])
+        if cell is None:
+            continue
+        for pin in cell.inputs:
+            if pins.get(pin) is not None:
+                base_readers[pins[pin]] = base_readers.get(pins[pin], 0) + 1
+
+    def loaded(net):
+        driver = base_drivers.get(net) or (base.sources.get(net, (None,))[0], None)
+        if driver[0] is None or driver[0] not in base.masters:
+            return False
+        strength = re.search(r"x(p?)(\d+)f?_ASAP7", base.masters[driver[0]])
+        drive = 1.0 if strength is None else float(("0." if strength.group(1) else "") + strength.group(2))
+        return base_readers.get(net, 0) > LOAD_LIMIT * drive
+
     anchors = [base.places[sink[0]] for sink in changed if sink[0] in base.places]
     centre = (sum(x for x, _ in anchors) / len(anchors), sum(y for _, y in anchors) / len(anchors)) if anchors else (0, 0)
 
@@ -863,7 +884,8 @@ def main():
             if net in new_drivers:
                 candidates = [item for item in index.get(new_values[net], []) if (net,) + item not in refuted]
                 if candidates:
-                    chosen[net] = min(candidates, key=lambda item: (distance(place_of_net(item[0]) or centre, centre), item))
+                    chosen[net] = min(candidates, key=lambda item: (loaded(item[0]),
+                                                                    distance(place_of_net(item[0]) or centre, centre), item))
                     return
                 name, _ = new_drivers[net]
                 cone.append(name)
