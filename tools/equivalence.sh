@@ -70,8 +70,18 @@ if [ "${EQUIVALENCE_HINTS:-1}" = 0 ]; then
   echo "equivalence: no synthesis hints, since the netlist is not one that synthesis wrote"
 else
 mkdir -p "$synthesis"
-sed 's/^synthesize$/synthesize -stages $::env(SYNTH_STAGES)/' tools/synth.tcl > "$synthesis/synth.tcl"
-if [ "$(grep -c '^synthesize -stages' "$synthesis/synth.tcl")" != 1 ]; then
+# A netlist built like an earlier run's operator choices (SYNTH_LIKE) gets its stages from such a build
+like=""
+if [ -n "${SYNTH_LIKE:-}" ]; then
+  if [ ! -f "$SYNTH_LIKE" ]; then
+    echo "equivalence: FAIL, missing choices $SYNTH_LIKE"
+    exit 5
+  fi
+  like=' -like $::env(SYNTH_LIKE)'
+  echo "equivalence: the stages' synthesis builds its operators as $SYNTH_LIKE tells"
+fi
+sed "s/^synthesize\$/synthesize$like -stages \$::env(SYNTH_STAGES)/" tools/synth.tcl > "$synthesis/synth.tcl"
+if [ "$(grep -c '^synthesize.* -stages' "$synthesis/synth.tcl")" != 1 ]; then
   echo "equivalence: FAIL, tools/synth.tcl has no single synthesize line to add the stages to"
   exit 5
 fi
