@@ -27,27 +27,34 @@ def main():
                  if cells[netlist.masters[name]].sequential and pattern.search(name)]
         if not roots:
             sys.exit(f"cone size: FAIL, no register of {path} matches {arguments.registers}")
-        seen = set()
-        stack = []
-        for root in roots:
-            cell = cells[netlist.masters[root]]
-            stack.extend(net for pin, net in netlist.instances[root].items() if pin in cell.inputs)
-        nets = set()
-        while stack:
-            net = stack.pop()
-            while net in netlist.assigns and net not in driver:
-                net = netlist.assigns[net]
-            if net in nets:
-                continue
-            nets.add(net)
-            name = driver.get(net)
-            if name is None or name in seen or cells[netlist.masters[name]].sequential:
-                continue
-            seen.add(name)
-            cell = cells[netlist.masters[name]]
-            stack.extend(net for pin, net in netlist.instances[name].items() if pin in cell.inputs)
-        print(f"cone size: {path}: {len(roots)} registers, {len(seen)} logic cells in their cones")
+        def cone(starts):
+            seen = set()
+            nets = set()
+            stack = list(starts)
+            while stack:
+                net = stack.pop()
+                while net in netlist.assigns and net not in driver:
+                    net = netlist.assigns[net]
+                if net in nets:
+                    continue
+                nets.add(net)
+                name = driver.get(net)
+                if name is None or name in seen or cells[netlist.masters[name]].sequential:
+                    continue
+                seen.add(name)
+                cell = cells[netlist.masters[name]]
+                stack.extend(net for pin, net in netlist.instances[name].items() if pin in cell.inputs)
+            return seen
 
+        def inputs(root):
+            cell = cells[netlist.masters[root]]
+            return [net for pin, net in netlist.instances[root].items() if pin in cell.inputs]
+
+        # Count the cells of all cones together, and each register's cone on its own
+        together = cone(net for root in roots for net in inputs(root))
+        apart = sum(len(cone(inputs(root))) for root in roots)
+        print(f"cone size: {path}: {len(roots)} registers, {len(together)} logic cells in their cones, "
+              f"{apart} counted register by register")
 
 if __name__ == "__main__":
     main()
