@@ -12,8 +12,8 @@ leakage_canceller,exceptions,11
 leakage_canceller,hold_slack_ns,0.003914
 leakage_canceller,max_delays_ns,0.678
 leakage_canceller,period_ns,0.678
-leakage_canceller,power_mw,42.356
-leakage_canceller,setup_slack_ns,0.021249
-leakage_canceller,synth_cells,38598
-leakage_canceller,timed_endpoints,29356
-leakage_canceller,wire_length_um,330209
+leakage_canceller,power_mw,42.3575
+leakage_canceller,setup_slack_ns,0.022058
+leakage_canceller,synth_cells,37908
+leakage_canceller,timed_endpoints,29368
+leakage_canceller,wire_length_um,331857
