@@ -9,14 +9,14 @@ Release 1.3 adds two bits to ``ERROR`` in metal only, on the base layers of rele
 What changed
 ~~~~~~~~~~~~
 
-* 31 spare gates and 3 spare flip-flops are wired in metal, and two OAI22 gates of the read path take new nets on two inputs. No cell was added, removed, resized or moved, filler included, and 68 nets were rerouted.
+* 31 spare gates and 3 spare flip-flops are wired in metal, and two OAI22 gates of the read path take new nets on two inputs. No cell was added, removed, resized or moved, filler included, and 67 nets were rerouted.
 * The three flip-flops join scan chain 7, which grows from 423 to 426 flops and flips its polarity.
 * The spare list marks each spare used or free.
 
 Which views to replace
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Replace the GDS, DEF, netlist, LEF, the three Liberty models, the three SPEF files, both SDC views, the scan description and the spare list. The pin order is the same file. The LEF differs only in its routing obstructions, and the SDC views only in the register that each port budget names as its reference pin, since the writer picks one among equals. The pins and the outline did not move.
+Replace the GDS, DEF, netlist, LEF, the three Liberty models, the three SPEF files, both SDC views, the scan description and the spare list. The pin order is the same file. The LEF differs only in its routing obstructions, and the SDC views only in the register that each port budget names as its reference pin, since the writer picks one among equals. The pins and the outline did not move. These checksums replace those of the first build of release 1.3 (commit 77124b4), whose patch table differed. Of its views, only the pin order and the scan description stay the same.
 
 .. list-table::
    :header-rows: 1
@@ -26,13 +26,13 @@ Replace the GDS, DEF, netlist, LEF, the three Liberty models, the three SPEF fil
      - release 1.3 (sha256)
    * - ``leakage_canceller.def``
      - 0d16cdff67838cd5
-     - c8e1f2d11d880d32
+     - e3d25ec8fecc491e
    * - ``leakage_canceller.gds``
      - d0db4e8044436e42
-     - a547ab7ad8cd5b5a
+     - e1ffea11c67badac
    * - ``leakage_canceller.lef``
      - 14c0b884fe00afb9
-     - 3943ea6f434d966e
+     - 4b693a253186557b
    * - ``leakage_canceller.pins``
      - c0e4f0d8ea26f735
      - c0e4f0d8ea26f735 (equal)
@@ -41,39 +41,39 @@ Replace the GDS, DEF, netlist, LEF, the three Liberty models, the three SPEF fil
      - f95064dab537e02f
    * - ``leakage_canceller.spares``
      - 01be12693cbe34e4
-     - 4d32c8079f5fa262
+     - c0cda8776963a9ca
    * - ``leakage_canceller.v``
      - 1297a2c0521956a7
-     - efddcbb019b29b13
+     - 0dc69a3dc6c848bc
    * - ``leakage_canceller_FF.lib``
      - e6a5070ec9878051
-     - 9f8b26dff40e554e
+     - d063e38f6b847c61
    * - ``leakage_canceller_FF.spef``
      - fa97c372d4b49094
-     - ad0417fc7c5fd207
+     - f8626cf839ca46a0
    * - ``leakage_canceller_SS.lib``
      - b02b79ffcea8e397
-     - 20580ffeb89c0a80
+     - 149e3f57b427debd
    * - ``leakage_canceller_SS.spef``
      - 2ffe227427a8e96c
-     - e2cf93074f03c512
+     - dd6ea18e4dd12797
    * - ``leakage_canceller_TT.lib``
      - af5b42321ff41bfb
-     - 40ccb23172891de9
+     - e9557c7a480ad883
    * - ``leakage_canceller_TT.spef``
      - cedfd0c209921198
-     - 2c390d49f3190c9e
+     - c0b093772b35e086
    * - ``leakage_canceller_func.sdc``
      - 5fb73e189e9f9f61
-     - 38caef0a0edf11f4
+     - d2b74f54c596f6ce
    * - ``leakage_canceller_shift.sdc``
      - 2d4ea650ae27c9a7
-     - e4527059e640c099
+     - f67ea962f7ed515f
 
 Figures
 ~~~~~~~
 
-The figures come from the sign-off run on the release 1.3 layout in the working copy (run record Release 1.3) and from the project's checks on the same database.
+The figures come from the release run of commit df277f1 (run record Release 1.3) and from the project's checks on the same database.
 
 .. list-table::
    :header-rows: 1
@@ -84,15 +84,15 @@ The figures come from the sign-off run on the release 1.3 layout in the working 
      - release 1.2
    * - cells added, removed, resized, moved
      - 0
-     - 0, 0, 0, 0 (68 nets rerouted)
+     - 0, 0, 0, 0 (67 nets rerouted)
      - (no frozen start)
    * - setup, ``func``, SS
      - 678 ps; not below +12.6 ps
-     - +21.4 ps; worst new path +46.1 ps
+     - +22.1 ps; worst new path +47.0 ps
      - +21.2 ps
    * - hold at FF, both modes
      - 0; not below +3 ps
-     - +3.9 ps; the new scan links +25.0 ps or more
+     - +3.9 ps; the new scan links +27.2 ps or more
      - +3.9 ps
    * - ``shift`` setup at SS
      - 10 ns
@@ -100,7 +100,7 @@ The figures come from the sign-off run on the release 1.3 layout in the working 
      - +596 ps
    * - timing models against flat timing
      - 3% or 5 ps an arc
-     - worst 0.47 ps (SS), 0.39 ps (TT), 0.33 ps (FF)
+     - worst 0.47 ps (SS), 0.39 ps (TT), 0.34 ps (FF)
      - 0.47, 0.39, 0.34 ps
    * - standard-cell area
      - 6,258.6 um2 plus the spares
@@ -116,7 +116,7 @@ The figures come from the sign-off run on the release 1.3 layout in the working 
      - 2.62 mW (missed)
    * - clock insertion and skew, sign-off, SS
      - 380 ps, 60 ps
-     - 249 ps, 31.1 ps
+     - 249 ps, 31.2 ps
      - 249 ps, 30.4 ps
    * - skew with the macros, SS
      - 60 ps
@@ -138,9 +138,9 @@ The figures come from the sign-off run on the release 1.3 layout in the working 
 Known weaknesses of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Sign-off's equiv check leaves the next states of 28 to 59 lane 4 registers undecided, because synthesis of the changed RTL built lane 4's products in another form than the base keeps. The project's netlist proof proves the final netlist equal to the changed RTL, and sign-off's rtl check passes, so the release stands on them for this item, which is listed as a tool row. The release is therefore not signed off by the release bars.
+* Sign-off's equiv check leaves the next states of lane 4's coefficient-I products undecided (57 registers, 28 at patience 48). Synthesis of the changed RTL, built like the operator choices of release 1.2, follows 127 of its 131 operators but gives these four new keys and another form than the base keeps, and three further attempts left them open (run record Release 1.3, section Equivalence). The project's netlist proof proves the final netlist equal to the changed RTL, and sign-off's rtl check passes, so the release stands on them for this item, which is listed as a tool row. The release is therefore not signed off by the release bars.
 * The bits show a drift into a lag of two occasions, but not a lag that holds steady, nor a source that comes back already two behind (interface specification, section Occasion sequencing). Those two cases are worked out from the sequencing rules and were seen once in a trial outside the testbench.
-* The testbench cannot see the cycle of a clearing write in which an event is kept, because the interface leaves the delay from an event to ``ERROR`` open and the bench may not look inside the block (test plan).
+* The testbench cannot see the cycle of a clearing write in which an event is kept, because the interface leaves the delay from an event to ``ERROR`` open and the bench may not look inside the block. A property proof of the control register unit covers that rule for all three bits (test plan).
 * The bench change alters two lines of the release 1.2 bench beyond added checks: a schedule guard and the model's ``BIN_RANGE`` clear (test plan).
 * The patch generator finds changed register inputs outside the register file and the occasion control by simulation only. The proof of the whole netlist covers that.
 * 16 of the 31 spare gates are inverters, taken for the polarity of register outputs, so eight groups gave cells, and fewer inverters are left near the register file for a later change.

@@ -30,9 +30,11 @@ release_1_1         release, PASS   41,358     +14.7  0      +4.7          0    
 release_1_2         release, PASS   42,225     +21.2  0      +3.9          0     0        6,366.9
 release_1_3 (first) sign-off slack  42,225     -1.9   -1.9   +3.9          0     0        6,366.9
 release_1_3         release, FAIL   42,225     +21.4  0      +3.9          0     0        6,366.9
+release_1_3_like    sign-off record 42,225     +22.1  0      +3.9          0     0        6,366.9
+release_1_3_second  release, FAIL   42,225     +22.1  0      +3.9          0     0        6,366.9
 =================== =============== ========== ====== ====== ============= ===== ======== =====================
 
-From ``release_1_2`` the cells and the area include the 736 spare cells (104.0 um2). ``release_1_3 (first)`` is the first metal-only patch, whose sign-off run was stopped during its equiv check. ``release_1_3`` failed only sign-off's equiv check, which is listed as a tool row (run record Release 1.3).
+From ``release_1_2`` the cells and the area include the 736 spare cells (104.0 um2). ``release_1_3 (first)`` is the first metal-only patch, whose sign-off run was stopped during its equiv check. ``release_1_3`` (commit 77124b4) failed only sign-off's equiv check, which is listed as a tool row (run record Release 1.3). ``release_1_3_like`` is the run of every check but equiv with ``--record`` on the layout of the patch table from the netlist built like the release 1.2 choices, and ``release_1_3_second`` the release run of commit df277f1, which again failed only the equiv check.
 
 The first synthesis slack is the synthesis tool's own layout estimate. The
 RTL changed between ``first_route`` and ``supply_feeds``, and the later runs
