@@ -127,9 +127,9 @@ is sign-off's, at TT on the workload, split by instance from its instance
 table.
 
 The synthesized netlist of the changed RTL, built like the release 1.2
-choices, has 91 more cells than release 1.2's (FLOW-040 counts 37,926
-against 37,835), where the first build of the changed text alone had 781
-more (38,616). The final netlist is release 1.2's with the patch, so the
+choices, has 91 more cells than release 1.2's by synthesis's own count
+(37,926 against 37,835), where the first build of the changed text alone
+had 781 more (38,616). The final netlist is release 1.2's with the patch, so the
 lanes keep their release 1.2 form.
 
 Patch tables
@@ -171,12 +171,13 @@ netlist (section Patch tables). That layout differs from the final one in
 the patch alone, so its lanes are the final layout's.
 
 Synthesis has its own means for this case: it writes the choices that shaped
-each operator (``report_choices``) and builds a later text like them
-(``synthesize -like``). ``make eco-choices`` runs the frozen synthesis again
+each operator and builds a later text like them (the Tools page in tools/
+names the commands, and tools/logs/release_1_3_choices.txt holds the log
+lines quoted here). ``make eco-choices`` runs the frozen synthesis again
 from a copy of the synthesis script that adds the report and holds that
 run's netlist to the release 1.2 synthesized netlist by its checksum
 (``eco/synth.sha256``), which it matched. The changed RTL is then built
-like those choices. Synthesis followed 127 of its 131 operators (FLOW-063).
+like those choices. Synthesis reported that 127 of its 131 operators followed them.
 The four that it did not follow are the products of lane 4's
 coefficient I (``ci_xi_high``, ``ci_xi_low``, ``ci_xq_high`` and
 ``ci_xq_low``). They stand at the same four places of the choices file as
@@ -198,7 +199,7 @@ changed RTL synthesized alone (release run, 77124b4)      (none)    59 undecided
 4: as 1, patience 48                                      127/131   28 undecided    2,228 s
 ========================================================  ========  ==============  =============
 
-Attempt 2 read the base DEF into synthesis (``read_def -placement``, 301
+Attempt 2 read the base DEF into synthesis with the registers' places (301
 of 301 ports, 18 macros and 6,896 of 6,899 registers placed), since a fresh
 plan rests on a rough placement. The four products were still planned for
 speed. Attempt 3 gave the four new keys the release 1.2 lines of the same
@@ -293,7 +294,6 @@ figures equal those of the record run. The project checks before the
 sign-off printed::
 
    leakage_canceller.v: OK
-   Note: [FLOW-063] 127 of 131 operators are built as the file of -like tells
    base.gds: OK
    base.def: OK
    base.v: OK
@@ -323,7 +323,8 @@ sign-off printed::
    12 passed, 0 failed
 
 The first line is the check that the copy of the synthesis script that
-writes the choices gives the release 1.2 synthesized netlist. make stops at
+writes the choices gives the release 1.2 synthesized netlist. Synthesis of
+the changed RTL again reported 127 of 131 operators followed. make stops at
 a failed sign-off, so the hand-off checks after it were run in the release
 clone by hand on the same report (section Hand-off checks). ``make views``
 in the release clone, in the clean clone that ran ``.ci/run`` on the same
