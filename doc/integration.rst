@@ -218,7 +218,7 @@ From release 1.2 on, the base layers hold 23 groups of spare cells beside the un
 Release 1.3 is such a change. It adds the ``ERROR`` bits ``PUSCH_LATE`` and ``SET_UNREAD`` (interface specification, section APB registers) with 31 spare gates and 3 spare flip-flops, and every cell of release 1.2, filler included, keeps its master, place and orientation. It was made as follows, and a later change can follow the same steps:
 
 #. The base is rebuilt from the frozen RTL and scripts, and its GDS, DEF and netlist are held to the checksums of the release 1.2 manifest (``eco/base.sha256``).
-#. The changed RTL (``eco/rtl.patch`` applied to a copy) is synthesized as the frozen RTL was. ``scripts/eco_patch.py`` finds the register inputs that changed, builds their cones from base nets proven equal by SAT, maps them onto the spare gates alone and writes the patch table ``eco/spare_patch.tsv`` (new gate, spare instance, nets). Each gate takes the nearest free spare of its kind.
+#. The frozen RTL is synthesized again from a copy of the synthesis script that also writes the choices that shaped each operator, and that copy's netlist is held to the release 1.2 synthesized netlist (``eco/synth.sha256``). The changed RTL (``eco/rtl.patch`` applied to a copy) is then synthesized with the frozen script and settings, like those choices, so that its sums and products keep the form of the base where synthesis can follow them. ``scripts/eco_patch.py`` finds the register inputs that changed, builds their cones from base nets proven equal by SAT, maps them onto the spare gates alone and writes the patch table ``eco/spare_patch.tsv`` (new gate, spare instance, nets). Each gate takes the nearest free spare of its kind, and of base nets with the same function the patch reads one whose driver is not heavily loaded.
 #. ``flow/leakage_canceller/metal_eco.tcl`` moves each used spare input from its tie to its net, joins the outputs to their loads, reroutes only the touched nets and writes the final database, GDS and views. It stops if any cell has moved or changed.
 #. A used spare flip-flop keeps CLK where it is, on a leaf of the balanced ``clk`` tree, and joins a scan chain as the specification describes. The three flops of release 1.3 sit in one run on chain 7, on the same clock leaf as the flops beside them, so the chain grows from 423 to 426 flops and flips its polarity. Take the polarity from the new scan description.
 #. The sign-off configuration keeps its name and gains a ``[frozen]`` table that keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` against the rebuilt base.
