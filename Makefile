@@ -163,7 +163,7 @@ SIGNOFF_JOBS ?= 8
 feeds: $(BUILD)/final.odb
 	$(PYTHON) scripts/feed_points.py $(BUILD)/final.VDD.feeds.csv $(BUILD)/final.VSS.feeds.csv signoff/$(DESIGN).feeds.toml
 
-signoff-function: eco-sources
+signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff-function
 
 signoff-early: $(BUILD)/place.odb

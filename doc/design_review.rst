@@ -113,4 +113,6 @@ The plan was reviewed from the requirements and the plan alone, working concrete
      - ``ERROR`` gains two sticky bits with the rules of ``BIN_RANGE``. ``PUSCH_LATE`` (bit 1) is set when a PUSCH occasion is dropped as late (first beat at d = 0 or 3), and ``SET_UNREAD`` (bit 2) when an occasion start frees a ready set unread (d = 2 or 3, or the later of two sets with d = 0). A source that falls back by less than two occasions at a time has a first beat at d = 0 or 3 on the way and sets ``PUSCH_LATE``, and a set that becomes ready after its occasion started sets ``SET_UNREAD``. A lag of two or three that holds sets neither bit, since every first beat then comes at d = 2 or 1 and every set is read at d = 0. A source that resumes after a pause already two or three occasions behind skips the late occasions and shows only in ``BYPASS_COUNT``.
      - ``test=occasions``, ``test=resets``, ``test=apb``, and the property proof ``make prove-clear-rule`` for an event in the cycle of a clearing write. The lag that holds and the resumption after a pause by reasoning only.
 
+Release 1.3 made the change of row S6 in metal only, as a patch of the frozen RTL and bench. Release 2.0 folds that functional change into rtl/, tb/ and model/ and builds new base layers from them; row S6 is the reason, and it lifts the RTL freeze for this fold alone. The bench and reference model are those of release 1.3, and the locked copies bind them.
+
 The occasion tag stays 2 bits wide at the ports, so this residual limit stays open in part (row S6). A lag of two or three occasions that holds is not seen, and the interface specification requires the source to keep within one occasion.

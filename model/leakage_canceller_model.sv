@@ -7,6 +7,11 @@ package leakage_canceller_model;
   localparam int READY_GAP    = 64;
   localparam int CLEAR_CYCLES = 256;
   localparam int CLAIM_LIMIT  = 300;
+  localparam int ERROR_DELAY  = 16;
+
+  localparam int ERROR_BIN_RANGE  = 0;
+  localparam int ERROR_PUSCH_LATE = 1;
+  localparam int ERROR_SET_UNREAD = 2;
 
   localparam bit [11:0] ADDR_CONTROL      = 12'h000;
   localparam bit [11:0] ADDR_STATUS       = 12'h004;
@@ -245,6 +250,22 @@ package leakage_canceller_model;
       end
       return held == read_value;
     endfunction
+
+    // The same for values whose bits 18:16 mark bits 2:0 that may read either way
+    function bit allows_masked(int read_value, longint from_cycle, longint to_cycle);
+      int held = 0;
+      for (int i = 0; i < at.size(); i++) begin
+        if (at[i] <= from_cycle)
+          held = value[i];
+        else if (at[i] <= to_cycle && masked_match(read_value, value[i]))
+          return 1;
+      end
+      return masked_match(read_value, held);
+    endfunction
+
+    static function bit masked_match(int read_value, int stored);
+      return ((read_value ^ stored) & ~(stored >> 16) & 7) == 0;
+    endfunction
   endclass
 
   // Occasion record for directed checks
@@ -266,6 +287,9 @@ package leakage_canceller_model;
     bit kernel_written [256];
     register_history status_history;
     register_history error_history;
+    bit [2:0] error_value;
+    bit [2:0] error_unsettled;
+    longint error_event_cycle [3];
     register_history bypass_history;
     register_history cancel_history;
     int bypass_count;
@@ -345,6 +369,10 @@ package leakage_canceller_model;
       cancel_count = 0;
       status_history.set(cycle, 0);
       error_history.set(cycle, 0);
+      error_value = 0;
+      error_unsettled = 0;
+      foreach (error_event_cycle[i])
+        error_event_cycle[i] = -1000000;
       bypass_history.set(cycle, 0);
       cancel_history.set(cycle, 0);
       foreach (sets[s]) begin
@@ -376,6 +404,35 @@ package leakage_canceller_model;
       return (read_valid ? 1 : 0) | (tag_known ? 2 : 0) | (prach_tag << 4);
     endfunction
 
+    // Sticky ERROR bits, with the bits that a clear left open in bits 18:16
+    function int error_word();
+      return int'(error_value) | (int'(error_unsettled) << 16);
+    endfunction
+
+    function void error_event(longint cycle, int index);
+      error_value[index] = 1;
+      error_unsettled[index] = 0;
+      error_event_cycle[index] = cycle;
+      error_history.set(cycle, error_word());
+    endfunction
+
+    // An event from ERROR_DELAY cycles before the write's setup phase on may land before or after its clear
+    function void error_clear(longint cycle, bit [2:0] mask);
+      for (int i = 0; i < 3; i++)
+        if (mask[i]) begin
+          error_value[i] = 0;
+          error_unsettled[i] = error_event_cycle[i] >= pending_cycle - ERROR_DELAY;
+        end
+      error_history.set(cycle, error_word());
+    endfunction
+
+    // Take the bits that a clear left open from a read
+    function void adopt_error(longint cycle, bit [31:0] value);
+      error_value = (error_value & ~error_unsettled) | (value[2:0] & error_unsettled);
+      error_unsettled = 0;
+      error_history.set(cycle, error_word());
+    endfunction
+
     function void free_set(int s, longint cycle);
       sets[s].state = SET_FREE;
       sets[s].clear();
@@ -386,6 +443,7 @@ package leakage_canceller_model;
     function void occasion_start(longint cycle, int tag);
       int previous = read_valid ? read_set : -1;
       int found = -1;
+      bit unread = 0;
       occasion_record_t record;
       prach_tag = tag;
       tag_known = 1;
@@ -397,17 +455,23 @@ package leakage_canceller_model;
           if (cycle - sets[s].last_cycle < READY_GAP)
             bench_fail($sformatf("occasion start at cycle %0d is %0d cycles after a PUSCH TLAST",
                                  cycle, cycle - sets[s].last_cycle));
-          if (d == 0) begin
-            if (found >= 0)
-              bench_fail("two ready sets carry the tag of one occasion");
+          if (d == 0 && found >= 0) begin
+            int later = (sets[s].last_cycle > sets[found].last_cycle) ? s : found;
+            found = (later == found) ? s : found;
+            free_set(later, cycle);
+            unread = 1;
+          end else if (d == 0) begin
             found = s;
           end else if (d != 1) begin
             free_set(s, cycle);
+            unread = 1;
           end
         end
       end
       if (previous >= 0)
         free_set(previous, cycle);
+      if (unread)
+        error_event(cycle, ERROR_SET_UNREAD);
       record.cycle = cycle;
       record.tag = tag;
       record.cancelled = found >= 0;
@@ -468,7 +532,7 @@ package leakage_canceller_model;
       result.last = last;
       result.accept_cycle = cycle;
       if (bin >= BIN_COUNT)
-        error_history.set(cycle, 1);
+        error_event(cycle, ERROR_BIN_RANGE);
       if (prach_taken && prach_previous_last)
         occasion_start(cycle, tag);
       if (prach_taken && read_valid && edge_bin) begin
@@ -541,6 +605,8 @@ package leakage_canceller_model;
             sets[chosen].base = base;
             pusch_fill_set = chosen;
           end
+        end else begin
+          error_event(cycle, ERROR_PUSCH_LATE);
         end
       end
       if (pusch_fill_set >= 0) begin
@@ -627,8 +693,8 @@ package leakage_canceller_model;
         return;
       if (a == ADDR_CONTROL)
         enable = data[0];
-      else if (a == ADDR_ERROR && data[0])
-        error_history.set(cycle, 0);
+      else if (a == ADDR_ERROR && data[2:0] != 0)
+        error_clear(cycle, data[2:0]);
       else if (a == ADDR_BYPASS_COUNT) begin
         bypass_count = 0;
         bypass_history.set(cycle, 0);
@@ -679,8 +745,10 @@ package leakage_canceller_model;
         return value[31:6] == 0 && value[3:2] == 0 && status_history.allows(int'(value), from_cycle, end_cycle);
       end
       if (a == ADDR_ERROR) begin
-        expected = $sformatf("%0h", error_history.current());
-        return value[31:1] == 0 && error_history.allows(int'(value), from_cycle, end_cycle);
+        expected = $sformatf("%0h", error_value);
+        if (error_unsettled != 0)
+          expected = $sformatf("%0h with bits %0h either way", error_value, error_unsettled);
+        return value[31:3] == 0 && error_history.allows_masked(int'(value), from_cycle, end_cycle);
       end
       if (a == ADDR_BYPASS_COUNT) begin
         expected = $sformatf("%0d", bypass_count);

@@ -23,6 +23,8 @@ module control_registers (
   input              bin_range_error,
   input              occasion_bypassed,
   input              occasion_cancelled,
+  input              pusch_late,
+  input              set_unread,
   input        [5:0] status
 );
 
@@ -135,6 +137,8 @@ module control_registers (
   // Control and status
   reg        enable;
   reg        error_bin_range;
+  reg        error_pusch_late;
+  reg        error_set_unread;
   reg [15:0] bypass_count;
   reg [15:0] cancel_count;
 
@@ -151,6 +155,17 @@ module control_registers (
       error_bin_range <= 1'b0;
     else
       error_bin_range <= bin_range_error | (error_bin_range & ~(write_strobe & hit_error & access_data[0]));
+  end
+
+  // The sequencing errors follow the same rule
+  always @(posedge clk) begin
+    if (core_reset) begin
+      error_pusch_late <= 1'b0;
+      error_set_unread <= 1'b0;
+    end else begin
+      error_pusch_late <= pusch_late | (error_pusch_late & ~(write_strobe & hit_error & access_data[1]));
+      error_set_unread <= set_unread | (error_set_unread & ~(write_strobe & hit_error & access_data[2]));
+    end
   end
 
   // Occasion counters, saturating, cleared by a write
@@ -299,6 +314,9 @@ module control_registers (
       read_value = {23'd0, kernel_command};
   end
 
+  // Read the sequencing errors beside the other fields
+  wire [31:0] error_read = {29'd0, error_set_unread & hit_error, error_pusch_late & hit_error, 1'b0};
+
   // Hold the response for the bridge, also through a core reset
   wire response_clock;
 
@@ -310,7 +328,7 @@ module control_registers (
   );
 
   always @(posedge response_clock) begin
-    response_data <= execute ? (access_write ? 32'd0 : read_value) : response_data;
+    response_data <= execute ? (access_write ? 32'd0 : read_value | error_read) : response_data;
     response_error <= execute ? ~mapped : response_error;
   end
 

@@ -115,6 +115,7 @@ module leakage_canceller #(
   wire         write_done;
   wire [1:0]   clear_start;
   wire [1:0]   clear_done;
+  wire         set_unread;
 
   occasion_control u_occasion_control (
     .clk                (clk),
@@ -137,6 +138,7 @@ module leakage_canceller #(
     .read_base          (read_base),
     .occasion_bypassed  (occasion_bypassed),
     .occasion_cancelled (occasion_cancelled),
+    .set_unread         (set_unread),
     .status             (status)
   );
 
@@ -215,6 +217,8 @@ module leakage_canceller #(
     .bin_range_error      (bin_range_error),
     .occasion_bypassed    (occasion_bypassed),
     .occasion_cancelled   (occasion_cancelled),
+    .pusch_late           (pusch_drop),
+    .set_unread           (set_unread),
     .status               (status)
   );
 

@@ -21,6 +21,7 @@ module occasion_control (
   output reg [127:0] read_base,
   output reg         occasion_bypassed,
   output reg         occasion_cancelled,
+  output reg         set_unread,
   output       [5:0] status
 );
 
@@ -49,6 +50,7 @@ module occasion_control (
   wire [1:0] filling;
   wire [1:0] match;
   wire [1:0] keep;
+  wire [1:0] unread;
 
   generate
     for (s = 0; s < 2; s = s + 1) begin : set_match
@@ -61,8 +63,16 @@ module occasion_control (
     end
   endgenerate
 
-  wire any_match = |match;
   wire choice = (match == 2'b11) ? elder : match[1];
+
+  // A ready set that an occasion start frees without reading it
+  generate
+    for (s = 0; s < 2; s = s + 1) begin : set_unread_match
+      assign unread[s] = ready[s] & ~keep[s] & ~(match[s] & (choice == s));
+    end
+  endgenerate
+
+  wire any_match = |match;
 
   // Decide on the first beat of a PUSCH occasion
   wire [1:0] request_distance = pusch_request_tag - prach_tag;
@@ -237,6 +247,14 @@ module occasion_control (
       occasion_bypassed <= prach_start & ~any_match;
       occasion_cancelled <= prach_start & any_match;
     end
+  end
+
+  // Report a ready set freed unread, for ERROR.SET_UNREAD
+  always @(posedge clk) begin
+    if (core_reset)
+      set_unread <= 1'b0;
+    else
+      set_unread <= prach_start & (|unread);
   end
 
   assign status = {prach_tag, 2'b00, tag_known, read_valid};

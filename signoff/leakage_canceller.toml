@@ -1,10 +1,10 @@
 # Leakage canceller sign-off
 include = ["signoff/leakage_canceller.limits.toml", "signoff/leakage_canceller.feeds.toml"]
-design = "eco/design.json"
+design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/eco/synth/leakage_canceller.v"
+synth = "build/flow/synth/leakage_canceller.v"
 def = "build/flow/final/leakage_canceller.def"
 gds = "build/flow/final/leakage_canceller.gds"
 

@@ -5,6 +5,8 @@ module leakage_canceller_tb;
   import leakage_canceller_model::*;
 
   localparam int MAX_FAILURES = 20;
+  localparam int RACE_FIRST = 10;
+  localparam int RACE_LAST = 150;
 
   typedef struct {
     bit [31:0] data;
@@ -831,6 +833,25 @@ module leakage_canceller_tb;
     read_expect(ADDR_ERROR);
   endtask
 
+  // Read ERROR once every event has settled, and hold bits 2:1 to the outcome of the interface
+  task automatic expect_error(string label, bit late, bit unread);
+    bit [31:0] value;
+    wait_cycles(80);
+    read_checked(ADDR_ERROR, value);
+    $display("[%s] %s: ERROR %08h", test_name, label, value);
+    if (value[31:3] != 0 || value[ERROR_PUSCH_LATE] != late || value[ERROR_SET_UNREAD] != unread)
+      fail($sformatf("%s: ERROR reads %08h, expected PUSCH_LATE %0b and SET_UNREAD %0b", label, value, late, unread));
+  endtask
+
+  task automatic clear_sequencing_errors();
+    write_checked(ADDR_ERROR, 32'h6);
+  endtask
+
+  // Queue a PUSCH occasion of one beat
+  task automatic queue_single_beat(int tag);
+    stim.queue_pusch(tag, 1, 1, -1, -1, 0, -1, 0);
+  endtask
+
   task automatic start_run();
     power_up();
     $display("[%s] reset released at cycle %0d, checking reset values", test_name, cycle);
@@ -881,6 +902,7 @@ module leakage_canceller_tb;
     check_counters();
 
     // PUSCH k+1 ends 100 cycles after PRACH k+1 starts, then six in time
+    clear_sequencing_errors();
     k = next_tag;
     s[0] = stim.queue_prach(k, 300, 50, 16);
     s[1] = stim.queue_prach(k + 1, 300, 50, 16);
@@ -894,8 +916,10 @@ module leakage_canceller_tb;
     wait_prach_idle();
     expect_outcomes("late PUSCH set", s[0] - 1, 1, 7);
     check_counters();
+    expect_error("late PUSCH set", 0, 1);
 
     // PUSCH k+1 twice
+    clear_sequencing_errors();
     k = next_tag & 3;
     s[0] = stim.queue_prach(k, 300, 50, 16);
     stim.queue_pusch(k + 1, 8, 12, -1, s[0], 0, -1, 0);
@@ -905,8 +929,10 @@ module leakage_canceller_tb;
     wait_prach_idle();
     expect_outcomes("duplicated PUSCH set", s[0] - 1, 0, 5);
     check_counters();
+    expect_error("duplicated PUSCH set", 1, 0);
 
     // PRACH occasion k+1 missing
+    clear_sequencing_errors();
     k = next_tag & 3;
     s[0] = stim.queue_prach(k, 300, 50, 16);
     stim.queue_pusch(k + 1, 8, 12, -1, s[0], 0, -1, 0);
@@ -918,8 +944,10 @@ module leakage_canceller_tb;
     wait_prach_idle();
     expect_outcomes("missing PRACH occasion", s[0] - 1, 1, 4);
     check_counters();
+    expect_error("missing PRACH occasion", 1, 1);
 
     // PUSCH set k+1 ready only after PRACH k+2 starts, run to k+6
+    clear_sequencing_errors();
     k = next_tag & 3;
     s[0] = stim.queue_prach(k, 300, 50, 16);
     s[1] = stim.queue_prach(k + 1, 300, 50, 16);
@@ -932,8 +960,10 @@ module leakage_canceller_tb;
     wait_prach_idle();
     expect_outcomes("tag distance two", s[0] - 1, 2, 5);
     check_counters();
+    expect_error("tag distance two", 1, 1);
 
     // BASE change while a set is ready
+    clear_sequencing_errors();
     k = next_tag & 3;
     s[0] = stim.queue_prach(k, 400, 50, 16);
     stim.queue_pusch(k + 1, 8, 12, -1, s[0], 0, -1, 0);
@@ -946,12 +976,100 @@ module leakage_canceller_tb;
     queue_in_time(4, 300, 50, 16, 8, 12);
     wait_prach_idle();
     expect_outcomes("BASE change", first, 0, 5);
+    expect_error("BASE change", 0, 0);
 
     // Counters clear on write
     check_counters();
     write_checked(ADDR_BYPASS_COUNT, 32'h0000_1234);
     write_checked(ADDR_CANCEL_COUNT, 32'hFFFF_FFFF);
     check_counters();
+
+    sequencing_rows();
+  endtask
+
+  // Every row of the two sequencing tables, short occasions on eight antennas
+  task automatic sequencing_rows();
+    int p;
+    int first;
+    wait_drained();
+    p = model.prach_tag;
+    first = model.occasions.size();
+
+    // Start with a read set and the other set free
+    void'(stim.queue_prach(p + 1, 60, 50, 8));
+    wait_prach_idle();
+    p = (p + 1) & 3;
+    clear_sequencing_errors();
+    expect_error("rows, start", 0, 0);
+
+    // First PUSCH beat with d = 0, then d = 3, each late
+    queue_single_beat(p);
+    wait_pusch_idle();
+    expect_error("first PUSCH beat with d = 0", 1, 0);
+    write_checked(ADDR_ERROR, 32'h2);
+    expect_error("PUSCH_LATE written with one", 0, 0);
+    queue_single_beat(p + 3);
+    wait_pusch_idle();
+    expect_error("first PUSCH beat with d = 3", 1, 0);
+    write_checked(ADDR_ERROR, 32'h2);
+    expect_error("PUSCH_LATE written with one", 0, 0);
+
+    // First beat with d = 1 fills the free set
+    stim.queue_pusch(p + 1, 8, 12, -1, -1, 0, -1, 0);
+    wait_pusch_idle();
+    expect_error("first PUSCH beat with d = 1", 0, 0);
+
+    // First beat with d = 2 waits for the start that reads the set of d = 0 and frees the old read set
+    stim.queue_pusch(p + 2, 8, 12, -1, -1, 0, -1, 0);
+    wait_cycles(200);
+    void'(stim.queue_prach(p + 1, 60, 50, 8));
+    wait_prach_idle();
+    wait_pusch_idle();
+    p = (p + 1) & 3;
+    expect_error("first PUSCH beat with d = 2, ready set with d = 0", 0, 0);
+
+    // A ready set with d = 1 is kept through a repeated tag, then read
+    void'(stim.queue_prach(p, 60, 50, 8));
+    void'(stim.queue_prach(p + 1, 60, 50, 8));
+    wait_prach_idle();
+    p = (p + 1) & 3;
+    expect_error("ready set with d = 1", 0, 0);
+
+    // A ready set with d = 3 is freed unread
+    stim.queue_pusch(p + 1, 8, 12, -1, -1, 0, -1, 0);
+    wait_pusch_idle();
+    void'(stim.queue_prach(p + 2, 60, 50, 8));
+    wait_prach_idle();
+    p = (p + 2) & 3;
+    expect_error("ready set with d = 3", 0, 1);
+    write_checked(ADDR_ERROR, 32'h4);
+    expect_error("SET_UNREAD written with one", 0, 0);
+
+    // A ready set with d = 2 is freed unread
+    stim.queue_pusch(p + 1, 8, 12, -1, -1, 0, -1, 0);
+    wait_pusch_idle();
+    void'(stim.queue_prach(p + 3, 60, 50, 8));
+    wait_prach_idle();
+    p = (p + 3) & 3;
+    expect_error("ready set with d = 2", 0, 1);
+    write_checked(ADDR_ERROR, 32'h4);
+    expect_error("SET_UNREAD written with one", 0, 0);
+
+    // Two ready sets with d = 0: the first one ready is read, and the other is freed unread
+    stim.queue_pusch(p + 1, 8, 12, -1, -1, 0, -1, 0);
+    stim.queue_pusch(p + 1, 8, 12, -1, -1, 0, -1, 0);
+    wait_pusch_idle();
+    void'(stim.queue_prach(p + 1, 200, 50, 8));
+    wait_prach_idle();
+    p = (p + 1) & 3;
+    expect_error("two ready sets with d = 0", 0, 1);
+    expect_outcomes("sequencing rows", first, 3, 4);
+    check_counters();
+    clear_sequencing_errors();
+    next_tag = (p + 1) & 3;
+    queue_in_time(2, 100, 50, 8, 8, 12);
+    wait_prach_idle();
+    expect_error("rows, in time after", 0, 0);
   endtask
 
   // One reset scenario in which PUSCH k+1 is cut at RE 900 of 2048
@@ -974,6 +1092,7 @@ module leakage_canceller_tb;
     write_after_reset(ADDR_CONTROL, 1);
     wait_prach_idle();
     expect_outcomes(label, s[1] - 1, 1, 1);
+    expect_error(label, 0, 0);
   endtask
 
   // A read in the first pclk cycle after rst_n rises gives PSLVERR or the reset value
@@ -1036,6 +1155,7 @@ module leakage_canceller_tb;
     write_after_reset(ADDR_CONTROL, 1);
     wait_prach_idle();
     expect_outcomes("reset with PUSCH two ahead", s[1] - 1, 2, 1);
+    expect_error("reset with PUSCH two ahead", 0, 0);
 
     // Both resets together at their minimum length in mid-traffic
     k = next_tag & 3;
@@ -1059,11 +1179,31 @@ module leakage_canceller_tb;
     write_after_reset(ADDR_CONTROL, 1);
     wait_prach_idle();
     expect_outcomes("both resets", s[1] - 1, 1, 1);
+    expect_error("both resets", 0, 0);
 
     short_occasions_after_reset();
     queue_in_time(2, 300, 50, 16, 8, 12);
     wait_drained();
+    errors_through_resets();
     check_all_registers();
+  endtask
+
+  // All three ERROR bits through presetn alone, then through rst_n
+  task automatic errors_through_resets();
+    int p = model.prach_tag;
+    queue_single_beat(p);
+    wait_pusch_idle();
+    stim.push_prach(stim.raw_bin(1000), p + 2, 0, 1000, 1, 1);
+    stim.planned_starts++;
+    wait_prach_idle();
+    expect_error("late beat, unread set and bin 1000", 1, 1);
+    bridge_reset_pulse(4);
+    $display("[%s] presetn alone with ERROR set at cycle %0d", test_name, cycle);
+    expect_error("after presetn alone", 1, 1);
+    core_reset_pulse(64);
+    $display("[%s] rst_n with ERROR set at cycle %0d", test_name, cycle);
+    wait_cycles(100);
+    expect_error("after rst_n", 0, 0);
   endtask
 
   // Short occasions after a core reset
@@ -1321,6 +1461,8 @@ module leakage_canceller_tb;
     write_checked(ADDR_BYPASS_COUNT, 0);
     check_counters();
 
+    sequencing_errors_apb();
+
     // Handshake around one-sided and joint resets
     for (int parity = 0; parity < 2; parity++) begin
       for (int offset = -2; offset <= 10; offset++)
@@ -1335,6 +1477,108 @@ module leakage_canceller_tb;
                parity ? "odd" : "even", cycle);
     end
     check_all_registers();
+  endtask
+
+  // Sequencing bits: set, cleared one at a time, bits 31:3, and events against the clearing write
+  task automatic sequencing_errors_apb();
+    int p = model.prach_tag;
+    int start;
+    queue_single_beat(p);
+    wait_pusch_idle();
+    void'(stim.queue_prach(p + 2, 1, 0, 16));
+    wait_prach_idle();
+    expect_error("late beat and unread set", 1, 1);
+    write_checked(ADDR_ERROR, 32'hFFFF_FFF8);
+    expect_error("ERROR written with bits 31:3", 1, 1);
+    write_checked(ADDR_ERROR, 32'h0);
+    expect_error("ERROR written with 0", 1, 1);
+    write_checked(ADDR_ERROR, 32'h2);
+    expect_error("ERROR written with 2", 0, 1);
+    write_checked(ADDR_ERROR, 32'h4);
+    expect_error("ERROR written with 4", 0, 0);
+    start = cycle;
+    error_clear_race(ERROR_PUSCH_LATE);
+    error_clear_race(ERROR_SET_UNREAD);
+    $display("[%s] clear races done in %0d cycles", test_name, cycle - start);
+  endtask
+
+  // Move the event one clk cycle a trial across a write of one to its own bit
+  task automatic error_clear_race(int index);
+    string name = index == ERROR_PUSCH_LATE ? "PUSCH_LATE" : "SET_UNREAD";
+    int trials = 0;
+    int kept = 0;
+    int cleared = 0;
+    int later = 0;
+    int kept_first = 1000000;
+    int cleared_last = -1000000;
+    for (int delay = RACE_FIRST; delay <= RACE_LAST; delay++) begin
+      int p = model.prach_tag;
+      int starts = model.prach_start_count;
+      longint decision = 0;
+      longint setup = 0;
+      longint finish = 0;
+      int offset;
+      bit [31:0] value;
+
+      // Fill a set that the next occasion start finds at d = 3
+      if (index == ERROR_SET_UNREAD) begin
+        queue_single_beat(p + 1);
+        wait_pusch_idle();
+        wait_cycles(100);
+      end
+
+      @(posedge pclk);
+      fork
+        begin
+          repeat (2) @(posedge pclk);
+          write_checked(ADDR_ERROR, 32'(1) << index);
+          setup = apb_setup_cycle;
+          finish = apb_end_cycle;
+        end
+        begin
+          wait_cycles(delay);
+          if (index == ERROR_PUSCH_LATE) begin
+            queue_single_beat(p);
+            wait_pusch_idle();
+            decision = last_pusch_first_cycle;
+          end else begin
+            void'(stim.queue_prach(p + 2, 1, 0, 16));
+            wait_start(starts + 1);
+            decision = last_start_cycle;
+          end
+        end
+      join
+      wait_cycles(80);
+      read_checked(ADDR_ERROR, value);
+      model.adopt_error(cycle, value);
+
+      // Judge the outcome against the clearing write
+      offset = int'(decision - setup);
+      trials++;
+      if (decision > finish && !value[index])
+        fail($sformatf("%s event at cycle %0d, after the clearing write ended at cycle %0d, is lost",
+                       name, decision, finish));
+      if (decision < setup - ERROR_DELAY && value[index])
+        fail($sformatf("%s event at cycle %0d, %0d cycles before the setup phase of the clearing write, was not cleared",
+                       name, decision, setup - decision));
+      if (decision > finish)
+        later++;
+      if (value[index]) begin
+        if (decision <= finish)
+          kept++;
+        if (offset < kept_first)
+          kept_first = offset;
+      end else begin
+        if (decision >= setup - ERROR_DELAY)
+          cleared++;
+        if (offset > cleared_last)
+          cleared_last = offset;
+      end
+    end
+    $display("[%s] %s against its clearing write: %0d trials, cleared up to %0d and kept from %0d cycles after the setup phase, %0d kept and %0d cleared within the write, %0d after it",
+             test_name, name, trials, cleared_last, kept_first, kept, cleared, later);
+    if (kept == 0 || cleared == 0 || later == 0)
+      fail($sformatf("%s: the events did not fall on both sides of the clear within the write and after it", name));
   endtask
 
   // Kernel rewrites in random entry order while edge bins flow

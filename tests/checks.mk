@@ -9,10 +9,10 @@ LANES ?= 8
 CHECK_PYTHON ?= python3
 SIM_LIMIT ?= 300
 FLOW_BUILD ?= build/flow
-GATE_NETLIST ?= $(FLOW_BUILD)/eco/synth/leakage_canceller.v
+GATE_NETLIST ?= $(FLOW_BUILD)/synth/leakage_canceller.v
 STITCHED_NETLIST ?= $(FLOW_BUILD)/final.v
 CELL_MODELS_KIT ?= $(PLATFORM_DIR)/verilog/stdcell
-CHECK_DESIGN ?= eco/design.json
+CHECK_DESIGN ?= design.json
 CHECK_RTL_FILES ?= $(shell $(CHECK_PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['files']))")
 MACRO_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeram_256x128.v
 RTL_MODELS := tb/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS)
@@ -34,24 +34,19 @@ cell_models = $(CHECK_PYTHON) tests/cell_models.py --kit $(CELL_MODELS_KIT) --ou
 
 # Run one check at a time, each on its four threads
 .NOTPARALLEL: project-checks project-checks-selftest
-# The checks read the changed RTL and its netlist. The final netlist is the base's synthesis with a
-# metal-only patch, so the equivalence search gets no hints from a synthesis of the changed RTL.
-EQUIVALENCE_HINTS := 0
-project-checks: eco-synth
-	$(MAKE) xcheck scan-sim equivalence
-project-checks-selftest: eco-synth
-	$(MAKE) xcheck-selftest scan-sim-selftest equivalence-selftest
+project-checks: xcheck scan-sim equivalence
+project-checks-selftest: xcheck-selftest scan-sim-selftest equivalence-selftest
 
-# ERROR's clearing-write rule, proved on the changed control register unit
+# ERROR's clearing-write rule, proved on the control register unit
 CLEAR_RULE = $(CHECK_PYTHON) tests/formal/clear_rule.py --properties tests/formal/clear_rule.sv \
   --synchronizer $(filter %/synchronizer.v,$(CHECK_RTL_FILES))
 .PHONY: prove-clear-rule prove-clear-rule-selftest
-prove-clear-rule: eco-sources
+prove-clear-rule:
 	$(RUN_CHECK) prove-clear-rule 300 $(CHECKS)/clear_rule/proof.log '^clear rule: PASS' -- \
 	  $(CLEAR_RULE) --unit $(CHECK_REGISTER_FILE) --work $(CHECKS)/clear_rule/proof
 
 # Each bit's rule must fail on a copy in which a clearing write wins over its event
-prove-clear-rule-selftest: eco-sources
+prove-clear-rule-selftest:
 	@for bit in 0 1 2; do \
 	  $(CHECK_PYTHON) tests/spoil.py clear-wins-$$bit $(CHECK_REGISTER_FILE) $(CHECKS)/clear_rule/spoiled_$$bit/control_registers.v || exit 1; \
 	  $(RUN_CHECK) --expect-exit 1 prove-clear-rule-selftest-$$bit 300 $(CHECKS)/clear_rule/spoiled_$$bit.log \

@@ -11,8 +11,8 @@ expect_lanes=${EXPECT_LANES:-4}
 run_limit=${RUN_LIMIT:-60}
 top_file=rtl/leakage_canceller.v
 
-# Read the file list, the bench and the clock period from the design file, by default the patched copy of release 1.3
-design=${LANES4_DESIGN:-eco/design.json}
+# Read the file list, the bench and the clock period from the design file
+design=${LANES4_DESIGN:-design.json}
 if [ ! -f "$design" ]; then
   echo "lanes4: FAIL, no design file $design"
   exit 1
@@ -27,7 +27,7 @@ if [ ${#runs[@]} -eq 0 ]; then
   exit 1
 fi
 
-# Stop on a missing source, such as a patched copy that make eco-sources has not written
+# Stop on a missing source
 for file in $rtl_files $bench_files; do
   if [ ! -f "$file" ]; then
     echo "lanes4: FAIL, missing $file"
