@@ -24,11 +24,15 @@ export FLOW_DIR := $(FLOW)
 
 all: views
 
+# A metal-only change on the base layers of the last release starts with eco/rtl.patch (eco/eco.mk)
+ECO_CHANGE := $(wildcard eco/rtl.patch)
+
 # Stage order and what each stage reads besides the database before it
-# The last stage writes the base layers of release 1.2, on which eco/eco.mk makes the final layout
-STAGES := floorplan pdn scan place cts grt route recover base
+# The last stage writes the final layout, or, for a metal-only change, the base layers that the change patches
+LAST_STAGE := $(if $(ECO_CHANGE),base,final)
+STAGES := floorplan pdn scan place cts grt route recover $(LAST_STAGE)
 STAGE_SCRIPT_floorplan := floorplan.tcl
-STAGE_SCRIPT_base := finish.tcl
+STAGE_SCRIPT_$(LAST_STAGE) := finish.tcl
 previous_floorplan := synth/$(DESIGN)
 previous_pdn := floorplan
 previous_scan := pdn
@@ -37,14 +41,14 @@ previous_cts := place
 previous_grt := cts
 previous_route := grt
 previous_recover := route
-previous_base := recover
+previous_$(LAST_STAGE) := recover
 extra_floorplan := $(FLOW)/pins.tcl
 extra_place := $(FLOW)/scan.tcl $(FLOW)/spares.tcl $(FLOW)/report.tcl
 extra_cts := $(FLOW)/scan.tcl $(FLOW)/report.tcl tools/pnr_hooks.tcl
 extra_grt := $(FLOW)/report.tcl tools/pnr_hooks.tcl
 extra_route := $(FLOW)/report.tcl tools/pnr_hooks.tcl
 extra_recover := $(FLOW)/report.tcl tools/pnr_hooks.tcl
-extra_base := $(FLOW)/report.tcl $(FLOW)/ir.tcl tools/pnr_hooks.tcl
+extra_$(LAST_STAGE) := $(FLOW)/report.tcl $(FLOW)/ir.tcl tools/pnr_hooks.tcl
 
 stage_script = $(FLOW)/$(or $(STAGE_SCRIPT_$(1)),$(1).tcl)
 stage_input = $(if $(filter floorplan,$(1)),$(SYNTH_NETLIST),$(BUILD)/$(previous_$(1)).odb)
@@ -96,8 +100,10 @@ eco: $(BUILD)/final.odb
 # Views for integration, their manifest and the integration checks
 include handoff.mk
 
-# The metal-only change of release 1.3
+# A metal-only change on the base layers of the last release
+ifneq ($(ECO_CHANGE),)
 include eco/eco.mk
+endif
 
 # Layout checks
 OPENROAD ?= openroad
@@ -154,6 +160,29 @@ test-gate: $(BUILD)/final.odb
 test-recover: $(BUILD)/route.odb
 	RUN_STAGE="$(RUN_STAGE)" bash scripts/test_recovery.sh $(BUILD) $(FLOW)
 
+# Start of sign-off's frozen check: an extract of the release 1.2 DEF, with its checksum
+FROZEN_START := signoff/start/release_1_2.def
+FROZEN_MACROS := --macro fakeram7_256x32 --macro fakeram_256x128
+.PHONY: check-frozen-start frozen-start test-frozen-start
+check-frozen-start:
+	cd $(dir $(FROZEN_START)) && sha256sum --check --strict $(notdir $(FROZEN_START:.def=.sha256))
+
+# Write the extract again from the release 1.2 DEF (the DEF view that make views writes at commit 1c9ca8e)
+frozen-start:
+	@test -n "$(RELEASE_DEF)" || { echo "frozen start: FAIL, give the release 1.2 DEF as RELEASE_DEF"; exit 1; }
+	@mkdir -p $(BUILD)
+	$(PYTHON) scripts/frozen_start.py $(RELEASE_DEF) $(BUILD)/frozen_start.def --release 1.2 $(FROZEN_MACROS)
+	cmp $(BUILD)/frozen_start.def $(FROZEN_START)
+
+# The extract must fail on a DEF without rows
+test-frozen-start:
+	@mkdir -p $(BUILD)/frozen_start_test
+	grep -v "^ROW " $(FROZEN_START) > $(BUILD)/frozen_start_test/no_rows.def
+	tests/run_check.sh --expect-exit 1 test-frozen-start 60 $(BUILD)/frozen_start_test/no_rows.log \
+	  '^frozen start: FAIL, .* has no rows' -- \
+	  $(PYTHON) scripts/frozen_start.py $(BUILD)/frozen_start_test/no_rows.def $(BUILD)/frozen_start_test/out.def \
+	  --release 1.2 $(FROZEN_MACROS)
+
 # Sign-off
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -171,7 +200,7 @@ signoff-early: $(BUILD)/place.odb
 
 # The integration checks, the hold-fix table and the worst paths read the sign-off's report, so they come after it
 SIGNOFF_FLAGS ?=
-signoff: views checks check-spares test-spares check-models project-checks prove-clear-rule prove-clear-rule-selftest \
+signoff: check-frozen-start views checks check-spares test-spares check-models project-checks prove-clear-rule prove-clear-rule-selftest \
   test-lanes4
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-handoff test-handoff hold-report test-hold-report worst-paths test-units clock-report test-clock-report test-recover
@@ -185,7 +214,7 @@ include tests/clock.mk
 
 # Continuous integration: the test command of the README
 .PHONY: ci
-CI_STEPS := signoff-function test-lanes4 views signoff-early checks test-checks test-gate test-recover check-spares \
+CI_STEPS := check-frozen-start test-frozen-start signoff-function test-lanes4 views signoff-early checks test-checks test-gate test-recover check-spares \
   test-spares check-models test-models check-handoff-mirror check-handoff-abstract project-checks project-checks-selftest \
   prove-clear-rule prove-clear-rule-selftest
 .PHONY: print-ci-steps

@@ -1,4 +1,6 @@
-# Release 1.3: a functional change in metal only on the release 1.2 base layers
+# A functional change in metal only on the base layers of the last release
+# It starts with eco/rtl.patch and eco/bench.patch, and with the last release's checksums of its
+# synthesized netlist (eco/synth.sha256) and of its base GDS, DEF and netlist (eco/base.sha256).
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -15,11 +17,14 @@ $(ECO_SRC)/applied: $(BUILD)/hash/eco_sources.sha256
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	$(PYTHON) -c "import json, sys; d = json.load(open('design.json')); p = '$(ECO_SRC)/'; \
+	  d['files'] = [p + f for f in d['files']]; d['bench']['files'] = [p + f for f in d['bench']['files']]; \
+	  d['model'] = p + d['model']; json.dump(d, open('$(ECO_SRC)/design.json', 'w'), indent=2)"
 	cp $< $@
 
-# The operator choices of the release 1.2 synthesis: the frozen RTL, script and constraints
+# The operator choices of the last release's synthesis: the frozen RTL, script and constraints
 # synthesized again from a copy of the script that also writes the choices; the copy must
-# write the release 1.2 synthesized netlist byte for byte (eco/synth.sha256)
+# write the released synthesized netlist byte for byte (eco/synth.sha256)
 ECO_CHOICES_DIR := $(ECO_DIR)/choices
 ECO_CHOICES := $(ECO_CHOICES_DIR)/choices.txt
 INPUTS_eco_choices = $(RTL_FILES) tools/synth.tcl tools/synth_variant.sh $(SDC_FILES) tools/tools.mk eco/synth.sha256
@@ -34,12 +39,12 @@ $(ECO_CHOICES): $(BUILD)/hash/eco_choices.sha256
 	  SYNTH_DIR=$(@D) SYNTH_NETLIST=$(@D)/$(DESIGN).v SYNTH_CHOICES=$@.new \
 	  $(SYNTHESIZE_COPY) $(@D)/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; rm -f $@.new; exit 1)
 	cd $(@D) && sha256sum --check --strict $(CURDIR)/eco/synth.sha256 || \
-	  (echo "eco choices: FAIL, the copy of the synthesis script did not write the release 1.2 netlist"; rm -f $@.new; exit 1)
+	  (echo "eco choices: FAIL, the copy of the synthesis script did not write the released netlist"; rm -f $@.new; exit 1)
 	test -s $@.new
 	mv $@.new $@
 
 # Synthesize the changed RTL as the frozen RTL was, with its operators built as the
-# release 1.2 choices tell, for sign-off's equivalence and the patch
+# released choices tell, for sign-off's equivalence and the patch
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SYNTH := $(ECO_DIR)/synth/$(DESIGN).v
 INPUTS_eco_synth = $(ECO_RTL_FILES) tools/synth.tcl tools/synth_variant.sh $(SDC_FILES) tools/tools.mk $(ECO_CHOICES)
@@ -55,7 +60,7 @@ $(ECO_SYNTH): $(BUILD)/hash/eco_synth.sha256 | $(ECO_SRC)/applied $(ECO_CHOICES)
 	@$(SYNTH_SUMMARY) $(@D)/synth.log
 	@$(SYNTH_FOLLOWED) $(@D)/synth.log
 
-# Check the rebuilt base against the layout, netlist and GDS of release 1.2
+# Check the rebuilt base against the layout, netlist and GDS of the last release
 .PHONY: eco-base eco-patch final
 eco-base: $(BUILD)/base.checked
 $(BUILD)/base.checked: $(BUILD)/base.odb eco/base.sha256

@@ -8,10 +8,11 @@ synth = "build/flow/synth/leakage_canceller.v"
 def = "build/flow/final/leakage_canceller.def"
 gds = "build/flow/final/leakage_canceller.gds"
 
-# Release 1.3 changes the function in metal only, on the base layers of release 1.2
+# Release 2.0 builds new base layers and keeps the outline, ports, pins and pin order of
+# releases 1.2 and 1.3; the start is an extract of the release 1.2 DEF (scripts/frozen_start.py)
 [frozen]
-start = "build/flow/base.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+start = "signoff/start/release_1_2.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # Modes
 [[mode]]
