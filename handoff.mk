@@ -114,30 +114,42 @@ SPARE_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22
   $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SPARE_LEF_FLAGS := $(foreach lef,$(SPARE_LEFS),--lef $(lef))
 SPARE_WORK := $(VIEW_WORK)/spares
-$(VIEWS)/$(DESIGN).spares: $(VIEWS)/$(DESIGN).def scripts/spare_list.py scripts/unit_map.py eco/spare_patch.tsv
-	$(PYTHON) scripts/spare_list.py $< $@ $(SPARE_LEF_FLAGS) --used eco/spare_patch.tsv
+# The patch table of a metal-only change names the spares that it uses; without one every spare is free
+SPARE_TABLE := $(wildcard eco/spare_patch.tsv)
+SPARE_USED := $(if $(SPARE_TABLE),--used $(SPARE_TABLE))
+$(VIEWS)/$(DESIGN).spares: $(VIEWS)/$(DESIGN).def scripts/spare_list.py scripts/unit_map.py $(SPARE_TABLE)
+	$(PYTHON) scripts/spare_list.py $< $@ $(SPARE_LEF_FLAGS) $(SPARE_USED)
 
 .PHONY: check-spares test-spares
 check-spares: $(VIEWS)/$(DESIGN).v
-	$(PYTHON) scripts/check_spares.py $< $(SPARE_LEF_FLAGS) --used eco/spare_patch.tsv
+	$(PYTHON) scripts/check_spares.py $< $(SPARE_LEF_FLAGS) $(SPARE_USED)
 
 # The check must fail on a free spare input moved to a logic net, on a free spare output that a gate reads,
-# and on a used spare that the patch table leaves out
+# on a free group's clock gate opened, on a used spare flop behind a closed gate, and on a used spare
+# that the patch table leaves out; the last two write their own patch tables
 test-spares: $(VIEWS)/$(DESIGN).v
 	$(PYTHON) tests/spoil.py spare-input $< $(SPARE_WORK)/spare-input/netlist.v
 	tests/run_check.sh --expect-exit 1 test-spares-input 120 $(SPARE_WORK)/spare-input/check.log \
 	  '^spare check: FAIL spare_.*/A is on .*, driven by .*not by a spare tie' -- \
-	  $(PYTHON) scripts/check_spares.py $(SPARE_WORK)/spare-input/netlist.v $(SPARE_LEF_FLAGS) --used eco/spare_patch.tsv
+	  $(PYTHON) scripts/check_spares.py $(SPARE_WORK)/spare-input/netlist.v $(SPARE_LEF_FLAGS) $(SPARE_USED)
 	$(PYTHON) tests/spoil.py spare-output $< $(SPARE_WORK)/spare-output/netlist.v
 	tests/run_check.sh --expect-exit 1 test-spares-output 120 $(SPARE_WORK)/spare-output/check.log \
 	  '^spare check: FAIL spare_.*/Y is read by ' -- \
-	  $(PYTHON) scripts/check_spares.py $(SPARE_WORK)/spare-output/netlist.v $(SPARE_LEF_FLAGS) --used eco/spare_patch.tsv
-	@mkdir -p $(SPARE_WORK)/unlisted
-	name=$$(awk -F'\t' '$$1 == "gate" {print $$2; exit}' eco/spare_patch.tsv); \
-	  awk -F'\t' -v name="$$name" '$$2 != name' eco/spare_patch.tsv > $(SPARE_WORK)/unlisted/patch.tsv; \
-	  tests/run_check.sh --expect-exit 1 test-spares-unlisted 120 $(SPARE_WORK)/unlisted/check.log \
-	    "^spare check: FAIL $$name/.* is on .*, driven by .*not by a spare tie" -- \
-	    $(PYTHON) scripts/check_spares.py $< $(SPARE_LEF_FLAGS) --used $(SPARE_WORK)/unlisted/patch.tsv
+	  $(PYTHON) scripts/check_spares.py $(SPARE_WORK)/spare-output/netlist.v $(SPARE_LEF_FLAGS) $(SPARE_USED)
+	$(PYTHON) tests/spoil.py spare-gate-open $< $(SPARE_WORK)/gate-open/netlist.v
+	tests/run_check.sh --expect-exit 1 test-spares-gate-open 120 $(SPARE_WORK)/gate-open/check.log \
+	  "^spare check: FAIL open gate listed as free: spare_.*_clockgate/ENA is on 'spare_.*_high'" -- \
+	  $(PYTHON) scripts/check_spares.py $(SPARE_WORK)/gate-open/netlist.v $(SPARE_LEF_FLAGS) $(SPARE_USED)
+	$(PYTHON) tests/spoil.py spare-gate-closed $< $(SPARE_WORK)/gate-closed/netlist.v --table $(SPARE_WORK)/gate-closed/patch.tsv
+	tests/run_check.sh --expect-exit 1 test-spares-gate-closed 120 $(SPARE_WORK)/gate-closed/check.log \
+	  '^spare check: FAIL spare_.*_clockgate stays closed .*, but spare_.*_flop_0 of its group is listed as used' -- \
+	  $(PYTHON) scripts/check_spares.py $(SPARE_WORK)/gate-closed/netlist.v $(SPARE_LEF_FLAGS) \
+	  --used $(SPARE_WORK)/gate-closed/patch.tsv
+	$(PYTHON) tests/spoil.py spare-unlisted $< $(SPARE_WORK)/unlisted/netlist.v --table $(SPARE_WORK)/unlisted/patch.tsv
+	tests/run_check.sh --expect-exit 1 test-spares-unlisted 120 $(SPARE_WORK)/unlisted/check.log \
+	  '^spare check: FAIL spare_.*_nand2_[0-9]+/A is on .*, driven by .*not by a spare tie' -- \
+	  $(PYTHON) scripts/check_spares.py $(SPARE_WORK)/unlisted/netlist.v $(SPARE_LEF_FLAGS) \
+	  --used $(SPARE_WORK)/unlisted/patch.tsv
 
 # Timing models against flat timing of the extracted layout, each corner on its own
 MODEL_WORK := $(VIEW_WORK)/models

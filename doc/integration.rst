@@ -35,7 +35,7 @@ Hand-off package
    * - scan description
      - for each chain its ports, its flops in shift order, the lockup latch and the polarity, and the spare flops off the chains
    * - spare cells
-     - every spare cell with its cell, place, orientation, group and unit, read from the final DEF
+     - every spare cell with its cell, place, orientation, group and unit, and each group's clock gate with its ties and the connection that opens it, read from the final DEF
    * - manifest
      - size and SHA-256 of every view, and the commit that they were built from
 
@@ -202,7 +202,7 @@ Scan
    * - tester clock
      - ``clk`` and ``pclk`` at 100 MHz from one source
    * - spare flops
-     - 69 ``SDFHx1`` on ``clk``, off the chains with SI and SE tied low, listed at the end of the scan description
+     - 69 ``SDFHx1`` behind their groups' closed clock gates, off the chains with SI and SE tied low, listed at the end of the scan description
 
 The chains are stitched by clock leaf once the clock tree is built, so that consecutive flops share a leaf wherever they can, and their lengths differ by one flop, well within the 5% allowed. The ASAP7 scan flop (``SDFH``) has only a QN output, and each flop's scan input takes the QN of the flop before it, so every flop inverts. A chain inverts from end to end when its flops and the inverters on its scan path add up to an odd number, which holds for the four 423-flop chains. The scan description in the package gives every flop's place in its chain, from which you set the polarity of each bit. Both ends of every chain are ANDed with ``scan_en`` inside, so in functional mode ``scan_out`` is 0 and ``scan_in`` is ignored.
 
@@ -213,17 +213,17 @@ The ``shift`` SDC holds ``scan_en`` at 1, and OpenSTA passes no clock edge throu
 Metal-only changes
 ------------------
 
-From release 1.2 on, the base layers hold 23 groups of spare cells beside the units, each with three ``SDFHx1`` flip-flops, 27 gates and a ``TIELO`` and a ``TIEHI`` cell (specification, section Spare cells). Every spare input is tied and every output is open. The spare list among the views gives each cell with its place, group and unit, so that you can pick the cells of a change from the group beside the logic that it touches, or from the nearest other group. On the layout of release 1.2, 99.2% of the logic cells lie within 30 um of a group.
+From release 1.2 on, the base layers hold 23 groups of spare cells beside the units, each with three ``SDFHx1`` flip-flops, 27 gates and a ``TIELO`` and a ``TIEHI`` cell (specification, section Spare cells). Every spare input is tied and every output is open. From release 2.0 on, each group's flip-flops also sit behind one integrated clock gate of the group, ``spare_<unit>_<n>_clockgate``. Its CLK is on the ``clk`` tree, its GCLK drives the flip-flops' CLK pins on the net ``spare_<unit>_<n>_clock``, and its ENA and SE are on the group's low tie net ``spare_<unit>_<n>_low``, so the gate is closed and the free flip-flops take no clock. The spare list among the views gives each cell with its place, group and unit, so that you can pick the cells of a change from the group beside the logic that it touches, or from the nearest other group. On the layout of release 1.2, 99.2% of the logic cells lie within 30 um of a group.
 
 Release 1.3 is such a change. It adds the ``ERROR`` bits ``PUSCH_LATE`` and ``SET_UNREAD`` (interface specification, section APB registers) with 31 spare gates and 3 spare flip-flops, and every cell of release 1.2, filler included, keeps its master, place and orientation. It was made as follows, and a later change can follow the same steps:
 
 #. The base is rebuilt from the frozen RTL and scripts, and its GDS, DEF and netlist are held to the checksums of the release 1.2 manifest (``eco/base.sha256``).
 #. The frozen RTL is synthesized again from a copy of the synthesis script that also writes the choices that shaped each operator, and that copy's netlist is held to the release 1.2 synthesized netlist (``eco/synth.sha256``). The changed RTL (``eco/rtl.patch`` applied to a copy) is then synthesized with the frozen script and settings, like those choices, so that its sums and products keep the form of the base where synthesis can follow them. ``scripts/eco_patch.py`` finds the register inputs that changed, builds their cones from base nets proven equal by SAT, maps them onto the spare gates alone and writes the patch table ``eco/spare_patch.tsv`` (new gate, spare instance, nets). Each gate takes the nearest free spare of its kind, and of base nets with the same function the patch reads one whose driver is not heavily loaded.
 #. ``flow/leakage_canceller/metal_eco.tcl`` moves each used spare input from its tie to its net, joins the outputs to their loads, reroutes only the touched nets and writes the final database, GDS and views. It stops if any cell has moved or changed.
-#. A used spare flip-flop keeps CLK where it is, on a leaf of the balanced ``clk`` tree, and joins a scan chain as the specification describes. The three flops of release 1.3 sit in one run on chain 7, on the same clock leaf as the flops beside them, so the chain grows from 423 to 426 flops and flips its polarity. Take the polarity from the new scan description.
+#. A used spare flip-flop keeps CLK where it is and joins a scan chain as the specification describes. From release 2.0 on, the change also opens the gate of each group whose flip-flops it uses by moving one connection, the gate's ENA, from the group's low tie net ``spare_<unit>_<n>_low`` to its high tie net ``spare_<unit>_<n>_high``. SE stays on the low tie, and CLK and GCLK stay as they are, so the clock tree is not touched. ``scripts/eco_patch.py`` writes one ``clockgate`` row for each such group (``ENA=spare_<unit>_<n>_high was=spare_<unit>_<n>_low``), and ``flow/leakage_canceller/metal_eco.tcl`` moves the pin as for any other row. The three flops of release 1.3 sat in one run on chain 7, on the release 1.2 layers without gates and on the same clock leaf as the flops beside them, so the chain grew from 423 to 426 flops and flipped its polarity. Take the polarity from the new scan description.
 #. The sign-off configuration keeps its name and gains a ``[frozen]`` table that keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` against the rebuilt base.
 
-The flow inserts no metal fill, so there is no fill to redo after a change. The spare list among the views marks each spare used or free, and ``make check-spares`` holds the used ones to their connections and every free one to its ties and open outputs.
+The flow inserts no metal fill, so there is no fill to redo after a change. The spare list among the views marks each spare used or free and each clock gate closed or open, and for every group it names the gate, its ties and the ENA move that opens it. ``make check-spares`` holds the used spares to their connections and every free one to its ties and open outputs. It also checks that the clock gate of every group whose flip-flops are all free has ENA and SE tied to the group's low tie, and that the gate of a group with a used flip-flop has ENA on the high tie and SE still on the low tie.
 
 Supply and IR drop
 ------------------

@@ -483,8 +483,12 @@ Release 1.3 changes the function in metal only, so from release 1.2 on the base 
      - serves
    * - ``SDFHx1``
      - 3
-     - CLK on ``clk``, D, SI and SE tied low
+     - CLK on the group's gated clock, D, SI and SE tied low
      - new registers
+   * - ``ICGx1``
+     - 1
+     - CLK on ``clk``, ENA and SE tied low
+     - the clock of the group's flip-flops, closed until a change opens it
    * - ``NAND2x2``
      - 6
      - low
@@ -522,22 +526,27 @@ Release 1.3 changes the function in metal only, so from release 1.2 on the base 
      - none
      - the tied levels of the group
 
-A group holds 27 gates and three flip-flops, more gates than a change needs, because a change rarely uses the mix exactly. NAND2, NOR2 and inverters build any function, and each AOI, OAI or XOR cell gives a term that would otherwise take two to four of them, which keeps the delay of a change down. The two-input gates and inverters are x2, so that they drive a few loads over 30 um of wire, and ``INVx4`` and ``BUFx4`` drive a longer wire or a new enable of wide fanout. Every spare is LVT, like the logic that synthesis maps first, so that a spare times like the gate that it stands in for, and ``SDFHx1`` is the size of most of the design's registers.
+A group holds 27 gates and three flip-flops behind one clock gate, more gates than a change needs, because a change rarely uses the mix exactly. NAND2, NOR2 and inverters build any function, and each AOI, OAI or XOR cell gives a term that would otherwise take two to four of them, which keeps the delay of a change down. The two-input gates and inverters are x2, so that they drive a few loads over 30 um of wire, and ``INVx4`` and ``BUFx4`` drive a longer wire or a new enable of wide fanout. Every spare is LVT, like the logic that synthesis maps first, so that a spare times like the gate that it stands in for, and ``SDFHx1`` is the size of most of the design's registers.
 
-Every input but a flip-flop's clock is tied to the group's own ``TIELO`` or ``TIEHI`` cell, at the level at which the gate leaks least in the TT Liberty. ``NAND2x2`` leaks 756 pW with both inputs low against 1,951 pW with both high, and ``NOR2x2`` 573 pW with both high. The outputs are left open. The gates, the tie cells and the tie nets are ``dont_touch``, so that no repair sizes, buffers or removes them. The flip-flops are left free, because the tree builder stops on a ``dont_touch`` flip-flop (ODB-0370).
+Every input but a flip-flop's clock is tied to the group's own ``TIELO`` or ``TIEHI`` cell, at the level at which the gate leaks least in the TT Liberty. ``NAND2x2`` leaks 756 pW with both inputs low against 1,951 pW with both high, and ``NOR2x2`` 573 pW with both high. The outputs are left open. The gates, the tie cells and the tie nets are ``dont_touch``, so that no repair sizes, buffers or removes them. The flip-flops and the clock gate are left free for the tree builder, which stops on a ``dont_touch`` flip-flop (ODB-0370). Once the tree is built, the gate is set back to ``ICGx1`` LVT if a step has sized it and made ``dont_touch``, because the repairs otherwise sized the gates on their constant nets up to ``ICGx2`` SLVT.
 
 Clock and scan
 ~~~~~~~~~~~~~~
 
-A spare flip-flop's CLK is on ``clk`` before the tree is built, so the tree builder gives it a leaf and balances it with the registers. A metal change cannot add clock buffers, so a flip-flop left unclocked could never reach the tree's latency. The 69 clock pins cost the tree three leaf buffers that clock spare flops alone on the release 1.2 layout, and the placement repair sizes the spare flops like any register. Against a trial layout with their clocks tied low, the clocked spares took 0.43 mW of the workload's power and 7.5 um2 more of tree buffers (run record Release 1.2). A tied clock would save that, but a change would then have to join each flip-flop that it uses to a leaf net by hand, off the balanced tree. D, SI and SE are tied low, and the flip-flop stays off the 16 scan chains. The scan trace of ``make scan-sim``, the scan description among the views and the floorplan check accept a spare flip-flop off the chains only while its SI and SE are tied low, and the scan description lists it.
+Each group's three flip-flops take their clock from the group's own integrated clock gate ``spare_<unit>_<n>_clockgate``, whose GCLK drives the net ``spare_<unit>_<n>_clock`` to the three CLK pins. The gate's CLK is on ``clk`` before the tree is built, so the tree builder gives the gate a leaf of the tree. A metal change cannot add clock buffers, so a flip-flop left unclocked could never reach the tree's latency. On the release 1.2 layers the 69 spare clock pins were leaves of the tree themselves. They cost three leaf buffers that clocked spare flops alone, and against a trial layout with their clocks tied low they took 0.43 mW of the workload's power and 7.5 um2 more of tree buffers (run record Release 1.2). With the gate, a group keeps a clock from the tree ready for a change, while its free flip-flops take no clock edge.
 
-When a change uses a spare flip-flop, it joins the chain of a nearby flop F, on the spare's own clock leaf where the leaf has other registers:
+ENA and SE of the gate are both on the group's low tie net ``spare_<unit>_<n>_low`` (driven by ``spare_<unit>_<n>_tielow``), so the gate stays closed in both modes. SE is tied rather than joined to ``scan_en``, because the free flip-flops are off the chains and have nothing to shift. A change that uses one of the group's flip-flops opens the gate by moving one connection, ENA from the low tie net to the group's high tie net ``spare_<unit>_<n>_high`` (driven by ``spare_<unit>_<n>_tiehigh``). SE stays on the low tie, and the gate's CLK and GCLK stay as they are, so the tree is not touched. The other flip-flops of an opened group keep D, SI and SE tied low, and they are clocked from then on like the used one.
+
+D, SI and SE of a free flip-flop are tied low, and the flip-flop stays off the 16 scan chains. The scan trace of ``make scan-sim``, the scan description among the views and the floorplan check accept a spare flip-flop off the chains only while its SI and SE are tied low, and the scan description lists it.
+
+When a change uses a spare flip-flop, it opens the group's clock gate and joins the chain of a nearby flop F:
 
 #. SE moves from the tie to the nearest scan enable buffer's net (``scan_enable_<level>_<index>``).
 #. SI takes the QN of F, and the flop that followed F takes the spare's QN on its SI.
 #. D takes the function's net. The function reads QN, since ``SDFH`` has no Q, so the change inverts at D or at the loads.
+#. ENA of the group's clock gate moves from the low tie to the high tie, once for the group.
 
-The chain then grows by one flop, well within the 5% balance of the chains, and its polarity from end to end flips. ``make views`` writes the scan description again, from which the tester takes the new polarity, and ``make scan-sim`` shifts through the changed chain. A link between two flops of one leaf sees almost no skew and needs no hold padding, which a metal change could not add. Where the spare's leaf clocks spares alone, the links cross leaves, and their hold in ``shift`` at FF must be checked before the change is taken.
+The chain then grows by one flop, well within the 5% balance of the chains, and its polarity from end to end flips. ``make views`` writes the scan description again, from which the tester takes the new polarity, and ``make scan-sim`` shifts through the changed chain. The gated clock net clocks the group's flip-flops alone, so the links into and out of a used spare always cross from a leaf of the tree to the gated net, through the gate's delay. A metal change cannot add hold padding, so the hold of those links in ``shift`` at FF must be checked before the change is taken.
 
 Places
 ~~~~~~
@@ -614,9 +623,9 @@ The groups are added by ``flow/leakage_canceller/spares.tcl``, run from placemen
 
 On the release 1.2 layout with the spares, as ``make views`` built it, the 736 spare cells take 104.0 um2 by LEF, 1.66% of the 6,258.6 um2 of standard cells of release 1.1 and 1.63% of the 6,366.9 um2 of this layout. 99.2% of the 41,489 logic cells lie within 30 um of a group's centre, 95% within 22.3 um, and the farthest 34.4 um away. The spare list among the views gives every spare with its cell, place, group and unit, and ``make views`` prints these figures as it writes the list.
 
-Every spare must keep its inputs tied and its outputs unread until a change uses it. ``make check-spares`` reads the netlist of the views and the change's patch table, and fails where a free spare input is not driven by a tie cell of a spare group, a spare flip-flop's clock is not on the ``clk`` tree, a free spare output is read by a cell or a port, a spare tie drives anything but spares, or a spare of the table still has an input on its tie or an output that nothing reads. The sign-off's structure check raises no constant output, unread input or undriven net on the spares, so its configuration lists none of them.
+Every spare must keep its inputs tied and its outputs unread until a change uses it, and every group's clock gate must stay closed until a change uses one of the group's flip-flops. ``make check-spares`` reads the netlist of the views and the change's patch table, if there is one, and fails where a free spare input is not driven by a tie cell of a spare group, a free spare output is read by a cell or a port, a spare tie drives anything but spares, or a spare of the table still has an input on its tie or an output that nothing reads. For the clock gates it fails where a group has no gate or more than one, a gate's CLK does not come from ``clk`` through the tree's buffers and inverters, its SE is not on the group's low tie, or its GCLK reaches anything but the group's flip-flops. It also fails where a spare flip-flop's clock does not come from its own group's gate, where the gate of a group whose flip-flops are all free has ENA anywhere but on the low tie (an open gate listed as free), and where the gate of a used flip-flop's group still has ENA off the high tie. The sign-off's structure check raises no constant output, unread input or undriven net on the spares, so its configuration lists none of them.
 
-Release 1.3 uses 34 of the spares: 31 gates and 3 flip-flops, most from the groups ``control_0`` and ``subtract_0`` beside the register file (run record Release 1.3). The three flip-flops share one clock leaf with the flops beside them and sit in one run on scan chain 7. The spare list marks each spare used or free.
+Release 1.3 used 34 of the spares of the release 1.2 layers: 31 gates and 3 flip-flops, most from the groups ``control_0`` and ``subtract_0`` beside the register file (run record Release 1.3). Those layers had no clock gates in the groups, and the three flip-flops shared one clock leaf with the flops beside them and sat in one run on scan chain 7. The spare list marks each spare used or free and each clock gate closed or open, and lists for every group its gate, the gated net, the flip-flops on it, both ties and the ENA move that opens it.
 
 Sizes and margins
 -----------------

@@ -13,6 +13,8 @@ SPARE = re.compile(r"^spare_(.+)_(\d+)_(\w+?)(?:_(\d+))?$")
 TIE = re.compile(r"^TIE(HI|LO)x\d+_ASAP7_75t_\w+$")
 CLOCK_PATH = re.compile(r"^(BUF|CKINV|INV)\w*_ASAP7_75t_\w+$")
 FLOP = re.compile(r"^SDFH")
+CLOCK_GATE = re.compile(r"^ICGx\w*_ASAP7_75t_\w+$")
+ROLES = ("gate", "flop", "clockgate", "scan", "input")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 
@@ -36,10 +38,12 @@ def read_netlist(path):
     instances = {}
     ports = {}
     modules = 0
+    ends = 0
     index = 0
     while index < len(tokens):
         token = tokens[index]
         if token == "endmodule":
+            ends += 1
             index += 1
             continue
         if token in ("module", "wire", "inout", "assign", "input", "output"):
@@ -104,6 +108,8 @@ def read_netlist(path):
         instances[name] = (cell, pins)
     if modules != 1:
         raise CheckError(f"{modules} modules in the netlist, where one flat module was expected")
+    if ends != 1:
+        raise CheckError("the netlist ends before its endmodule")
     return instances, ports
 
 
@@ -142,6 +148,36 @@ def clock_source(net, instances, drivers, limit=40):
     return None
 
 
+def clock_driver(net, instances, drivers, limit=40):
+    """First cell behind a clock net that is no buffer or inverter of the tree."""
+    for _ in range(limit):
+        if net not in drivers:
+            return None
+        name, pin = drivers[net]
+        cell, pins = instances[name]
+        if not CLOCK_PATH.match(cell) or name.startswith("spare_"):
+            return name, pin
+        net = pins.get("A", "")
+    return None
+
+
+def clock_sinks(net, instances, loads, ports, limit=40):
+    """Pins that a clock net reaches through the tree's buffers and inverters."""
+    sinks = []
+    pending = [(net, 0)]
+    while pending:
+        current, depth = pending.pop()
+        if current in ports:
+            sinks.append(("port", current))
+        for name, pin in loads.get(current, []):
+            cell, pins = instances[name]
+            if CLOCK_PATH.match(cell) and not name.startswith("spare_") and depth < limit:
+                pending.append((pins.get("Y", ""), depth + 1))
+            else:
+                sinks.append((name, pin))
+    return sinks
+
+
 def read_used(path):
     """Spare instances that a change uses, from its patch table."""
     used = set()
@@ -153,7 +189,7 @@ def read_used(path):
         if not line or line.startswith("#"):
             continue
         fields = line.split("\t")
-        if len(fields) != 5:
+        if len(fields) != 5 or fields[0] not in ROLES:
             raise CheckError(f"unread line of {path}: {line}")
         if fields[0] in ("gate", "flop"):
             used.add(plain(fields[1].replace("\\", "")))
@@ -179,6 +215,39 @@ def check_used(name, cell, pins, directions, drivers, loads, ports, instances):
     return faults
 
 
+def check_clock_gate(name, cell, pins, group, record, used_flops, instances, drivers, loads, ports):
+    """A group's clock gate is on the clk tree, clocks only the group's flops, and is open only for a used flop."""
+    faults = []
+    if not CLOCK_GATE.match(cell):
+        faults.append(f"{name} is a {cell}, not an integrated clock gate")
+        return faults
+    clock = pins.get("CLK", "")
+    if clock_source(clock, instances, drivers) != "clk":
+        faults.append(f"{name}/CLK is not on the clk tree (net '{clock}')")
+    test_enable = pins.get("SE", "")
+    if test_enable not in record["low"]:
+        faults.append(f"{name}/SE is on net '{test_enable}', not on a low tie of spare_{group}")
+
+    # Open for a used flop of the group, closed otherwise
+    enable = pins.get("ENA", "")
+    if used_flops:
+        if enable not in record["high"]:
+            faults.append(f"{name} stays closed (ENA on '{enable}', not on a high tie of spare_{group}), "
+                          f"but {used_flops[0]} of its group is listed as used")
+    elif enable not in record["low"]:
+        faults.append(f"open gate listed as free: {name}/ENA is on '{enable}', not on a low tie, "
+                      f"while no flop of spare_{group} is listed as used")
+
+    gated = pins.get("GCLK", "")
+    if not gated:
+        faults.append(f"{name}/GCLK is open")
+        return faults
+    for load, load_pin in clock_sinks(gated, instances, loads, ports):
+        if load_pin != "CLK" or load not in record["flops"]:
+            faults.append(f"{name}/GCLK reaches {load}/{load_pin}, which is no spare flop of spare_{group}")
+    return faults
+
+
 def check(netlist, lefs, used_table=None):
     masters = read_lef(lefs)
     used = read_used(used_table) if used_table else set()
@@ -190,45 +259,87 @@ def check(netlist, lefs, used_table=None):
     if not spares:
         raise CheckError("the netlist holds no spare cell")
     faults = []
+
+    # Sort each group's cells: ties and their nets, clock gates, flops
     groups = {}
-    ties = 0
-    area = 0.0
+    kinds = {}
     for name, (cell, pins) in sorted(spares.items()):
         match = SPARE.match(name)
         if not match:
             faults.append(f"{name} does not follow the spare naming")
             continue
         group = f"{match.group(1)}_{match.group(2)}"
-        groups.setdefault(group, 0)
+        record = groups.setdefault(group, {"low": set(), "high": set(), "gates": [], "flops": set(), "cells": 0})
+        tie = TIE.match(cell)
+        if tie:
+            outputs = [net for pin, net in pins.items() if masters[cell]["pins"][pin][0] == "OUTPUT" and net]
+            record["low" if tie.group(1) == "LO" else "high"].update(outputs)
+            kinds[name] = "tie"
+        elif match.group(3) == "clockgate":
+            record["gates"].append(name)
+            kinds[name] = "clock gate"
+        elif FLOP.match(cell):
+            record["flops"].add(name)
+            kinds[name] = "flop"
+        else:
+            kinds[name] = "gate"
+    used_flops = {}
+    for name in sorted(used):
+        match = SPARE.match(name)
+        if match and name in spares and FLOP.match(spares[name][0]):
+            used_flops.setdefault(f"{match.group(1)}_{match.group(2)}", []).append(name)
+
+    # One clock gate and both ties in every group
+    for group, record in sorted(groups.items()):
+        if len(record["gates"]) != 1:
+            faults.append(f"spare_{group} has {len(record['gates'])} clock gates, where one was expected")
+        if not record["low"] or not record["high"]:
+            faults.append(f"spare_{group} lacks a {'low' if not record['low'] else 'high'} tie")
+
+    area = 0.0
+    for name, (cell, pins) in sorted(spares.items()):
+        if name not in kinds:
+            continue
+        group = "_".join(SPARE.match(name).group(1, 2))
+        record = groups[group]
         area += masters[cell]["width"] * masters[cell]["height"]
         directions = masters[cell]["pins"]
+        gate = record["gates"][0] if len(record["gates"]) == 1 else None
 
         # A tie of the group drives only spare inputs
-        if TIE.match(cell):
-            ties += 1
+        if kinds[name] == "tie":
             for pin, net in pins.items():
                 for load, load_pin in loads.get(net, []):
                     if not load.startswith("spare_"):
                         faults.append(f"{name} drives {load}/{load_pin}, which is no spare")
             continue
-        groups[group] += 1
+        record["cells"] += 1
+
+        # The group's clock gate, used or free
+        if kinds[name] == "clock gate":
+            if name in used:
+                faults.append(f"{name} is listed as a used spare, but a change only opens a clock gate")
+            faults.extend(check_clock_gate(name, cell, pins, group, record, used_flops.get(group, []),
+                                           instances, drivers, loads, ports))
+            continue
+
+        # A flop is clocked behind its group's clock gate, used or free
+        if kinds[name] == "flop":
+            clock = pins.get("CLK", "")
+            driver = clock_driver(clock, instances, drivers)
+            if gate is None or driver != (gate, "GCLK"):
+                faults.append(f"{name}/CLK is not behind the clock gate of spare_{group} (net '{clock}')")
 
         # A used spare is connected, and is checked no further
         if name in used:
             faults.extend(check_used(name, cell, pins, directions, drivers, loads, ports, instances))
-            if FLOP.match(cell) and clock_source(pins.get("CLK", ""), instances, drivers) != "clk":
-                faults.append(f"{name}/CLK is not on the clk tree")
             continue
 
         # Every input tied, the flop clock aside
         for pin, (direction, _use) in directions.items():
-            if direction == "OUTPUT":
+            if direction == "OUTPUT" or (kinds[name] == "flop" and pin == "CLK"):
                 continue
             net = pins.get(pin, "")
-            if FLOP.match(cell) and pin == "CLK":
-                if clock_source(net, instances, drivers) != "clk":
-                    faults.append(f"{name}/CLK is not on the clk tree (net '{net}')")
-                continue
             if not net:
                 faults.append(f"{name}/{pin} is open")
             elif net not in drivers:
@@ -255,13 +366,15 @@ def check(netlist, lefs, used_table=None):
     missing = sorted(used - set(spares))
     if missing:
         faults.append(f"{len(missing)} spares of the patch table are not in the netlist, such as {missing[0]}")
-    gates = sum(groups.values())
-    flops = sum(1 for cell, _pins in spares.values() if FLOP.match(cell))
-    print(f"spare check: {len(spares)} spare cells in {len(groups)} groups: {gates - flops} gates, {flops} flops, "
-          f"{ties} ties, {area:.1f} um2; {len(used)} used by the change, the rest free")
-    empty = [group for group, count in groups.items() if count == 0]
+    count = {kind: sum(1 for value in kinds.values() if value == kind) for kind in ("gate", "flop", "clock gate", "tie")}
+    opened = sum(1 for record in groups.values() for gate in record["gates"]
+                 if instances[gate][1].get("ENA", "") in record["high"])
+    print(f"spare check: {len(spares)} spare cells in {len(groups)} groups: {count['gate']} gates, {count['flop']} flops, "
+          f"{count['clock gate']} clock gates, {count['tie']} ties, {area:.1f} um2; {len(used)} used by the change, "
+          f"the rest free; {opened} clock gates open")
+    empty = [group for group, record in groups.items() if record["cells"] == 0]
     if empty:
-        faults.append(f"{len(empty)} groups hold only ties, such as {empty[0]}")
+        faults.append(f"{len(empty)} groups hold only ties, such as spare_{empty[0]}")
     return faults
 
 
@@ -281,7 +394,8 @@ def main():
     if faults:
         print(f"spare check: FAIL, {len(faults)} faults")
         return 1
-    print("spare check: PASS, every used spare is connected, and every free spare input is tied and no free spare output is read")
+    print("spare check: PASS, every used spare is connected behind an open clock gate, every free spare input is tied, "
+          "no free spare output is read, and every clock gate of a free group is held closed")
     return 0
 
 

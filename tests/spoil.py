@@ -126,6 +126,95 @@ def spare_scan_enable(source, target):
     print(f"spoil: {flop} takes scan_en but is on no chain")
 
 
+def spare_tie(instances, group, level):
+    """Net of a spare group's low or high tie."""
+    name = f"{group}_tie{level}"
+    if name not in instances:
+        sys.exit(f"spoil: no tie {name}")
+    cell, pins = instances[name]
+    return pins["L" if level == "low" else "H"]
+
+
+def closed_spare_gate(instances):
+    """First spare clock gate whose enable is still on its group's low tie."""
+    for name in sorted(instances):
+        cell, pins = instances[name]
+        if name.startswith("spare_") and name.endswith("_clockgate") and cell.startswith("ICG"):
+            group = name[:-len("_clockgate")]
+            if pins.get("ENA") == spare_tie(instances, group, "low"):
+                return name, group
+    sys.exit("spoil: no closed spare clock gate")
+
+
+def spare_gate_open(source, target):
+    """Move the enable of the first closed spare clock gate to its group's high tie."""
+    text = open(source).read()
+    instances = scan_chains.parse_netlist(source)
+    gate, group = closed_spare_gate(instances)
+    high = spare_tie(instances, group, "high")
+    open(target, "w").write(set_pin(text, gate, "ENA", high))
+    print(f"spoil: {gate}/ENA is on {high}, while no flop of {group} is used")
+
+
+def use_spare_flop(text, instances, open_gate):
+    """Wire the first flop of a closed spare group into the logic, and give the table rows of that change."""
+    gate, group = closed_spare_gate(instances)
+    flop = f"{group}_flop_0"
+    if flop not in instances:
+        sys.exit(f"spoil: no spare flop {flop}")
+    logic, logic_pins = first_instance(instances, r"^SDFH", False)
+    reader, _pins = first_instance(instances, r"^NAND2", False)
+    output = "spoiled_spare_flop_output"
+    for pin in ("D", "SI", "SE"):
+        text = set_pin(text, flop, pin, logic_pins[pin])
+    text = connect_pin(text, flop, "QN", output)
+    text = set_pin(text, reader, "B", output)
+    connections = " ".join(f"{pin}={logic_pins[pin].strip()}" for pin in ("D", "SI", "SE"))
+    rows = [("flop", flop, instances[flop][0], f"copy of {logic}", f"{connections} QN={output}")]
+    if open_gate:
+        low = spare_tie(instances, group, "low")
+        high = spare_tie(instances, group, "high")
+        text = set_pin(text, gate, "ENA", high)
+        rows.append(("clockgate", gate, instances[gate][0], f"clock of {flop}", f"ENA={high} was={low}"))
+    print(f"spoil: {flop} copies {logic} and drives {reader}/B, its gate {gate} {'opened' if open_gate else 'left closed'}")
+    return text, rows
+
+
+def write_table(path, rows):
+    pathlib.Path(path).parent.mkdir(parents=True, exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write("# Patch table of a spoiled netlist\n# role\tinstance\tcell\tstands for\tconnections\n")
+        for row in rows:
+            handle.write("\t".join(row) + "\n")
+    print(f"spoil: {len(rows)} rows in {path}")
+
+
+def spare_unlisted(source, target, table):
+    """Use a spare flop as the table says, and wire a spare NAND2 into the logic that the table leaves out."""
+    text = open(source).read()
+    instances = scan_chains.parse_netlist(source)
+    text, rows = use_spare_flop(text, instances, open_gate=True)
+    for name in sorted(instances):
+        cell, pins = instances[name]
+        if name.startswith("spare_") and cell.startswith("NAND2") and pins.get("A", "").startswith("spare_"):
+            break
+    else:
+        sys.exit("spoil: no tied spare NAND2")
+    _flop, logic_pins = first_instance(instances, r"^SDFH", False)
+    open(target, "w").write(set_pin(text, name, "A", logic_pins["D"]))
+    write_table(table, rows)
+    print(f"spoil: {name}/A is on {logic_pins['D']}, and the table leaves {name} out")
+
+
+def spare_gate_closed(source, target, table):
+    """Use a spare flop as the table says, but leave its group's clock gate closed."""
+    text = open(source).read()
+    instances = scan_chains.parse_netlist(source)
+    text, rows = use_spare_flop(text, instances, open_gate=False)
+    open(target, "w").write(text)
+    write_table(table, rows)
+
+
 def gate_function(source, target):
     """Turn the first XOR2 of the core logic into an XNOR2."""
     text = open(source).read()
@@ -179,16 +268,23 @@ def clear_wins(register):
 def main():
     actions = {"base-reset": base_reset, "swap-scan": swap_scan, "cut-scan": cut_scan, "scan-enable-low": scan_enable_low,
                "gate-function": gate_function, "spare-input": spare_input, "spare-output": spare_output,
-               "spare-scan-enable": spare_scan_enable,
+               "spare-scan-enable": spare_scan_enable, "spare-gate-open": spare_gate_open,
                "output-inverter": output_inverter, "clear-wins-0": clear_wins("error_bin_range"),
                "clear-wins-1": clear_wins("error_pusch_late"), "clear-wins-2": clear_wins("error_set_unread")}
+    table_actions = {"spare-unlisted": spare_unlisted, "spare-gate-closed": spare_gate_closed}
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=sorted(actions))
+    parser.add_argument("action", choices=sorted(list(actions) + list(table_actions)))
     parser.add_argument("source")
     parser.add_argument("target")
+    parser.add_argument("--table", help="patch table to write beside the netlist (spare-unlisted, spare-gate-closed)")
     arguments = parser.parse_args()
     pathlib.Path(arguments.target).parent.mkdir(parents=True, exist_ok=True)
-    actions[arguments.action](arguments.source, arguments.target)
+    if arguments.action in table_actions:
+        if not arguments.table:
+            parser.error(f"{arguments.action} needs --table")
+        table_actions[arguments.action](arguments.source, arguments.target, arguments.table)
+    else:
+        actions[arguments.action](arguments.source, arguments.target)
 
 
 if __name__ == "__main__":

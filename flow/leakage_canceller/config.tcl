@@ -38,6 +38,7 @@ set macro_clock_gate ICGx4_ASAP7_75t_L
 set macro_gate_sizes {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set gate_skew_allowance 10
 set macro_clock_advance 25
+set spare_clock_gate ICGx1_ASAP7_75t_L
 
 # Longest wire from a macro gate's pad to the gate
 # The placement estimate drifts from the routed layout with that wire. Against the registers, a BUFx2 pad

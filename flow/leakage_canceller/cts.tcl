@@ -344,11 +344,14 @@ set core_clocks {}
 foreach pin [all_registers -clock clk -clock_pins] {
   dict set core_clocks [get_full_name $pin] 1
 }
+# The spare flops sit behind gates held off, so they have no arrival, and their gates stay where the tree put them
 set register_clocks [lmap pin $register_clocks { expr {[dict exists $core_clocks [get_full_name $pin]] ? $pin : [continue]} }]
+set register_clocks [lmap pin $register_clocks { expr {[string match spare_* [get_full_name $pin]] ? [continue] : $pin} }]
 set register_mean [mean_arrival $register_clocks]
 set macro_gate_names [lmap entry $macro_gates { [lindex $entry 0] getName }]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $macro_gate_names} continue
+  if {[string match spare_* [$inst getName]]} continue
   set probes [gated_registers $inst]
   if {![llength $probes] || ![dict exists $core_clocks [get_full_name [lindex $probes 0]]]} continue
   if {[regexp {u_lane\.u_gate_(word|partial|product)\.} [$inst getName]]} {
@@ -365,6 +368,16 @@ balance_clock_tree $cts_max_skew
 
 # Stitch the chains again leaf by leaf, now that the leaves exist
 restitch_scan_chains
+
+# Keep the spare clock gates at their own size from here on
+# The repairs would otherwise size them up on constant nets, in SLVT.
+foreach inst [$block getInsts] {
+  if {![string match spare_*_clockgate [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ne $spare_clock_gate} {
+    replace_cell [get_cells [$inst getName]] $spare_clock_gate
+  }
+  set_dont_touch [get_cells [$inst getName]]
+}
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 

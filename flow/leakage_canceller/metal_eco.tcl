@@ -33,14 +33,18 @@ global_route -start_incremental
 set touched {}
 set created 0
 set moved 0
+set opened 0
 foreach row $rows {
   lassign $row role name master stands connections
+  if {$role ni {gate flop clockgate scan input}} {
+    error "metal eco: unknown row kind $role in $::env(ECO_PATCH)"
+  }
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
     error "metal eco: no $master named $name"
   }
   # Free the used spares of their dont_touch, which stops any change of their pins
-  if {$role in {gate flop}} {
+  if {$role in {gate flop clockgate}} {
     $inst setDoNotTouch 0
   }
   set pairs {}
@@ -52,6 +56,14 @@ foreach row $rows {
     } else {
       lappend pairs $pin $net_name
     }
+  }
+
+  # Open a spare clock gate by its enable alone, from the low tie that the row names
+  if {$role eq "clockgate"} {
+    if {[llength $pairs] != 2 || [lindex $pairs 0] ne "ENA" || $was eq ""} {
+      error "metal eco: $name must move ENA alone, from a named net: $connections"
+    }
+    incr opened
   }
   foreach {pin net_name} $pairs {
     set iterm [$inst findITerm $pin]
@@ -76,12 +88,14 @@ foreach row $rows {
       $old setDoNotTouch 0
       $iterm disconnect
     }
+    # A clock gate's enable joins its group's high tie, which placement left dont_touch
+    $net setDoNotTouch 0
     $iterm connect $net
     dict set touched [$net getName] $net
     incr moved
   }
 }
-puts "metal eco: $moved pins moved, $created nets made"
+puts "metal eco: $moved pins moved, $created nets made, $opened spare clock gates opened"
 
 # Route the touched nets again and leave every other wire as it is
 dict for {name net} $touched {

@@ -39,6 +39,10 @@ set spare_mix {
 set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_tie_high TIEHIx1_ASAP7_75t_L
 
+# Each group's flops sit behind one clock gate of the group (spare_clock_gate), whose enable and
+# test enable the group's low tie holds off. A metal-only change that uses a flop opens the gate by
+# moving its enable to the high tie. The gate is a leaf of the clk tree, and its flops hang on its output.
+
 # Distance within which a group already serves a unit's cells, and the width of a group's block
 set spare_reach 30.0
 set spare_block_width 4.5
@@ -192,6 +196,7 @@ proc tie_net {group master pin} {
 
 # Create each group's cells, tie their inputs and pack them in rows around the centre
 set clock_net [[$block findBTerm clk] getNet]
+set gates 0
 set width [expr {round($spare_block_width * $units)}]
 set created 0
 set area 0.0
@@ -200,6 +205,15 @@ foreach group $groups {
   lassign [tie_net $name $spare_tie_low L] low_tie low_net
   lassign [tie_net $name $spare_tie_high H] high_tie high_net
   set cells [list $low_tie $high_tie]
+  set gate [odb::dbInst_create $block [$db findMaster $spare_clock_gate] ${name}_clockgate]
+  set gated_net [odb::dbNet_create $block ${name}_clock]
+  [$gate findITerm CLK] connect $clock_net
+  [$gate findITerm ENA] connect $low_net
+  [$gate findITerm SE] connect $low_net
+  [$gate findITerm GCLK] connect $gated_net
+  $gated_net setSigType CLOCK
+  lappend cells $gate
+  incr gates
   set numbers {}
   foreach {kind master count drive} $spare_mix {
     for {set index 0} {$index < $count} {incr index} {
@@ -210,7 +224,7 @@ foreach group $groups {
         if {![$iterm isInputSignal]} continue
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "CLK"} {
-          $iterm connect $clock_net
+          $iterm connect $gated_net
         } else {
           $iterm connect [expr {$drive eq "high" ? $high_net : $low_net}]
         }
@@ -246,9 +260,9 @@ foreach group $groups {
     incr created
   }
 
-  # Keep the resizer off the gates and ties, but leave the flops to the tree builder
-  set_dont_touch [get_cells [lmap inst $cells { expr {[string match SDF* [[$inst getMaster] getName]] ? [continue] : [$inst getName]} }]]
+  # Keep the resizer off the gates and ties, but leave the flops and the clock gate to the tree builder
+  set_dont_touch [get_cells [lmap inst $cells { expr {[string match SDF* [[$inst getMaster] getName]] || [string match ICG* [[$inst getMaster] getName]] ? [continue] : [$inst getName]} }]]
   set_dont_touch [get_nets [list [$low_net getName] [$high_net getName]]]
   puts [format "spares: %s at (%.1f, %.1f) um" $name [expr {double($left + $width / 2) / $units}] [expr {double($bottom) / $units}]]
 }
-puts [format "spares: %d cells in %d groups, %.1f um2" $created [llength $groups] $area]
+puts [format "spares: %d cells in %d groups, %.1f um2, with %d clock gates held off" $created [llength $groups] $area $gates]
