@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R14 come from the first review of the plan, rows S1 to S4 from a second one, S5 from the RTL since, and S6 from the residual limit of the occasion tag, which release 1.3 takes up. The test names are runs of the top-level testbench (see the test plan), or flow runs with their records in runs/.
+The plan was reviewed from the requirements and the plan alone, working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R14 come from the first review of the plan, rows S1 to S4 from a second one, S5 from the RTL since, S6 from the residual limit of the occasion tag, which release 1.3 takes up, and S7 from the power of release 1.3. The test names are runs of the top-level testbench (see the test plan), or flow runs with their records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,7 @@ The plan was reviewed from the requirements and the plan alone, working concrete
    * - R10
      - A separate clock trunk with dozens of gated branches reached 84 ps of skew, and gated port registers leave the port-register window.
      - serious
-     - The tree builder builds the whole tree over the gates. Port registers are never gated and hold by a multiplexer on D.
+     - The tree builder builds the whole tree over the gates. Port registers are never gated and hold by a multiplexer on D. Release 2.0 gates them (row S7).
      - clock tree run in runs/, latency check in ``test=workload``
    * - R11
      - Mapping RVT first makes every flip-flop and clock buffer RVT, 36 ps slower a stage.
@@ -112,6 +112,12 @@ The plan was reviewed from the requirements and the plan alone, working concrete
      - serious
      - ``ERROR`` gains two sticky bits with the rules of ``BIN_RANGE``. ``PUSCH_LATE`` (bit 1) is set when a PUSCH occasion is dropped as late (first beat at d = 0 or 3), and ``SET_UNREAD`` (bit 2) when an occasion start frees a ready set unread (d = 2 or 3, or the later of two sets with d = 0). A source that falls back by less than two occasions at a time has a first beat at d = 0 or 3 on the way and sets ``PUSCH_LATE``, and a set that becomes ready after its occasion started sets ``SET_UNREAD``. A lag of two or three that holds sets neither bit, since every first beat then comes at d = 2 or 1 and every set is read at d = 0. A source that resumes after a pause already two or three occasions behind skips the late occasions and shows only in ``BYPASS_COUNT``.
      - ``test=occasions``, ``test=resets``, ``test=apb``, and the property proof ``make prove-clear-rule`` for an event in the cycle of a clearing write. The lag that holds and the resumption after a pause by reasoning only.
+
+   * - S7
+     - Found in the power of the sign-off workload on the release 1.3 layout. The 154 port registers of the PRACH input, the PUSCH input and the cleaned output are held by a multiplexer on D, so their clock pins take every edge. They took 0.29 mW of 5.97 mW, while a bin is taken at most every other cycle and the workload takes one in 11 cycles.
+     - minor
+     - Each of the three port register groups sits behind a ``clock_gate`` enabled by its load condition (an accepted PRACH beat, PUSCH ready, a new output beat), ORed with the core reset as every gate. The register values are the same in every cycle. Row R10's window stays a sign-off check: the tree's gate tuning lifts each gate up the tree while its group comes late, and sign-off's clock check holds the port registers to the mean arrival.
+     - the testbench runs, sign-off's clock and slack checks, power in run record Release 2.0
 
 Release 1.3 made the change of row S6 in metal only, as a patch of the frozen RTL and bench. Release 2.0 folds that functional change into rtl/, tb/ and model/ and builds new base layers from them; row S6 is the reason, and it lifts the RTL freeze for this fold alone. The bench and reference model are those of release 1.3, and the locked copies bind them.
 

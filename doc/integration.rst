@@ -90,7 +90,7 @@ The block keeps no routing clearance at its short edges. The band between core a
 Clock
 -----
 
-The balancing point of the core clock is the ``clk`` pin at the north centre. One tree inside drives every register and macro clock. The port registers on both short edges are never gated and sit at the mean arrival of the registers, and every port budget counts from that mean. Treat each ``clk`` pin as a sink with the sign-off's mean insertion in the table below, and balance the arrival at that mean against the registers of the FFT, the correlator and the neighbouring instances that the instance exchanges data with. The Liberty models carry the insertion as the minimum and maximum clock tree path of ``clk``.
+The balancing point of the core clock is the ``clk`` pin at the north centre. One tree inside drives every register and macro clock. The port registers on both short edges sit at the mean arrival of the registers, behind gates that the tree places for it, and every port budget counts from that mean. Treat each ``clk`` pin as a sink with the sign-off's mean insertion in the table below, and balance the arrival at that mean against the registers of the FFT, the correlator and the neighbouring instances that the instance exchanges data with. The Liberty models carry the insertion as the minimum and maximum clock tree path of ``clk``.
 
 .. list-table::
    :header-rows: 1

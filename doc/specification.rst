@@ -395,7 +395,7 @@ Every crossing (request and acknowledge toggles, held data, reset flags) is boun
 Scan and clock gating
 ---------------------
 
-There are 16 scan chains, stitched by clock leaf once the tree is built (see Clock tree and power grid) and balanced within 5%. The ``pclk`` flip-flops lead one chain, and a lockup latch separates them from its ``clk`` flip-flops. No chain ends on a synchronizer's first stage. Register groups with an enable sit behind a ``clock_gate`` (ICG, test enable on ``scan_en``), with a gate instance in each lane for each lane stage. Every macro has its own ``clock_gate``, enabled by its access, because the macro Liberty charges 1.345 pJ on each clock edge (3.97 mW a macro at 1474.56 MHz if free-running). The port registers on the west and east edges are never gated. They hold with a multiplexer on D, so that they stay at the mean clock arrival. Every macro's ``ce_in`` is held low while ``test_mode`` is high.
+There are 16 scan chains, stitched by clock leaf once the tree is built (see Clock tree and power grid) and balanced within 5%. The ``pclk`` flip-flops lead one chain, and a lockup latch separates them from its ``clk`` flip-flops. No chain ends on a synchronizer's first stage. Register groups with an enable sit behind a ``clock_gate`` (ICG, test enable on ``scan_en``), with a gate instance in each lane for each lane stage. Every macro has its own ``clock_gate``, enabled by its access, because the macro Liberty charges 1.345 pJ on each clock edge (3.97 mW a macro at 1474.56 MHz if free-running). The port registers on the west and east edges sit behind gates of their own, enabled by their load condition, and the tree places those gates so that the registers stay at the mean clock arrival (design review, row S7). Every macro's ``ce_in`` is held low while ``test_mode`` is high.
 
 In ``shift`` the constraints remove hold from ``pclk`` to ``clk`` at the D pins of the scan flip-flops in ``control_registers``, where the held APB data and the synchronizers' first stages land, because SE is 1 at every flip-flop while shifting and D is never captured. The ASAP7 scan flip-flop's Liberty keeps its D hold check whatever SE selects, and both clocks come from one tester source, so without the exception the hold repair pads these paths for a check that cannot fail. The release 1.0 layout was built before the exception and carries 320 hold buffers on them (run record Closure at the cause). The exception covers 45 endpoints there, both in the sign-off's timing and with ``scan_en`` freed as in the flow. The scan links between the two clocks keep their hold checks, and ``make scan-sim`` checks that SE is 1 at every scan flip-flop on every shift edge.
 

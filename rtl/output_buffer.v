@@ -74,7 +74,7 @@ module output_buffer (
     end
   end
 
-  // Output register, held by a multiplexer since the port registers are never gated
+  // Output register
   always @(posedge clk) begin
     if (core_reset)
       m_clean_tvalid <= 1'b0;
@@ -82,7 +82,17 @@ module output_buffer (
       m_clean_tvalid <= ~empty | result_valid;
   end
 
-  always @(posedge clk) begin
+  // Load the output beat only when a new one is taken
+  wire beat_clock;
+
+  clock_gate u_gate_beat (
+    .clk       (clk),
+    .enable    (from_buffer | from_result | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clock)
+  );
+
+  always @(posedge beat_clock) begin
     if (core_reset) begin
       m_clean_tdata <= 32'd0;
       m_clean_tuser <= 16'd0;
@@ -91,7 +101,7 @@ module output_buffer (
       m_clean_tdata <= head[31:0];
       m_clean_tuser <= head[47:32];
       m_clean_tlast <= head[48];
-    end else if (from_result) begin
+    end else begin
       m_clean_tdata <= result_data;
       m_clean_tuser <= result_user;
       m_clean_tlast <= result_last;

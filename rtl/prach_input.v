@@ -61,13 +61,22 @@ module prach_input #(
   reg                  entry_1;
   reg                  entry_2;
 
-  // Hold the port registers with a multiplexer, since they are never gated
-  always @(posedge clk) begin
-    bin_data <= accept ? s_prach_tdata : bin_data;
-    bin_user <= accept ? s_prach_tuser : bin_user;
-    bin_last <= accept ? s_prach_tlast : bin_last;
-    bin_taken <= accept ? taken : bin_taken;
-    bin_enable <= accept ? cancel_enable : bin_enable;
+  // Load the port registers on each accepted beat
+  wire port_clock;
+
+  clock_gate u_gate_port (
+    .clk       (clk),
+    .enable    (accept | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (port_clock)
+  );
+
+  always @(posedge port_clock) begin
+    bin_data <= s_prach_tdata;
+    bin_user <= s_prach_tuser;
+    bin_last <= s_prach_tlast;
+    bin_taken <= taken;
+    bin_enable <= cancel_enable;
   end
 
   // Take the stream from the bin after the first TLAST

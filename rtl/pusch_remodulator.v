@@ -109,15 +109,24 @@ module pusch_remodulator (
       port_valid <= accept & (mode == MODE_FILL);
   end
 
-  // Load on ready alone, so that TVALID stays off the wide select
-  always @(posedge clk) begin
-    port_last <= s_pusch_tready ? s_pusch_tlast : port_last;
-    port_modulation <= s_pusch_tready ? s_pusch_tdata[41:40] : port_modulation;
-    port_bits <= s_pusch_tready ? s_pusch_tdata[39:32] : port_bits;
-    port_h_q <= s_pusch_tready ? s_pusch_tdata[31:16] : port_h_q;
-    port_h_i <= s_pusch_tready ? s_pusch_tdata[15:0] : port_h_i;
-    port_antenna <= s_pusch_tready ? s_pusch_tuser[10:7] : port_antenna;
-    port_re <= s_pusch_tready ? s_pusch_tuser[6:0] : port_re;
+  // Load on ready alone, so that TVALID stays off the gate's enable
+  wire port_clock;
+
+  clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (s_pusch_tready | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (port_clock)
+  );
+
+  always @(posedge port_clock) begin
+    port_last <= s_pusch_tlast;
+    port_modulation <= s_pusch_tdata[41:40];
+    port_bits <= s_pusch_tdata[39:32];
+    port_h_q <= s_pusch_tdata[31:16];
+    port_h_i <= s_pusch_tdata[15:0];
+    port_antenna <= s_pusch_tuser[10:7];
+    port_re <= s_pusch_tuser[6:0];
   end
 
   // Map the bits to the constellation point
