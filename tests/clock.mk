@@ -63,3 +63,20 @@ test-clock-report: $(BUILD)/final.def $(BUILD)/final.spef scripts/clock_network.
 	  $(CLOCK_NETWORK)
 	rm -f $(CLOCK_TEST)/renamed.def $(CLOCK_TEST)/unclocked.def $(CLOCK_TEST)/stray.def
 	@echo "clock report self-test: PASS, 7 spoiled inputs failed as expected"
+
+# Power of the last sign-off run by unit and register group
+POWER_REPORT := $(CLOCK_DIR)/power_groups.txt
+.PHONY: power-report test-power-report
+power-report:
+	@mkdir -p $(CLOCK_DIR)
+	$(PYTHON) scripts/power_groups.py --power $(SIGNOFF_RUN)/power/instances.tsv \
+	  --activity $(SIGNOFF_RUN)/activity/activity.tcl > $(POWER_REPORT) || (cat $(POWER_REPORT); exit 1)
+	@head -8 $(POWER_REPORT)
+
+# The report must fail on an activity file cut short of the clock
+test-power-report:
+	@mkdir -p $(CLOCK_TEST)
+	grep -v '"::so::activity(clk)"' $(SIGNOFF_RUN)/activity/activity.tcl > $(CLOCK_TEST)/no_clock_activity.tcl
+	$(RUN_CHECK) --expect-exit 1 power-report-no-clock 120 $(CLOCK_TEST)/power_no_clock.log \
+	  '^power groups: FAIL, .* gives no activity for clk' -- \
+	  $(PYTHON) scripts/power_groups.py --power $(SIGNOFF_RUN)/power/instances.tsv --activity $(CLOCK_TEST)/no_clock_activity.tcl
