@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R14 come from the first review of the plan, rows S1 to S4 from a second one, S5 from the RTL since, S6 from the residual limit of the occasion tag, which release 1.3 takes up, and S7 from the power of release 1.3. The test names are runs of the top-level testbench (see the test plan), or flow runs with their records in runs/.
+The plan was reviewed from the requirements and the plan alone, working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R14 come from the first review of the plan, rows S1 to S4 from a second one, S5 from the RTL since, S6 from the residual limit of the occasion tag, which release 1.3 takes up, and S7 and S8 from the power of release 1.3. The test names are runs of the top-level testbench (see the test plan), or flow runs with their records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +118,12 @@ The plan was reviewed from the requirements and the plan alone, working concrete
      - minor
      - Each of the three port register groups sits behind a ``clock_gate`` enabled by its load condition (an accepted PRACH beat, PUSCH ready, a new output beat), ORed with the core reset as every gate. The register values are the same in every cycle. Row R10's window stays a sign-off check: the tree's gate tuning lifts each gate up the tree while its group comes late, and sign-off's clock check holds the port registers to the mean arrival.
      - the testbench runs, sign-off's clock and slack checks, power in run record Release 2.0
+
+   * - S8
+     - Found in the power of the sign-off workload, after row S7. The raw-bin delay line moved each bin through 12 stages of 49 registers, one stage per cycle, and its 588 registers took 0.24 mW, the largest register group. The valid bits of the delay line and of each lane's four stages took every clock edge while they held.
+     - minor
+     - The raw bin waits in a ring of eight 49-bit slots. A slot is loaded once as its bin arrives and read into one register one edge before the subtraction, so each bin clocks 98 registers instead of 588. A bin arrives at most every other cycle and is read 11 cycles later, so at most six bins are in the ring at ``LANES`` = 8 (four at ``LANES`` = 4). The delay line's valid bits and cancel flags, and each lane's valid bits, shift only while a bin or word is in their chain. Latency and throughput stay 15 cycles and 2 cycles a bin.
+     - the testbench runs at ``LANES`` = 8 and 4, power in run record Release 2.0
 
 Release 1.3 made the change of row S6 in metal only, as a patch of the frozen RTL and bench. Release 2.0 folds that functional change into rtl/, tb/ and model/ and builds new base layers from them; row S6 is the reason, and it lifts the RTL freeze for this fold alone. The bench and reference model are those of release 1.3, and the locked copies bind them.
 

@@ -27,55 +27,99 @@ module align_subtract #(
   localparam ROOT_STAGE = 9;
   localparam DEPTH = 10 + GROUPS;
 
-  // Raw-bin delay line, one stage per cycle after the port registers
-  wire [DEPTH:0]        valid_chain;
-  wire [49*DEPTH+48:0]  payload_chain;
-  wire [DEPTH-1:2]      cancel_chain;
+  // Bin valid and cancel flag, one stage per cycle after the port registers
+  wire [DEPTH:0]   valid_chain;
+  wire [DEPTH-1:2] cancel_chain;
+  reg  [DEPTH:1]   stage_valid;
 
   assign valid_chain[0] = bin_first;
-  assign payload_chain[48:0] = {bin_last, bin_user, bin_data};
+  assign valid_chain[DEPTH:1] = stage_valid;
   assign cancel_chain[2] = bin_cancel;
+
+  // Shift the chains only while a bin is in them
+  // With every valid bit low, a shift would load the same zeros that the registers hold.
+  wire chain_clock;
+
+  clock_gate u_gate_chain (
+    .clk       (clk),
+    .enable    ((|valid_chain) | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (chain_clock)
+  );
+
+  always @(posedge chain_clock) begin
+    if (core_reset)
+      stage_valid <= {DEPTH{1'b0}};
+    else
+      stage_valid <= valid_chain[DEPTH-1:0];
+  end
 
   genvar stage;
   generate
-    for (stage = 1; stage <= DEPTH; stage = stage + 1) begin : g_stage
-      wire stage_clock;
-      reg stage_valid;
-      reg [48:0] stage_payload;
+    for (stage = 3; stage < DEPTH; stage = stage + 1) begin : g_cancel
+      reg stage_cancel;
+
+      always @(posedge chain_clock) begin
+        stage_cancel <= cancel_chain[stage - 1];
+      end
+
+      assign cancel_chain[stage] = stage_cancel;
+    end
+  endgenerate
+
+  // Raw bins in a ring of slots, written as they arrive and read DEPTH - 1 cycles later
+  // A bin arrives at most every GROUPS cycles, so at most DEPTH / GROUPS + 1 bins are in the ring (7 at L = 8, 4 at L = 4).
+  localparam SLOTS = 8;
+
+  reg  [2:0]          write_slot;
+  reg  [2:0]          read_slot;
+  wire [49*SLOTS-1:0] slots;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      write_slot <= 3'd0;
+      read_slot <= 3'd0;
+    end else begin
+      write_slot <= write_slot + {2'd0, valid_chain[0]};
+      read_slot <= read_slot + {2'd0, valid_chain[DEPTH-1]};
+    end
+  end
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_slot
+      wire slot_clock;
+      reg [48:0] payload;
 
       clock_gate u_gate (
         .clk       (clk),
-        .enable    (valid_chain[stage - 1] | core_reset),
+        .enable    ((valid_chain[0] & (write_slot == slot)) | core_reset),
         .scan_en   (scan_en),
-        .gated_clk (stage_clock)
+        .gated_clk (slot_clock)
       );
 
-      always @(posedge stage_clock) begin
-        stage_payload <= payload_chain[49 * (stage - 1) +: 49];
+      always @(posedge slot_clock) begin
+        payload <= {bin_last, bin_user, bin_data};
       end
 
-      always @(posedge clk) begin
-        if (core_reset)
-          stage_valid <= 1'b0;
-        else
-          stage_valid <= valid_chain[stage - 1];
-      end
-
-      assign valid_chain[stage] = stage_valid;
-      assign payload_chain[49 * stage +: 49] = stage_payload;
-
-      // Join the cancel flag once it is known
-      if (stage >= 3 && stage < DEPTH) begin : g_cancel
-        reg stage_cancel;
-
-        always @(posedge stage_clock) begin
-          stage_cancel <= cancel_chain[stage - 1];
-        end
-
-        assign cancel_chain[stage] = stage_cancel;
-      end
+      assign slots[49 * slot +: 49] = payload;
     end
   endgenerate
+
+  // Take the bin out of its slot beside the subtraction
+  wire raw_clock;
+  reg [48:0] raw;
+
+  clock_gate u_gate_raw (
+    .clk       (clk),
+    .enable    (valid_chain[DEPTH-1] | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (raw_clock)
+  );
+
+  always @(posedge raw_clock) begin
+    raw <= slots[49 * read_slot +: 49];
+  end
 
   // Accumulate the group sums beside the tree root
   wire accumulator_clock;
@@ -113,7 +157,6 @@ module align_subtract #(
   end
 
   // Subtract the rounded estimate, with its half-up carry folded into the subtraction
-  wire [48:0] raw = payload_chain[49 * DEPTH +: 49];
   wire [15:0] raw_i = raw[15:0];
   wire [15:0] raw_q = raw[31:16];
   wire [24:0] difference_i = {{9{raw_i[15]}}, raw_i} + ~{bin_sum_i[24], bin_sum_i[24:1]} + {24'd0, ~bin_sum_i[0]};

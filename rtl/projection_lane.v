@@ -153,8 +153,18 @@ module projection_lane #(
     product_q <= ci_xq_high_term + ci_xq_low_term + cq_xi_high_term + cq_xi_low_term;
   end
 
-  // Valid bits of the stages
-  always @(posedge clk) begin
+  // Valid bits of the stages, clocked only while a word is in the lane
+  // With every valid bit low, a shift would load the same zeros that the registers hold.
+  wire valid_clock;
+
+  clock_gate u_gate_valid (
+    .clk       (clk),
+    .enable    (lane_valid | address_valid | word_valid | partial_valid | product_valid | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (valid_clock)
+  );
+
+  always @(posedge valid_clock) begin
     if (core_reset) begin
       address_valid <= 1'b0;
       word_valid <= 1'b0;
