@@ -215,10 +215,10 @@ Metal-only changes
 
 From release 1.2 on, the base layers hold 23 groups of spare cells beside the units, each with three ``SDFHx1`` flip-flops, 27 gates and a ``TIELO`` and a ``TIEHI`` cell (specification, section Spare cells). Every spare input is tied and every output is open. From release 2.0 on, each group's flip-flops also sit behind one integrated clock gate of the group, ``spare_<unit>_<n>_clockgate``. Its CLK is on the ``clk`` tree, its GCLK drives the flip-flops' CLK pins on the net ``spare_<unit>_<n>_clock``, and its ENA and SE are on the group's low tie net ``spare_<unit>_<n>_low``, so the gate is closed and the free flip-flops take no clock. The spare list among the views gives each cell with its place, group and unit, so that you can pick the cells of a change from the group beside the logic that it touches, or from the nearest other group. On the layout of release 1.2, 99.2% of the logic cells lie within 30 um of a group.
 
-Release 1.3 is such a change. It adds the ``ERROR`` bits ``PUSCH_LATE`` and ``SET_UNREAD`` (interface specification, section APB registers) with 31 spare gates and 3 spare flip-flops, and every cell of release 1.2, filler included, keeps its master, place and orientation. It was made as follows, and a later change can follow the same steps:
+Release 1.3 was such a change on the release 1.2 layers. It added the ``ERROR`` bits ``PUSCH_LATE`` and ``SET_UNREAD`` (interface specification, section APB registers) with 31 spare gates and 3 spare flip-flops, and every cell of release 1.2, filler included, kept its master, place and orientation. Release 2.0 folds that change into the RTL and builds new base layers, so its repository holds no patch. A next change on the release 2.0 layers starts by committing ``eco/rtl.patch`` and ``eco/bench.patch`` with the release 2.0 checksums of the views' GDS, DEF and netlist (``eco/base.sha256``) and of the synthesized netlist (``eco/synth.sha256``). make then takes the flow's last stage as the base and the steps below as the final layout, and the sign-off configuration is pointed at the patched copy (``build/flow/eco/src/design.json``, which ``make eco-sources`` writes) and at the synthesis of the changed RTL. The steps are those of release 1.3:
 
-#. The base is rebuilt from the frozen RTL and scripts, and its GDS, DEF and netlist are held to the checksums of the release 1.2 manifest (``eco/base.sha256``).
-#. The frozen RTL is synthesized again from a copy of the synthesis script that also writes the choices that shaped each operator, and that copy's netlist is held to the release 1.2 synthesized netlist (``eco/synth.sha256``). The changed RTL (``eco/rtl.patch`` applied to a copy) is then synthesized with the frozen script and settings, like those choices, so that its sums and products keep the form of the base where synthesis can follow them. ``scripts/eco_patch.py`` finds the register inputs that changed, builds their cones from base nets proven equal by SAT, maps them onto the spare gates alone and writes the patch table ``eco/spare_patch.tsv`` (new gate, spare instance, nets). Each gate takes the nearest free spare of its kind, and of base nets with the same function the patch reads one whose driver is not heavily loaded.
+#. The base is rebuilt from the frozen RTL and scripts, and its GDS, DEF and netlist are held to the checksums of the last release (``eco/base.sha256``).
+#. The frozen RTL is synthesized again from a copy of the synthesis script that also writes the choices that shaped each operator, and that copy's netlist is held to the released synthesized netlist (``eco/synth.sha256``). The changed RTL (``eco/rtl.patch`` applied to a copy) is then synthesized with the frozen script and settings, like those choices, so that its sums and products keep the form of the base where synthesis can follow them. ``scripts/eco_patch.py`` finds the register inputs that changed, builds their cones from base nets proven equal by SAT, maps them onto the spare gates alone and writes the patch table ``eco/spare_patch.tsv`` (new gate, spare instance, nets). Each gate takes the nearest free spare of its kind, and of base nets with the same function the patch reads one whose driver is not heavily loaded.
 #. ``flow/leakage_canceller/metal_eco.tcl`` moves each used spare input from its tie to its net, joins the outputs to their loads, reroutes only the touched nets and writes the final database, GDS and views. It stops if any cell has moved or changed.
 #. A used spare flip-flop keeps CLK where it is and joins a scan chain as the specification describes. From release 2.0 on, the change also opens the gate of each group whose flip-flops it uses by moving one connection, the gate's ENA, from the group's low tie net ``spare_<unit>_<n>_low`` to its high tie net ``spare_<unit>_<n>_high``. SE stays on the low tie, and CLK and GCLK stay as they are, so the clock tree is not touched. ``scripts/eco_patch.py`` writes one ``clockgate`` row for each such group (``ENA=spare_<unit>_<n>_high was=spare_<unit>_<n>_low``), and ``flow/leakage_canceller/metal_eco.tcl`` moves the pin as for any other row. The three flops of release 1.3 sat in one run on chain 7, on the release 1.2 layers without gates and on the same clock leaf as the flops beside them, so the chain grew from 423 to 426 flops and flipped its polarity. Take the polarity from the new scan description.
 #. The sign-off configuration keeps its name and gains a ``[frozen]`` table that keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` against the rebuilt base.

@@ -30,7 +30,7 @@ A PRACH beat carries one bin of one antenna. An edge bin reads two kernel words 
    * - ``adder_tree``
      - sum of the lane products, registered at every level
    * - ``align_subtract``
-     - raw-bin delay line, accumulate, rounding, saturating subtraction
+     - raw-bin ring, accumulate, rounding, saturating subtraction
    * - ``output_buffer``
      - credit FIFO and ``m_clean`` output register
    * - ``occasion_control``
@@ -214,7 +214,7 @@ A bin is held for 16 / ``LANES`` cycles, and the tap group counter steps each cy
      - ``m_clean`` output register
      - east
 
-The bin is transferred on ``m_clean`` at edge 15 when ``m_clean_tready`` is high, so the latency is 15 cycles against the limit of 17. The raw bin, its user field, its last flag and its cancel flag travel alongside in the delay line. At ``LANES`` = 4 each lane works through four taps of a bin on consecutive cycles, and the accumulator adds four group sums, which puts the bin sum two edges later (latency 17).
+The bin is transferred on ``m_clean`` at edge 15 when ``m_clean_tready`` is high, so the latency is 15 cycles against the limit of 17. The raw bin, its user field and its last flag wait in a ring of eight slots, written as the bin arrives and read one edge before the subtraction, while its valid bit and cancel flag travel alongside in a shift chain that is clocked only while it holds a bin (design review, row S8). At ``LANES`` = 4 each lane works through four taps of a bin on consecutive cycles, and the accumulator adds four group sums, which puts the bin sum two edges later (latency 17).
 
 Units
 -----
@@ -395,7 +395,7 @@ Every crossing (request and acknowledge toggles, held data, reset flags) is boun
 Scan and clock gating
 ---------------------
 
-There are 16 scan chains, stitched by clock leaf once the tree is built (see Clock tree and power grid) and balanced within 5%. The ``pclk`` flip-flops lead one chain, and a lockup latch separates them from its ``clk`` flip-flops. No chain ends on a synchronizer's first stage. Register groups with an enable sit behind a ``clock_gate`` (ICG, test enable on ``scan_en``), with a gate instance in each lane for each lane stage. Every macro has its own ``clock_gate``, enabled by its access, because the macro Liberty charges 1.345 pJ on each clock edge (3.97 mW a macro at 1474.56 MHz if free-running). The port registers on the west and east edges sit behind gates of their own, enabled by their load condition, and the tree places those gates so that the registers stay at the mean clock arrival (design review, row S7). Every macro's ``ce_in`` is held low while ``test_mode`` is high.
+There are 16 scan chains, stitched by clock leaf once the tree is built (see Clock tree and power grid) and balanced within 5%. The ``pclk`` flip-flops lead one chain, and a lockup latch separates them from its ``clk`` flip-flops. No chain ends on a synchronizer's first stage. Register groups with an enable sit behind a ``clock_gate`` (ICG, test enable on ``scan_en``), with a gate instance in each lane for each lane stage and one for the lane's valid bits, which are clocked only while a word is in the lane (design review, row S8). Every macro has its own ``clock_gate``, enabled by its access, because the macro Liberty charges 1.345 pJ on each clock edge (3.97 mW a macro at 1474.56 MHz if free-running). The port registers on the west and east edges sit behind gates of their own, enabled by their load condition, and the tree places those gates so that the registers stay at the mean clock arrival (design review, row S7). Every macro's ``ce_in`` is held low while ``test_mode`` is high.
 
 In ``shift`` the constraints remove hold from ``pclk`` to ``clk`` at the D pins of the scan flip-flops in ``control_registers``, where the held APB data and the synchronizers' first stages land, because SE is 1 at every flip-flop while shifting and D is never captured. The ASAP7 scan flip-flop's Liberty keeps its D hold check whatever SE selects, and both clocks come from one tester source, so without the exception the hold repair pads these paths for a check that cannot fail. The release 1.0 layout was built before the exception and carries 320 hold buffers on them (run record Closure at the cause). The exception covers 45 endpoints there, both in the sign-off's timing and with ``scan_en`` freed as in the flow. The scan links between the two clocks keep their hold checks, and ``make scan-sim`` checks that SE is 1 at every scan flip-flop on every shift edge.
 
@@ -437,7 +437,7 @@ The data flows west to east. The die is sized once, from the first synthesis of 
    * - west and east halves
      - lanes 0 to 3 and 4 to 7, with lanes 0 and 1 nearest the centre and each lane's two bank macros side by side on the north edge (even lanes) or the south edge (odd lanes), staggered, pins facing the centre and read data facing the middle of the core
    * - middle row
-     - the write bus and the raw-bin delay line, running east-west between the bank macros
+     - the write bus and the raw-bin ring and its valid chain, between the bank macros
    * - east edge
      - bin sum register, rounding and subtraction, output buffer, ``m_clean`` pins
 
@@ -457,11 +457,11 @@ The PRACH pins on the west edge and the ``m_clean`` pins on the east edge altern
 Clock tree and power grid
 -------------------------
 
-The clock enters at the north centre. The tree builder builds the whole tree over the clock gates, bounded by a skew setting of 40 ps, with clock wires estimated on M5 and a non-default rule on the trunk. The macros' clock pins (behind their gates) are detached before the tree is built and joined again afterwards. Each macro's gate is then resized to ``ICGx4`` and moved beside the macro. The plan allows 330 ps of insertion and 40 ps of skew against the limits of 380 ps and 60 ps, which cover the macros' clock pins as well as the registers'. The port registers on both short edges are ungated and so sit at the mean arrival.
+The clock enters at the north centre. The tree builder builds the whole tree over the clock gates, bounded by a skew setting of 40 ps, with clock wires estimated on M5 and a non-default rule on the trunk. Its leaves aim at 45 ps of slew at the registers at SS, against the 37.5 ps that the libraries' pace gives, so that fewer leaf buffers switch with every edge. An aim of 50 ps spread the registers alone over 64 ps at SS, and one of 60 ps over 90 ps. The macros' clock pins (behind their gates) are detached before the tree is built and joined again afterwards. Each macro's gate is then resized to ``ICGx4`` and moved beside the macro. The plan allows 330 ps of insertion and 40 ps of skew against the limits of 380 ps and 60 ps, which cover the macros' clock pins as well as the registers'. The port registers on both short edges sit behind their own gates (design review, row S7), which the gate tuning below keeps at the mean arrival.
 
-The gates of each lane's word, partial-product and product stages are clocked at the registers' mean arrival, so that the multiply stages between them see no skew. Each takes whichever comes nearest the mean on the tree builder's estimate: its own tree level, one of the four levels above it, or one of the two latest early levels through a pad buffer of chosen size. Every other register gate only moves up the tree until what it clocks comes within 10 ps after the mean. A tree buffer that a moved gate leaves driving nothing is removed.
+The gates of each lane's word, partial-product and product stages are clocked at the registers' mean arrival, so that the multiply stages between them see no skew. Each takes whichever comes nearest the mean on the tree builder's estimate: its own tree level, one of the four levels above it, or one of the two latest early levels through a pad buffer of chosen size. Every other register gate only moves up the tree until what it clocks comes within 10 ps after the mean. A tree buffer that a moved gate leaves driving nothing is removed. Where the tree builder put a single buffer behind a register gate that clocks 40 registers or fewer, the buffer is removed and the gate drives the registers itself, sized by their number (``ICGx2`` up to 8, ``ICGx3`` up to 16, ``ICGx4`` up to 24 and ``ICGx5`` up to 40). That buffer clocked its group a level after the other registers and switched with every edge of the gate. A pad buffer sits on a trunk net and switches with every edge, so a gate takes one only where no tree level comes within 14 ps of its target.
 
-The macros are clocked ahead of the registers (useful skew), with a target of 25 ps before the registers' mean arrival at SS. Every macro input must hold for 50 ps after the clock, derated by 10% for the typical-only view, and a read takes 218 ps, so an early macro clock helps hold at the inputs and setup on the read paths. The path into a macro input is a register and a wire, so its setup has the time to spare. The 25 ps is what the skew limit leaves, since the registers span about 45 ps at SS. The macros are tuned once the tree is balanced and restitched, since balancing had moved them again. A macro's gate takes the level and pad nearest the target as above, with the pad near its tree buffer so that the trunk carries little extra wire. The pads load the trunk nets and so move the registers' mean, so up to three more rounds move and size each pad along its line, retune a macro in full where that cannot reach, and finally size the gate between ``ICGx3`` and ``ICGx5`` where a macro is still more than 2 ps off. On the routed layout of release 1.1 the macros come 18.3 to 33.2 ps ahead at SS, so every macro lies within 6.7 ps late and 8.2 ps early of the target, and 14.2 to 25.7 ps ahead at FF, against 0.9 to 40.9 ps and 2 to 27 ps in release 1.0. That is the tolerance of the target.
+The macros are clocked ahead of the registers (useful skew), with a target of 12 ps before the registers' mean arrival at SS (25 ps until release 1.3). Every macro input must hold for 50 ps after the clock, derated by 10% for the typical-only view, and a read takes 218 ps, so an early macro clock helps hold at the inputs and setup on the read paths. The path into a macro input is a register and a wire, so its setup has the time to spare. In release 1.3 the 25 ps was what the skew limit left, since the registers spanned about 45 ps at SS. On the release 2.0 layers the register tree's mean came about 12 ps earlier against its late end, and with 25 ps the skew with the macros reached 67 ps at SS, so the target is now 12 ps. The macros are tuned once the tree is balanced and restitched, since balancing had moved them again. A macro's gate takes the level and pad nearest the target as above, with the pad near its tree buffer so that the trunk carries little extra wire. The pads load the trunk nets and so move the registers' mean, so up to three more rounds move and size each pad along its line, retune a macro in full where that cannot reach, and finally size the gate between ``ICGx3`` and ``ICGx5`` where a macro is still more than 2 ps off. On the routed layout of release 1.1 the macros come 18.3 to 33.2 ps ahead at SS, so every macro lies within 6.7 ps late and 8.2 ps early of the target, and 14.2 to 25.7 ps ahead at FF, against 0.9 to 40.9 ps and 2 to 27 ps in release 1.0. That is the tolerance of the target.
 
 The scan chains are stitched twice. After the first global placement they are stitched by place, so that placement sees their wires. After the tree is built they are stitched again by clock leaf, leaf after leaf in columns from west to east and each leaf from the flop nearest the last one, so that consecutive flops share a leaf wherever they can. A link between two leaves sees their skew, and its hold then needs padding.
 

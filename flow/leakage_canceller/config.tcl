@@ -33,11 +33,18 @@ set slew_margin 10
 set scan_enable_fanout 48
 
 # Clock tree
+# The leaves aim at 45 ps of slew at the registers at SS, against the libraries' 37.5 ps, so that fewer
+# leaf buffers switch with every edge. An aim of 60 ps took 0.28 mW more off the clock network, but left
+# register groups up to 90 ps behind the mean, where no gate move reached them.
 set cts_max_skew 40
+set cts_max_slew 45
 set macro_clock_gate ICGx4_ASAP7_75t_L
 set macro_gate_sizes {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set gate_skew_allowance 10
-set macro_clock_advance 25
+set gate_sizes_by_load {8 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 24 ICGx4_ASAP7_75t_L 40 ICGx5_ASAP7_75t_L}
+# The macros are clocked 12 ps before the registers' mean. At 25 ps, as until release 1.3, the skew with
+# the macros reached 67 ps once the register tree's mean came earlier against its late end.
+set macro_clock_advance 12
 set spare_clock_gate ICGx1_ASAP7_75t_L
 
 # Longest wire from a macro gate's pad to the gate
@@ -48,7 +55,10 @@ set pad_reach 60.0
 set pad_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # Arrival error that the gate and macro tuning leaves alone, on the tree builder's estimate
+# A gate only takes a pad buffer where no tree level comes within the pad allowance. The 26 pads of a layout
+# tuned to 2 ps took 0.21 mW of the clock network's 2.26 mW.
 set gate_tolerance 2.0
+set pad_allowance 14.0
 
 # Hold margin of the repair after the tree, on the placement estimate
 # The constraints already hold 10 ps of uncertainty. What the estimate misses is settled on extracted wires

@@ -25,7 +25,51 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L \
   -max_skew $cts_max_skew \
+  -max_slew $cts_max_slew \
   -apply_ndr half
+
+# Let each register gate drive its group itself where the tree put one buffer behind it
+# That buffer clocked its group a level after the other registers and switched with the gate's every
+# edge. The gate takes a size by the group's registers instead.
+proc collapse_gate_buffers {} {
+  global gate_sizes_by_load
+  set block [ord::get_db_block]
+  set collapsed 0
+  set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+  foreach gate $gates {
+    if {[string match spare_* [$gate getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set loads [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set output [[$buffer findITerm Y] getNet]
+    set sinks [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set size ""
+    foreach {count master} $gate_sizes_by_load {
+      if {[llength $sinks] <= $count} {
+        set size $master
+        break
+      }
+    }
+    if {$size eq "" || [llength [$output getBTerms]]} continue
+    foreach sink $sinks {
+      if {![string match SDFH* [[[$sink getInst] getMaster] getName]]} { set size "" }
+    }
+    if {$size eq ""} continue
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $gated
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    replace_cell [get_cells [$gate getName]] $size
+    incr collapsed
+  }
+  return $collapsed
+}
+puts "cts: [collapse_gate_buffers] register gates drive their groups without a buffer"
 
 # Reconnect the macros to the register tree behind their gates
 # Each gate moves beside its macro's clock pin and is sized for the pin's 25 fF.
@@ -121,7 +165,7 @@ proc mean_arrival {probes} {
 # registers. The nearest wins, and a pad only where it comes more than a picosecond nearer. No pad is
 # placed farther from the gate than the pad reach.
 proc tune_gate {gate probes target} {
-  global pad_buffers gate_tolerance pad_reach
+  global pad_buffers gate_tolerance pad_reach pad_allowance
   set block [ord::get_db_block]
   set reach [expr {$pad_reach * [$block getDbUnitsPerMicron]}]
   set clock_pin [$gate findITerm CLK]
@@ -200,8 +244,9 @@ proc tune_gate {gate probes target} {
     }
   }
 
-  # Keep the nearest, with a pad only where it gains more than a picosecond
-  if {$best_pad ne "" && $pad_gap < $best_gap - 1.0} {
+  # Keep the nearest, with a pad only where no level comes within the allowance and the pad gains more than a picosecond
+  # A pad sits on a trunk net and switches with every edge.
+  if {$best_pad ne "" && $best_gap > $pad_allowance && $pad_gap < $best_gap - 1.0} {
     lassign $best_pad net x y master
     [$pad findITerm A] disconnect
     [$pad findITerm A] connect $net
@@ -415,6 +460,7 @@ foreach entry $macro_gates {
   }
 }
 puts "cts: removed [remove_idle_clock_buffers] idle clock buffers"
+
 estimate_parasitics -placement
 set register_mean [mean_arrival $register_clocks]
 foreach entry $macro_gates {
