@@ -203,7 +203,8 @@ SIGNOFF_FLAGS ?=
 signoff: check-frozen-start views checks check-spares test-spares check-models project-checks prove-clear-rule prove-clear-rule-selftest \
   test-lanes4
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) check-handoff test-handoff hold-report test-hold-report worst-paths test-units clock-report test-clock-report test-recover
+	$(MAKE) check-handoff test-handoff hold-report test-hold-report worst-paths test-units clock-report test-clock-report \
+	  power-report test-power-report test-recover
 
 # Project checks of simulation and equivalence, the testbench at LANES = 4, hold-fix cells, units and the clock network
 include tests/checks.mk

@@ -459,7 +459,7 @@ Clock tree and power grid
 
 The clock enters at the north centre. The tree builder builds the whole tree over the clock gates, bounded by a skew setting of 40 ps, with clock wires estimated on M5 and a non-default rule on the trunk. Its leaves aim at 45 ps of slew at the registers at SS, against the 37.5 ps that the libraries' pace gives, so that fewer leaf buffers switch with every edge. An aim of 50 ps spread the registers alone over 64 ps at SS, and one of 60 ps over 90 ps. The macros' clock pins (behind their gates) are detached before the tree is built and joined again afterwards. Each macro's gate is then resized to ``ICGx4`` and moved beside the macro. The plan allows 330 ps of insertion and 40 ps of skew against the limits of 380 ps and 60 ps, which cover the macros' clock pins as well as the registers'. The port registers on both short edges sit behind their own gates (design review, row S7), which the gate tuning below keeps at the mean arrival.
 
-The gates of each lane's word, partial-product and product stages are clocked at the registers' mean arrival, so that the multiply stages between them see no skew. Each takes whichever comes nearest the mean on the tree builder's estimate: its own tree level, one of the four levels above it, or one of the two latest early levels through a pad buffer of chosen size. Every other register gate only moves up the tree until what it clocks comes within 10 ps after the mean. A tree buffer that a moved gate leaves driving nothing is removed. Where the tree builder put a single buffer behind a register gate that clocks 40 registers or fewer, the buffer is removed and the gate drives the registers itself, sized by their number (``ICGx2`` up to 8, ``ICGx3`` up to 16, ``ICGx4`` up to 24 and ``ICGx5`` up to 40). That buffer clocked its group a level after the other registers and switched with every edge of the gate. A pad buffer sits on a trunk net and switches with every edge, so a gate takes one only where no tree level comes within 14 ps of its target.
+The gates of each lane's word, partial-product and product stages are clocked at the registers' mean arrival, so that the multiply stages between them see no skew. Each takes whichever comes nearest the mean on the tree builder's estimate: its own tree level, one of the four levels above it, or one of the two latest early levels through a pad buffer of chosen size. Every other register gate only moves up the tree until what it clocks comes within 10 ps after the mean. A tree buffer that a moved gate leaves driving nothing is removed. Where the tree builder put a single buffer behind a register gate that clocks 40 registers or fewer, the buffer is removed and the gate drives the registers itself, at the smallest size from ``ICGx2`` (up to 8 registers) to ``ICGx5`` (up to 40) at which every register's clock slew stays within 60 ps at SS on the placement estimate. Where no size does, the buffer stays. That buffer clocked its group a level after the other registers and switched with every edge of the gate. Sized by the count alone, an ``ICGx2`` that drove 8 registers gave 63 ps of clock slew at TT, over sign-off's limit of 60 ps. A pad buffer sits on a trunk net and switches with every edge, so a gate takes one only where no tree level comes within 14 ps of its target.
 
 The macros are clocked ahead of the registers (useful skew), with a target of 12 ps before the registers' mean arrival at SS (25 ps until release 1.3). Every macro input must hold for 50 ps after the clock, derated by 10% for the typical-only view, and a read takes 218 ps, so an early macro clock helps hold at the inputs and setup on the read paths. The path into a macro input is a register and a wire, so its setup has the time to spare. In release 1.3 the 25 ps was what the skew limit left, since the registers spanned about 45 ps at SS. On the release 2.0 layers the register tree's mean came about 12 ps earlier against its late end, and with 25 ps the skew with the macros reached 67 ps at SS, so the target is now 12 ps. The macros are tuned once the tree is balanced and restitched, since balancing had moved them again. A macro's gate takes the level and pad nearest the target as above, with the pad near its tree buffer so that the trunk carries little extra wire. The pads load the trunk nets and so move the registers' mean, so up to three more rounds move and size each pad along its line, retune a macro in full where that cannot reach, and finally size the gate between ``ICGx3`` and ``ICGx5`` where a macro is still more than 2 ps off. On the routed layout of release 1.1 the macros come 18.3 to 33.2 ps ahead at SS, so every macro lies within 6.7 ps late and 8.2 ps early of the target, and 14.2 to 25.7 ps ahead at FF, against 0.9 to 40.9 ps and 2 to 27 ps in release 1.0. That is the tolerance of the target.
 

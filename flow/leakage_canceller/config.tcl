@@ -42,6 +42,10 @@ set macro_clock_gate ICGx4_ASAP7_75t_L
 set macro_gate_sizes {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set gate_skew_allowance 10
 set gate_sizes_by_load {8 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 24 ICGx4_ASAP7_75t_L 40 ICGx5_ASAP7_75t_L}
+
+# Clock slew at SS up to which a register gate drives its group without a buffer
+# Sign-off's limit is 60 ps at TT. A gate sized by count alone reached 63 ps there (97 ps at SS).
+set gate_collapse_slew 60
 # The macros are clocked 12 ps before the registers' mean. At 25 ps, as until release 1.3, the skew with
 # the macros reached 67 ps once the register tree's mean came earlier against its late end.
 set macro_clock_advance 12

@@ -29,10 +29,19 @@ clock_tree_synthesis \
   -apply_ndr half
 
 # Let each register gate drive its group itself where the tree put one buffer behind it
-# That buffer clocked its group a level after the other registers and switched with the gate's every
-# edge. The gate takes a size by the group's registers instead.
+# That buffer clocked its group a level after the other registers and switched with every edge of the
+# gate. The gate takes the smallest size by the group's registers at which every register's clock slew
+# stays within the limit at SS, else the buffer stays.
+proc worst_clock_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -quiet [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 proc collapse_gate_buffers {} {
-  global gate_sizes_by_load
+  global gate_sizes_by_load gate_collapse_slew
   set block [ord::get_db_block]
   set collapsed 0
   set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
@@ -45,26 +54,44 @@ proc collapse_gate_buffers {} {
     set buffer [[lindex $loads 0] getInst]
     if {![string match BUF* [[$buffer getMaster] getName]]} continue
     set output [[$buffer findITerm Y] getNet]
+    if {[llength [$output getBTerms]]} continue
     set sinks [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    set size ""
+    set registers [lmap sink $sinks { expr {[string match SDFH* [[[$sink getInst] getMaster] getName]] ? $sink : [continue]} }]
+    if {[llength $registers] != [llength $sinks]} continue
+    set sizes {}
     foreach {count master} $gate_sizes_by_load {
-      if {[llength $sinks] <= $count} {
-        set size $master
-        break
-      }
+      if {[llength $sinks] <= $count} { lappend sizes $master }
     }
-    if {$size eq "" || [llength [$output getBTerms]]} continue
-    foreach sink $sinks {
-      if {![string match SDFH* [[[$sink getInst] getMaster] getName]]} { set size "" }
-    }
-    if {$size eq ""} continue
+    if {![llength $sizes]} continue
+
+    # Try the sizes from the smallest, with the registers on the gate's own net
+    set original [[$gate getMaster] getName]
     foreach sink $sinks {
       $sink disconnect
       $sink connect $gated
     }
+    [lindex $loads 0] disconnect
+    set kept ""
+    foreach size $sizes {
+      replace_cell [get_cells [$gate getName]] $size
+      estimate_parasitics -placement
+      if {[worst_clock_slew $gated] <= $gate_collapse_slew} {
+        set kept $size
+        break
+      }
+    }
+    if {$kept eq ""} {
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $output
+      }
+      [$buffer findITerm A] connect $gated
+      replace_cell [get_cells [$gate getName]] $original
+      estimate_parasitics -placement
+      continue
+    }
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
-    replace_cell [get_cells [$gate getName]] $size
     incr collapsed
   }
   return $collapsed
