@@ -105,54 +105,54 @@ The balancing point of the core clock is the ``clk`` pin at the north centre. On
      - mean (ps)
    * - SS
      - sign-off
-     - 232.5 to 262.9
-     - 249.4
-     - 30.4
-     - 12.6
-     - 86.4 to 90.4
-     - 87.5
+     - 218.2 to 264.7
+     - 234.3
+     - 46.5
+     - 15.6
+     - 118.7 to 121.9
+     - 119.7
    * - SS
      - clock check
-     - 217.8 to 266.0
-     - 253.8
-     - 48.1
-     - 11.5
-     - 84.6 to 93.3
-     - 92.1
+     - 221.8 to 273.5
+     - 241.0
+     - 51.7
+     - 15.6
+     - 117.8 to 125.4
+     - 124.4
    * - TT
      - sign-off
-     - 172.9 to 196.7
-     - 184.9
-     - 23.8
-     - 8.4
-     - 62.7 to 65.1
-     - 63.7
+     - 158.7 to 195.5
+     - 174.0
+     - 36.8
+     - 12.3
+     - 83.7 to 87.3
+     - 86.3
    * - TT
      - clock check
-     - 156.5 to 198.0
-     - 187.2
-     - 41.4
-     - 7.4
-     - 61.4 to 67.2
-     - 66.7
+     - 161.8 to 200.9
+     - 178.1
+     - 39.1
+     - 12.4
+     - 84.0 to 90.3
+     - 89.5
    * - FF
      - sign-off
-     - 138.1 to 160.1
-     - 148.9
-     - 22.0
-     - 6.6
-     - 48.2 to 51.1
-     - 50.4
+     - 125.7 to 156.4
+     - 140.3
+     - 30.7
+     - 10.6
+     - 64.7 to 69.6
+     - 67.9
    * - FF
      - clock check
-     - 122.1 to 160.4
-     - 150.0
-     - 38.3
-     - 4.6
-     - 48.3 to 53.3
-     - 52.5
+     - 127.7 to 159.7
+     - 142.8
+     - 32.0
+     - 10.7
+     - 65.0 to 71.6
+     - 70.1
 
-Both checks are in ``func`` mode on the extracted layout. The sign-off rows come from the sign-off's own extraction and cover the registers alone. The clock check (``make check-clock``) times the flow's extraction without derates and covers the 18 macro clock pins as well. The macros are clocked ahead of the registers on purpose (useful skew), by 16 to 36 ps at SS, as the leakage canceller specification explains (section Clock tree and power grid), so the clock check gives the larger skew. The specification's limits are 380 ps of insertion and 60 ps of skew, macros included.
+Both checks are in ``func`` mode on the extracted layout. The sign-off rows come from the sign-off's own extraction and cover the registers alone. The clock check (``make check-clock``) times the flow's extraction without derates and covers the 18 macro clock pins as well. The macros are clocked ahead of the registers on purpose (useful skew), by 2 to 19 ps at SS on the release 2.0 layout, as the leakage canceller specification explains (section Clock tree and power grid), so the clock check gives the larger skew. The specification's limits are 380 ps of insertion and 60 ps of skew, macros included.
 
 ``pclk`` is asynchronous to ``clk`` and needs a tree of its own, balanced to the APB master. Every crossing between the two domains is synchronized inside, so the two trees need no relation in functional mode. In ``shift`` both pins take one tester clock (see Scan).
 

@@ -1,6 +1,82 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 builds new base layers from the RTL of release 1.3, whose ``ERROR`` bits ``PUSCH_LATE`` and ``SET_UNREAD`` are now part of ``rtl/``, ``tb/`` and ``model/``. The function, the ports, the registers, the latency of 15 cycles and the throughput of 2 cycles a bin are those of release 1.3. The outline, the pins and the pin order are those of releases 1.2 and 1.3, so the arrayed instances and the floorplan around them stay as they are. The run record Release 2.0 holds the figures and the attempts at the power.
+
+What changed
+~~~~~~~~~~~~
+
+* Every layer is new: synthesis, placement, the clock tree, scan stitching, spare groups and routing come from the flow run on the folded RTL.
+* The flip-flops of each spare group sit behind a clock gate of the group, held off by the group's low tie. A metal-only change opens it by moving the gate's ENA to the group's high tie, and the spare list names each gate, its ties and that move (integration notes, section Metal-only changes).
+* The port registers of the PRACH input, the PUSCH input and the cleaned output sit behind gates of their own, the raw bin waits in a ring of eight slots, and the valid chains are clocked only while they hold a bin (design review, rows S7 and S8). The clock tree aims at 45 ps of slew at its leaves, and the macros are clocked 12 ps ahead of the registers' mean instead of 25 ps.
+* Standard-cell power on the workload falls from 5.97 mW to 5.03 mW, and the clock network from 2.62 mW to 2.195 mW, which still misses its target of below 2.19 mW.
+* Sign-off's equiv check passes against the flow's own synthesis, so the tool row of release 1.3 is gone.
+
+Which views to replace
+~~~~~~~~~~~~~~~~~~~~~~
+
+Replace every view of the layout: the GDS, DEF, netlist, LEF, the three Liberty models, the three SPEF files, both SDC views, the scan description and the spare list. The pin order is the same file, and the LEF's 303 pins and its size are the same as in release 1.3, so only its obstructions differ. The scan chains are stitched anew, so take every bit's polarity from the new scan description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.3 (sha256)
+     - release 2.0 (sha256)
+   * - ``leakage_canceller.def``
+     - e3d25ec8fecc491e
+     - 1fe56b26a199f95f
+   * - ``leakage_canceller.gds``
+     - e1ffea11c67badac
+     - f7796b6354195123
+   * - ``leakage_canceller.lef``
+     - 4b693a253186557b
+     - 1c807451137d4861
+   * - ``leakage_canceller.pins``
+     - c0e4f0d8ea26f735
+     - c0e4f0d8ea26f735 (equal)
+   * - ``leakage_canceller.scan``
+     - f95064dab537e02f
+     - 1474b1085cd5af0e
+   * - ``leakage_canceller.spares``
+     - c0cda8776963a9ca
+     - 5542a66d3bb8ace6
+   * - ``leakage_canceller.v``
+     - 0dc69a3dc6c848bc
+     - c6bb082965441981
+   * - ``leakage_canceller_FF.lib``
+     - d063e38f6b847c61
+     - 7ae7dac3f3eb6be4
+   * - ``leakage_canceller_FF.spef``
+     - f8626cf839ca46a0
+     - b092073d6a5c1f0c
+   * - ``leakage_canceller_SS.lib``
+     - 149e3f57b427debd
+     - 5d6548842e4aa2a5
+   * - ``leakage_canceller_SS.spef``
+     - dd6ea18e4dd12797
+     - 42acce2fc39e3bfd
+   * - ``leakage_canceller_TT.lib``
+     - e9557c7a480ad883
+     - ef3dd17cdc5d36d6
+   * - ``leakage_canceller_TT.spef``
+     - c0b093772b35e086
+     - 6b6b87806aa37f90
+   * - ``leakage_canceller_func.sdc``
+     - d2b74f54c596f6ce
+     - 2307031023a5392d
+   * - ``leakage_canceller_shift.sdc``
+     - f67ea962f7ed515f
+     - c4f9140ff3616df4
+
+Figures and open items
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the release layout sign-off reads setup +23.5 ps at SS, hold +4.7 ps at FF, 0.74% of IR drop and 41.40 mW on the workload, and the clock check reads 51.7 ps of skew with the macros at SS. The clock network power of 2.195 mW is the one target missed, and it stays on the pending list with its attempts. The weaknesses of release 1.3 that the RTL keeps are unchanged: a lag of two occasions that holds steady shows in no bit, and one mutant of the re-modulator survives.
+
 Release 1.3
 -----------
 
