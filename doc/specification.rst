@@ -472,7 +472,7 @@ Cells are mapped with LVT first, so that flip-flops and clock buffers are LVT, t
 Spare cells
 -----------
 
-Release 1.3 changes the function in metal only, so from release 1.2 on the base layers carry spare cells. They stand in 23 groups of the same content beside the units' logic, so that a change of about three flip-flops and 20 gates in any unit finds its cells within about 30 um.
+From release 1.2 on the base layers carry spare cells, so that a function can change in metal only, as release 1.3 did. They stand in 23 groups of the same content beside the units' logic, so that a change of about three flip-flops and 20 gates in any unit finds its cells within about 30 um.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +621,7 @@ The groups are added by ``flow/leakage_canceller/spares.tcl``, run from placemen
      - 1
      - 10.4, 47.1
 
-On the release 1.2 layout with the spares, as ``make views`` built it, the 736 spare cells take 104.0 um2 by LEF, 1.66% of the 6,258.6 um2 of standard cells of release 1.1 and 1.63% of the 6,366.9 um2 of this layout. 99.2% of the 41,489 logic cells lie within 30 um of a group's centre, 95% within 22.3 um, and the farthest 34.4 um away. The spare list among the views gives every spare with its cell, place, group and unit, and ``make views`` prints these figures as it writes the list.
+On the release 1.2 layout with the spares, as ``make views`` built it, the 736 spare cells take 104.0 um2 by LEF, 1.66% of the 6,258.6 um2 of standard cells of release 1.1 and 1.63% of the 6,366.9 um2 of this layout. 99.2% of the 41,489 logic cells lie within 30 um of a group's centre, 95% within 22.3 um, and the farthest 34.4 um away. On the release 2.0 layout the 759 spare cells, the 23 clock gates among them, take 110.0 um2 (1.72% of its 6,408.4 um2), and 99.3% of the 41,685 logic cells lie within 30 um of a group's centre, 95% within 23.3 um, and the farthest 34.1 um away. The spare list among the views gives every spare with its cell, place, group and unit, and ``make views`` prints these figures as it writes the list.
 
 Every spare must keep its inputs tied and its outputs unread until a change uses it, and every group's clock gate must stay closed until a change uses one of the group's flip-flops. ``make check-spares`` reads the netlist of the views and the change's patch table, if there is one, and fails where a free spare input is not driven by a tie cell of a spare group, a free spare output is read by a cell or a port, a spare tie drives anything but spares, or a spare of the table still has an input on its tie or an output that nothing reads. For the clock gates it fails where a group has no gate or more than one, a gate's CLK does not come from ``clk`` through the tree's buffers and inverters, its SE is not on the group's low tie, or its GCLK reaches anything but the group's flip-flops. It also fails where a spare flip-flop's clock does not come from its own group's gate, where the gate of a group whose flip-flops are all free has ENA anywhere but on the low tie (an open gate listed as free), and where the gate of a used flip-flop's group still has ENA off the high tie. The sign-off's structure check raises no constant output, unread input or undriven net on the spares, so its configuration lists none of them.
 
