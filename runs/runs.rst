@@ -32,9 +32,14 @@ release_1_3 (first) sign-off slack  42,225     -1.9   -1.9   +3.9          0    
 release_1_3         release, FAIL   42,225     +21.4  0      +3.9          0     0        6,366.9
 release_1_3_like    sign-off record 42,225     +22.1  0      +3.9          0     0        6,366.9
 release_1_3_second  release, FAIL   42,225     +22.1  0      +3.9          0     0        6,366.9
+release_2_0_first   sign-off, FAIL  42,400     +19.2  0      +4.1          0     0        6,395.2
+release_2_0_record  sign-off record 42,444     +23.5  0      +4.7          0     0        6,408.4
+release_2_0         release, PASS   42,444     +23.5  0      +4.7          0     0        6,408.4
 =================== =============== ========== ====== ====== ============= ===== ======== =====================
 
 From ``release_1_2`` the cells and the area include the 736 spare cells (104.0 um2). ``release_1_3 (first)`` is the first metal-only patch, whose sign-off run was stopped during its equiv check. ``release_1_3`` (commit 77124b4) failed only sign-off's equiv check, which is listed as a tool row (run record Release 1.3). ``release_1_3_like`` is the run of every check but equiv with ``--record`` on the layout of the patch table from the netlist built like the release 1.2 choices, and ``release_1_3_second`` the release run of commit df277f1, which again failed only the equiv check.
+
+``release_2_0_first`` is the first whole sign-off of the release 2.0 flow, which failed only its clocks check (clock slew 63.1 ps at TT behind one resized register gate), ``release_2_0_record`` the run with ``--record`` on the layout of the fix, and ``release_2_0`` the release run (run record Release 2.0). The power attempts between them are in that record.
 
 The first synthesis slack is the synthesis tool's own layout estimate. The
 RTL changed between ``first_route`` and ``supply_feeds``, and the later runs
