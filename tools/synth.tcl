@@ -29,6 +29,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top $top -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+source $::env(LEVEL_SDC)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 synthesize
