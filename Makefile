@@ -5,14 +5,31 @@ include tools/tools.mk
 DESIGN := leakage_canceller
 LANES ?= 8
 
+# Levels: the 1474.56 MHz grade and the 1720.32 MHz grade of the same RTL, each with its design description,
+# core period, flow settings, build folder, views and sign-off configuration
+LEVELS := leakage_canceller leakage_canceller_1720
+LEVEL ?= leakage_canceller
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+LEVEL_DESIGN_leakage_canceller := design.json
+LEVEL_DESIGN_leakage_canceller_1720 := design_1720.json
+LEVEL_DESIGN := $(LEVEL_DESIGN_$(LEVEL))
+LEVEL_SDC := constraints/levels/$(LEVEL).sdc
+LEVEL_BUILD := build/$(LEVEL)
+LEVEL_IMAGE_leakage_canceller := doc/images/layout.png
+LEVEL_IMAGE_leakage_canceller_1720 := doc/images/layout_1720.png
+export LEVEL LEVEL_SDC
+
 # The ASAP7 platform of OpenROAD-flow-scripts, where the machine installs it unless FLOW_HOME says otherwise
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-BUILD ?= build/flow
+BUILD ?= $(LEVEL_BUILD)/flow
 FLOW := flow/$(DESIGN)
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SDC_FILES := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+LEVEL_CONFIG := $(FLOW)/levels/$(LEVEL).tcl
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(LEVEL_DESIGN)'))['files']))")
+SDC_FILES := $(LEVEL_SDC) constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 
 export PLATFORM_DIR THREADS
@@ -53,7 +70,7 @@ extra_$(LAST_STAGE) := $(FLOW)/report.tcl $(FLOW)/ir.tcl tools/pnr_hooks.tcl
 stage_script = $(FLOW)/$(or $(STAGE_SCRIPT_$(1)),$(1).tcl)
 stage_input = $(if $(filter floorplan,$(1)),$(SYNTH_NETLIST),$(BUILD)/$(previous_$(1)).odb)
 stage_inputs = $(call stage_input,$(1)) $(call stage_script,$(1)) $(extra_$(1)) \
-  $(FLOW)/setup.tcl $(FLOW)/config.tcl $(SDC_FILES)
+  $(FLOW)/setup.tcl $(FLOW)/config.tcl $(LEVEL_CONFIG) $(SDC_FILES)
 
 # Record the content of a stage's inputs; the record only changes, and so reruns the stage, when a hash does
 $(BUILD)/hash/%.sha256: FORCE
@@ -64,7 +81,7 @@ $(BUILD)/hash/%.sha256: FORCE
 
 # Synthesis
 INPUTS_synth = $(RTL_FILES) tools/synth.tcl $(SDC_FILES) tools/tools.mk
-SETTINGS_synth = LANES=$(LANES)
+SETTINGS_synth = LANES=$(LANES) LEVEL=$(LEVEL)
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(BUILD)/hash/synth.sha256
 	@mkdir -p $(@D)
@@ -134,7 +151,7 @@ check-mirror: $(BUILD)/final.odb
 # Layout picture of the README
 .PHONY: layout-image
 layout-image: $(BUILD)/final.odb
-	$(CHECK_ENV) LAYOUT_DEF=$(BUILD)/final.def LAYOUT_IMAGE=doc/images/layout.png $(OPENROAD) -exit scripts/layout_image.tcl
+	$(CHECK_ENV) LAYOUT_DEF=$(BUILD)/final.def LAYOUT_IMAGE=$(LEVEL_IMAGE_$(LEVEL)) $(OPENROAD) -exit scripts/layout_image.tcl
 
 check-vt: $(BUILD)/final.odb
 	$(PYTHON) scripts/check_vt_share.py $(BUILD)/final.def
@@ -185,22 +202,33 @@ test-frozen-start:
 
 # Sign-off
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff signoff-function signoff-early feeds
 feeds: $(BUILD)/final.odb
-	$(PYTHON) scripts/feed_points.py $(BUILD)/final.VDD.feeds.csv $(BUILD)/final.VSS.feeds.csv signoff/$(DESIGN).feeds.toml
+	$(PYTHON) scripts/feed_points.py $(BUILD)/final.VDD.feeds.csv $(BUILD)/final.VSS.feeds.csv signoff/$(LEVEL).feeds.toml
 
+# Mutants and coverage judge the RTL and bench that both levels share, so the second level leaves them to the first
+FUNCTION_CHECKS_leakage_canceller := lock,design,bench,mutants,coverage
+FUNCTION_CHECKS_leakage_canceller_1720 := lock,design,bench
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS_$(LEVEL)) -j $(SIGNOFF_JOBS) --out $(LEVEL_BUILD)/signoff-function
 
 signoff-early: $(BUILD)/place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(LEVEL_BUILD)/signoff-early
+
+# Both levels, one after the other, each to its verdict and the checks after it
+.PHONY: signoff-level views-all
+signoff:
+	@for level in $(LEVELS); do $(MAKE) LEVEL=$$level signoff-level || exit 1; done
+
+views-all:
+	@for level in $(LEVELS); do $(MAKE) LEVEL=$$level views || exit 1; done
 
 # The integration checks, the hold-fix table and the worst paths read the sign-off's report, so they come after it
 SIGNOFF_FLAGS ?=
-signoff: check-frozen-start views checks check-spares test-spares check-models project-checks prove-clear-rule prove-clear-rule-selftest \
+signoff-level: check-frozen-start views checks check-spares test-spares check-models project-checks prove-clear-rule prove-clear-rule-selftest \
   test-lanes4
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-handoff test-handoff hold-report test-hold-report worst-paths test-units clock-report test-clock-report \
@@ -214,12 +242,17 @@ include tests/units.mk
 include tests/clock.mk
 
 # Continuous integration: the test command of the README
+# A step named target@level runs at that level; the others at the default level.
 .PHONY: ci
-CI_STEPS := check-frozen-start test-frozen-start signoff-function test-lanes4 views signoff-early checks test-checks test-gate test-recover check-spares \
-  test-spares check-models test-models check-handoff-mirror check-handoff-abstract project-checks project-checks-selftest \
+CI_COMMON_STEPS := check-frozen-start test-frozen-start signoff-function test-lanes4 project-checks-selftest \
   prove-clear-rule prove-clear-rule-selftest
+CI_LEVEL_STEPS := views signoff-early checks test-checks test-gate test-recover check-spares test-spares check-models test-models \
+  check-handoff-mirror check-handoff-abstract project-checks
+CI_STEPS := $(CI_COMMON_STEPS) $(foreach level,$(LEVELS),$(addsuffix @$(level),$(CI_LEVEL_STEPS))) \
+  signoff-function@leakage_canceller_1720
 .PHONY: print-ci-steps
-ci: $(CI_STEPS)
+ci:
+	@for step in $(CI_STEPS); do $(MAKE) LEVEL=$$(echo $$step@$(LEVEL) | cut -d@ -f2) $${step%@*} || exit 1; done
 
 print-ci-steps:
 	@echo $(CI_STEPS)

@@ -78,6 +78,7 @@
   "flow": {
     "config": "flow/leakage_canceller/config.tcl",
     "sdc": [
+      "constraints/levels/leakage_canceller.sdc",
       "constraints/func.sdc"
     ]
   },

@@ -26,5 +26,5 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 
 # Bound the asynchronous resets into their synchronizers to one core period; hold is meaningless there
-set_max_delay 678 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -2,7 +2,7 @@
 set_units -time ps -capacitance fF
 
 # Core clock
-create_clock -name clk -period 678 [get_ports clk]
+create_clock -name clk -period $::clk_period [get_ports clk]
 
 # APB clock
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -51,7 +51,7 @@ set_output_delay {*}$core_reference -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
 
 # Bound every crossing between clk and pclk to one core period; the synchronizers make hold meaningless there
-set_max_delay 678 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 678 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

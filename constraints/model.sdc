@@ -2,7 +2,7 @@
 set_units -time ps -capacitance fF
 
 # Core clock
-create_clock -name clk -period 678 [get_ports clk]
+create_clock -name clk -period $::clk_period [get_ports clk]
 
 # APB clock
 create_clock -name pclk -period 10000 [get_ports pclk]

@@ -40,6 +40,7 @@ if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
 }
+source $::env(LEVEL_SDC)
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 

@@ -2,13 +2,14 @@
 """Port budgets on the slow timing model."""
 
 import argparse
+import os
 import re
 import sys
 
 import check_models
 import signoff_run
 
-PERIOD_PS = {"clk": 678.0, "pclk": 10000.0}
+PCLK_PERIOD_PS = 10000.0
 SETUP_UNCERTAINTY_PS = 20.0
 OUTPUT_LOAD_FF = 3.0
 APB_INPUTS = re.compile(r"^(psel|penable|pwrite|paddr\[\d+\]|pwdata\[\d+\])$")
@@ -61,6 +62,18 @@ def pin_directions(path):
     return directions, clock_paths
 
 
+PERIOD_PS = {}
+
+
+def level_period():
+    """Core period in ps from the level's constraints, which LEVEL_SDC names."""
+    path = os.environ["LEVEL_SDC"]
+    found = re.findall(r"^set ::clk_period (\d+(?:\.\d+)?)\s*$", open(path).read(), re.MULTILINE)
+    if len(found) != 1:
+        raise ValueError(f"{path} sets the core period {len(found)} times")
+    return float(found[0])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--model", required=True, help="slow-corner Liberty of the block")
@@ -71,10 +84,12 @@ def main():
 
     print(f"port budgets: {arguments.model}")
     try:
+        PERIOD_PS.update(clk=level_period(), pclk=PCLK_PERIOD_PS)
         arcs, _ = check_models.model_arcs(arguments.model)
         directions, clock_paths = pin_directions(arguments.model)
         _, ports, clock_sources = check_models.flat_arcs(arguments.flat)
         report = signoff_run.load(arguments.signoff, arguments.layout)
+        print(f"port budgets: clk period {PERIOD_PS['clk']:.1f} ps from {os.environ['LEVEL_SDC']}")
         means = {clock: 1000.0 * signoff_run.figure(report, f"clock_arrival_{clock}_func_SS_ns") for clock in PERIOD_PS}
     except (check_models.LibertyError, signoff_run.RunError, OSError, IndexError, KeyError, ValueError) as error:
         print(f"port budgets: FAIL, cannot read the inputs: {error}")

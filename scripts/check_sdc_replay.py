@@ -52,7 +52,7 @@ def replay(arguments, mode, corner, label, spef, log):
     """Run one fresh timing session; return its worst slacks, warnings while reading the SDC and faults."""
     environment = dict(os.environ, PLATFORM_DIR=arguments.platform, THREADS=str(arguments.threads),
                        REPLAY_SEQUENTIAL=os.path.join(arguments.work, "liberty", corner),
-                       REPLAY_CORNER=corner, REPLAY_NETLIST=arguments.netlist, REPLAY_DESIGN=arguments.design,
+                       REPLAY_CORNER=corner, REPLAY_NETLIST=arguments.netlist, REPLAY_DESIGN=arguments.top or arguments.design,
                        REPLAY_SPEF=spef, REPLAY_SDC=os.path.join(arguments.views, f"{arguments.design}_{mode}.sdc"))
     command = arguments.sta.split() + ["-exit", os.path.join(os.path.dirname(os.path.abspath(__file__)), "sdc_replay.tcl")]
     faults = []
@@ -109,7 +109,8 @@ def signoff_worst(report, run, mode, corner, side, limit):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
-    parser.add_argument("--design", required=True)
+    parser.add_argument("--design", required=True, help="name of the views")
+    parser.add_argument("--top", help="cell in the views, when it differs from their name")
     parser.add_argument("--signoff", required=True, help="folder of the last sign-off run")
     parser.add_argument("--work", required=True)
     parser.add_argument("--platform", required=True)

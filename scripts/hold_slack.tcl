@@ -31,6 +31,7 @@ read_verilog $::env(HOLD_NETLIST)
 link_design $::env(HOLD_DESIGN)
 read_spef $::env(HOLD_SPEF)
 set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
 read_sdc constraints/$mode.sdc
 puts "hold slack: $::env(HOLD_NETLIST), mode $mode, corner $corner"
 

@@ -19,6 +19,7 @@ read_verilog $::env(MODEL_NETLIST)
 link_design $::env(MODEL_DESIGN)
 read_spef $::env(MODEL_SPEF)
 set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
 read_sdc $::env(MODEL_SDC)
 source $::env(MODEL_DRIVE)
 unset_timing_derate

@@ -88,7 +88,8 @@ def worst_port(output, group):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
-    parser.add_argument("--design", required=True)
+    parser.add_argument("--design", required=True, help="name of the views")
+    parser.add_argument("--top", help="cell in the views, when it differs from their name")
     parser.add_argument("--flat", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--work", required=True)
@@ -124,7 +125,7 @@ def main():
 
     def replay(folder, run=options.signoff):
         return [os.path.join(HERE, "check_sdc_replay.py"), "--views", folder, "--design", options.design,
-                "--signoff", run, "--work", os.path.join(folder, "replay"), "--platform", options.platform,
+                "--top", options.top or options.design, "--signoff", run, "--work", os.path.join(folder, "replay"), "--platform", options.platform,
                 "--sta", options.sta, "--modes", "func", "--corners", "SS", "--jobs", options.jobs,
                 "--threads", options.threads]
 
@@ -192,7 +193,8 @@ def main():
     misspelt = sdc.replace("[get_ports {m_clean_tready}]", "[get_ports {m_clean_treddy}]", 1)
     cases.append(("replay: a port name misspelt", replay, replay_views("misspelt", misspelt),
                   r"FAIL: func SS \S+: reading the SDC gave"))
-    period = re.sub(r"create_clock -name clk -period 678\.0+", "create_clock -name clk -period 668.0000", sdc, count=1)
+    period = re.sub(r"create_clock -name clk -period (\d+)\.0+",
+                    lambda match: f"create_clock -name clk -period {int(match.group(1)) - 10}.0000", sdc, count=1)
     cases.append(("replay: clk period 10 ps shorter", replay, replay_views("period", period),
                   r"FAIL: func setup at SS: .* more than 2.0 ps apart"))
     cases.append(("replay: no sign-off run", lambda folder: replay(folder, empty), clean, r"sdc replay: FAIL, no sign-off report"))

@@ -24,6 +24,7 @@ read_verilog $::env(WORST_NETLIST)
 link_design $::env(WORST_DESIGN)
 read_spef $::env(WORST_SPEF)
 set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
 read_sdc $::env(WORST_SDC)
 
 # Stop on a driver without parasitics that has a load; unused outputs are left unannotated by extraction

@@ -4,9 +4,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/synth/leakage_canceller.v"
-def = "build/flow/final/leakage_canceller.def"
-gds = "build/flow/final/leakage_canceller.gds"
+synth = "build/leakage_canceller/flow/synth/leakage_canceller.v"
+def = "build/leakage_canceller/flow/final/leakage_canceller.def"
+gds = "build/leakage_canceller/flow/final/leakage_canceller.gds"
 
 # Release 2.0 builds new base layers and keeps the outline, ports, pins and pin order of
 # releases 1.2 and 1.3; the start is an extract of the release 1.2 DEF (scripts/frozen_start.py)
@@ -17,11 +17,11 @@ keep = ["ports", "pins", "pin_order", "outline"]
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/levels/leakage_canceller.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/levels/leakage_canceller.sdc", "constraints/shift.sdc"]
 
 # Macros and their simulation models
 [[macro]]

@@ -1,7 +1,7 @@
 # Testbench runs outside the sign-off
 
-LANES4_DIR ?= build/lanes4
-LANES4_DESIGN ?= design.json
+LANES4_DIR ?= $(LEVEL_BUILD)/lanes4
+LANES4_DESIGN ?= $(LEVEL_DESIGN)
 THREADS ?= 4
 EXPECT_LANES ?= 4
 

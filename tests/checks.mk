@@ -2,17 +2,17 @@
 
 include tools/checks-tools.mk
 
-CHECKS ?= build/checks
+CHECKS ?= $(LEVEL_BUILD)/checks
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECK_SEED ?= 1
 LANES ?= 8
 CHECK_PYTHON ?= python3
 SIM_LIMIT ?= 300
-FLOW_BUILD ?= build/flow
+FLOW_BUILD ?= $(BUILD)
 GATE_NETLIST ?= $(FLOW_BUILD)/synth/leakage_canceller.v
 STITCHED_NETLIST ?= $(FLOW_BUILD)/final.v
 CELL_MODELS_KIT ?= $(PLATFORM_DIR)/verilog/stdcell
-CHECK_DESIGN ?= design.json
+CHECK_DESIGN ?= $(LEVEL_DESIGN)
 CHECK_RTL_FILES ?= $(shell $(CHECK_PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['files']))")
 MACRO_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeram_256x128.v
 RTL_MODELS := tb/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS)

@@ -1,7 +1,7 @@
 # Unit map, unit picture and worst paths by unit
 
 BUILD ?= build/flow
-UNITS_OUTPUT ?= build/unitswork
+UNITS_OUTPUT ?= $(LEVEL_BUILD)/unitswork
 UNIT_IMAGE ?= doc/images/units.png
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3

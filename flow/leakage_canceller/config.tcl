@@ -95,6 +95,8 @@ set recovery_setup_loss 2
 set supply_volts 0.63
 set chip_m8_pitch 19.2
 set chip_m8_width 1.6
-set macro_extra_mw {fakeram7_256x32 1.2 fakeram_256x128 3.5}
-set macro_clock_mw 3.97
 set ir_drop_limit_pct 2.0
+
+# Settings of the level, and its core period
+source $::env(FLOW_DIR)/levels/$::env(LEVEL).tcl
+source $::env(LEVEL_SDC)

@@ -5,6 +5,7 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 set output $::env(STAGE_OUTPUT)
 set design $::env(DESIGN_TOP)
+set view $::env(VIEW_NAME)
 set kind $::env(VIEW_KIND)
 
 # Technology and cells
@@ -37,7 +38,7 @@ set ::clock_tree_built 1
 
 # Write the abstract
 if {$kind eq "abstract"} {
-  write_abstract_lef $output/$design.lef
+  write_abstract_lef $output/$view.lef
   exit
 }
 
@@ -47,7 +48,7 @@ if {$kind eq "abstract"} {
 if {$kind eq "parasitics"} {
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $output/${design}_$corner.spef
+  write_spef $output/${view}_$corner.spef
   exit
 }
 
@@ -58,7 +59,7 @@ read_spef $::env(VIEW_SPEF)
 if {$kind eq "constraints"} {
   set mode $::env(VIEW_MODE)
   read_sdc constraints/$mode.sdc
-  set file $output/${design}_$mode.sdc
+  set file $output/${view}_$mode.sdc
   write_sdc -digits 4 $file
   set stream [open $file]
   set text [read $stream]
@@ -76,4 +77,4 @@ read_sdc $::env(VIEW_SDC)
 # Time gate inputs one at a time, as the top's flat timing does
 source $::env(TOOL_HOOKS)
 time_inputs_alone
-write_timing_model -library_name ${design}_$corner -cell_name $design $output/${design}_$corner.lib
+write_timing_model -library_name ${view}_$corner -cell_name $design $output/${view}_$corner.lib
