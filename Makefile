@@ -153,6 +153,19 @@ check-mirror: $(BUILD)/final.odb
 layout-image: $(BUILD)/final.odb
 	$(CHECK_ENV) LAYOUT_DEF=$(BUILD)/final.def LAYOUT_IMAGE=$(LEVEL_IMAGE_$(LEVEL)) $(OPENROAD) -exit scripts/layout_image.tcl
 
+# Setup paths of a stage by class, on estimated wires up to global route and extracted wires after
+PATH_STAGE ?= place
+PATH_SPEF := $(if $(filter final,$(PATH_STAGE)),$(BUILD)/final.spef)
+PATH_TREE := $(if $(filter floorplan pdn scan place,$(PATH_STAGE)),0,1)
+.PHONY: path-classes
+path-classes: $(BUILD)/$(PATH_STAGE).odb
+	@mkdir -p $(LEVEL_BUILD)/classes
+	$(CHECK_ENV) LAYOUT_DEF=$(BUILD)/$(PATH_STAGE).def LAYOUT_SPEF=$(PATH_SPEF) CLOCK_TREE_BUILT=$(PATH_TREE) SLACK_BOUND=100 \
+	  PATH_REPORT=$(LEVEL_BUILD)/classes/$(PATH_STAGE).json $(PIN_CPUS) $(OPENROAD) -exit scripts/path_classes.tcl \
+	  > $(LEVEL_BUILD)/classes/$(PATH_STAGE).log 2>&1 || (tail -20 $(LEVEL_BUILD)/classes/$(PATH_STAGE).log; exit 1)
+	$(PYTHON) scripts/path_classes.py $(LEVEL_BUILD)/classes/$(PATH_STAGE).json --label "$(LEVEL) $(PATH_STAGE)" \
+	  | tee $(LEVEL_BUILD)/classes/$(PATH_STAGE).txt
+
 check-vt: $(BUILD)/final.odb
 	$(PYTHON) scripts/check_vt_share.py $(BUILD)/final.def
 

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -67,8 +68,13 @@ def main():
     parser.add_argument("report", help="report_checks JSON of scripts/path_classes.tcl")
     parser.add_argument("--label", required=True)
     arguments = parser.parse_args()
+    # The timer's warnings land in the same file, each on a line of its own
     try:
-        checks = json.load(open(arguments.report))["checks"]
+        lines = open(arguments.report).read().splitlines()
+        warnings = [line for line in lines if line.startswith("[WARNING ")]
+        checks = json.loads("\n".join(line for line in lines if not line.startswith("[WARNING ")))["checks"]
+        for warning in warnings:
+            print(f"path classes: {warning}")
     except (OSError, ValueError, KeyError) as error:
         print(f"path classes: FAIL, cannot read {arguments.report}: {error}")
         sys.exit(1)
@@ -106,6 +112,22 @@ def main():
     for worst, name, count, below25, below50, cell_share, wire_share, slvt_share, endpoint, startpoint in sorted(rows):
         print(f"{name:32s} {count:5d} {worst:+9.1f} {below25:6d} {below50:6d} {cell_share:7.1f} {wire_share:7.1f} "
               f"{slvt_share:7.1f}  {endpoint} from {startpoint}")
+
+    # Every timed port, grouped by interface, worst first
+    ports = os.path.splitext(arguments.report)[0] + ".ports"
+    try:
+        entries = [line.split() for line in open(ports) if line.strip()]
+        groups = {}
+        for name, direction, slack, endpoint in entries:
+            groups.setdefault((re.sub(r"\[\d+\]", "[*]", name), direction), []).append((float(slack), endpoint))
+    except (OSError, ValueError) as error:
+        print(f"path classes: FAIL, cannot read {ports}: {error}")
+        sys.exit(1)
+    print(f"path classes: {len(entries)} timed ports")
+    print(f"{'port':24s} {'dir':6s} {'count':>5s} {'worst ps':>9s}  worst endpoint")
+    for (name, direction), slacks in sorted(groups.items(), key=lambda item: min(item[1])[0]):
+        slack, endpoint = min(slacks)
+        print(f"{name:24s} {direction:6s} {len(slacks):5d} {slack:+9.1f}  {endpoint}")
 
 
 if __name__ == "__main__":

@@ -42,4 +42,22 @@ puts "path classes: clock tree built $::clock_tree_built, clk period $::clk_peri
 report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(SLACK_BOUND) \
   -fields {fanout cap slew} -format json > $::env(PATH_REPORT)
 report_worst_slack -max -digits 2
+
+# Write the worst setup slack of every timed port
+set channel [open [file rootname $::env(PATH_REPORT)].ports w]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in {clk pclk}} continue
+  set direction [get_property $port direction]
+  if {$direction eq "input"} {
+    set paths [find_timing_paths -from $port -path_delay max -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -to $port -path_delay max -group_path_count 1]
+  }
+  foreach path $paths {
+    puts $channel [format "%s %s %.2f %s" $name $direction [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $channel
 puts "path classes: written to $::env(PATH_REPORT)"
