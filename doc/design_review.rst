@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R14 come from the first review of the plan, rows S1 to S4 from a second one, S5 from the RTL since, S6 from the residual limit of the occasion tag, which release 1.3 takes up, and S7 and S8 from the power of release 1.3. The test names are runs of the top-level testbench (see the test plan), or flow runs with their records in runs/.
+The plan was reviewed from the requirements and the plan alone, working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R14 come from the first review of the plan, rows S1 to S4 from a second one, S5 from the RTL since, S6 from the residual limit of the occasion tag, which release 1.3 takes up, S7 and S8 from the power of release 1.3, and the G rows from the review of the plan for the 1720.32 MHz speed grade (581 ps at the same SS corner). The test names are runs of the top-level testbench (see the test plan), or flow runs with their records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +124,12 @@ The plan was reviewed from the requirements and the plan alone, working concrete
      - minor
      - The raw bin waits in a ring of eight 49-bit slots. A slot is loaded once as its bin arrives and read into one register one edge before the subtraction, so each bin clocks 98 registers instead of 588. A bin arrives at most every other cycle and is read 11 cycles later, so at most six bins are in the ring at ``LANES`` = 8 (four at ``LANES`` = 4). The delay line's valid bits and cancel flags, and each lane's valid bits, shift only while a bin or word is in their chain. Latency and throughput stay 15 cycles and 2 cycles a bin.
      - the testbench runs at ``LANES`` = 8 and 4, power in run record Release 2.0
+
+   * - G3
+     - ``u_buffer_1_6/addr_in[3]`` has +21.2 ps at 678 ps and -75.8 ps at 581 ps. It starts at the single ``lane_base`` and ``lane_set`` registers in ``prach_input``, which feed eight lanes over about 170 um, passes the 8-bit add and the address select, and ends at the macro's fixed 50 ps setup. The skew with the macros leaves about 8 ps to gain from the clock.
+     - serious
+     - Each lane holds its own copies of the bin's base, read set and cancel flag and of the tap group's valid bit (at ``LANES`` = 4 also the entry select), loaded at the same edges, and registers its own entries of the kernel word in stage 2, where the kernel read has about 300 ps to spare. The cancel flag and the valid bit are copied too, because the select's enable came from ``prach_input`` over the same distance. Every register before the select is then in the lane or in ``buffer_writer``, and latency stays 15 cycles. The write address is the short input of the select, so the hold delay for the macro's hold at FF goes on that input, ahead of the select.
+     - the macro address class in the first placement record of the 1720.32 MHz grade, the testbench runs at ``LANES`` = 8 and 4
 
 Release 1.3 made the change of row S6 in metal only, as a patch of the frozen RTL and bench. Release 2.0 folds that functional change into rtl/, tb/ and model/ and builds new base layers from them; row S6 is the reason, and it lifts the RTL freeze for this fold alone. The bench and reference model are those of release 1.3, and the locked copies bind them.
 

@@ -26,7 +26,7 @@ A PRACH beat carries one bin of one antenna. An edge bin reads two kernel words 
    * - ``kernel_table``
      - two 256x128 macros, read slots, command slots
    * - ``projection_lane`` (x ``LANES``)
-     - base plus offset, bank read and set select, complex multiply
+     - own copies of the bin's base, set and cancel flag, its entries of the kernel word, base plus offset, bank read and set select, complex multiply
    * - ``adder_tree``
      - sum of the lane products, registered at every level
    * - ``align_subtract``
@@ -187,8 +187,8 @@ A bin is held for 16 / ``LANES`` cycles, and the tap group counter steps each cy
      - kernel macros capture the word address
      - centre
    * - 2
-     - kernel word registered beside the macros, base of the bin's antenna registered
-     - centre
+     - kernel word, base of the bin's antenna, read set and cancel flag registered in each lane
+     - lanes
    * - 3
      - lane adds base and offset, bank macro captures the address
      - lanes
@@ -263,7 +263,36 @@ Bank b of set s is macro ``u_buffer_<s>_<b>``, index i = 8s + b below.
      - ``sram_256x32``
      - word read, valid in the cycle after the read
 
-A set is written, cleared or read, never two of these at once, so the wrapper selects the read address whenever its read enable is high.
+A set is written, cleared or read, never two of these at once, so the wrapper selects the read address whenever its read enable is high. The write address comes to that select from a register of ``buffer_writer`` with no logic between, while the read address passes the lane's add, so the write address is the short path for the macro's hold at FF. The hold delay must sit on the write address ahead of the select, since after the select it would also delay the read address, which has the least setup slack of the two.
+
+Lanes
+~~~~~
+
+Each lane holds its own copy of the registers that start its bank address and read enable, so that every copy is placed beside its lane and the path to the bank macro (register, 8-bit add, select, the macro's 50 ps setup) stays inside the lane (design review, row G3). The copies are loaded at the same edges as the single registers that they replace, and they are equal in every lane. They carry the ``keep`` attribute, and the synthesis keeps equal registers apart as well, so the netlist holds ``LANES`` copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - ``lane_load``
+     - ``prach_input``
+     - the second cycle of a bin, which loads the lanes' ``lane_base``, ``lane_set`` and ``lane_cancel``
+   * - ``antenna_base[7:0]``, ``bin_cancel_next``
+     - ``prach_input``, not registered
+     - the read set's base of the bin's antenna, and whether the bin is cancelled
+   * - ``read_set``
+     - ``occasion_control``
+     - the read set, loaded into ``lane_set``
+   * - ``group_valid``, ``group_entry``
+     - ``prach_input``
+     - the tap group and its entry select one cycle after the group count, each delayed once more in the lane (``tap_valid``, and ``lane_entry`` at ``LANES`` = 4)
+   * - ``kernel_load``, ``kernel_data[255:0]``
+     - ``kernel_table``, data not registered
+     - the kernel macros' read data and the cycle in which it is registered, lane l taking entries E l to E l + E - 1 (E = 8 / ``LANES``)
+
+A lane reads its banks while ``tap_valid`` and ``lane_cancel`` are both high.
 
 Kernel commands
 ~~~~~~~~~~~~~~~
@@ -284,10 +313,10 @@ Kernel commands
      - ``kernel_table``
      - one-cycle pulse when the command has been executed
    * - ``kernel_read_word[255:0]``
-     - ``kernel_table``
+     - lanes
      - the word read by a read command, valid with ``kernel_command_done``
 
-``prach_input`` holds ``s_prach_tready`` low while ``kernel_command_valid`` is high. The kernel table executes the command in the first cycle in which no bin reads it. Entries 0 to 3 of a word are in ``u_kernel_0`` and entries 4 to 7 in ``u_kernel_1``.
+``prach_input`` holds ``s_prach_tready`` low while ``kernel_command_valid`` is high. The kernel table executes the command in the first cycle in which no bin reads it. Entries 0 to 3 of a word are in ``u_kernel_0`` and entries 4 to 7 in ``u_kernel_1``. Every word read, for a bin or a command, is registered in the lanes, each lane holding its own entries, and a read command takes its word from those registers.
 
 Control and status
 ~~~~~~~~~~~~~~~~~~
@@ -395,7 +424,7 @@ Every crossing (request and acknowledge toggles, held data, reset flags) is boun
 Scan and clock gating
 ---------------------
 
-There are 16 scan chains, stitched by clock leaf once the tree is built (see Clock tree and power grid) and balanced within 5%. The ``pclk`` flip-flops lead one chain, and a lockup latch separates them from its ``clk`` flip-flops. No chain ends on a synchronizer's first stage. Register groups with an enable sit behind a ``clock_gate`` (ICG, test enable on ``scan_en``), with a gate instance in each lane for each lane stage and one for the lane's valid bits, which are clocked only while a word is in the lane (design review, row S8). Every macro has its own ``clock_gate``, enabled by its access, because the macro Liberty charges 1.345 pJ on each clock edge (3.97 mW a macro at 1474.56 MHz if free-running). The port registers on the west and east edges sit behind gates of their own, enabled by their load condition, and the tree places those gates so that the registers stay at the mean clock arrival (design review, row S7). Every macro's ``ce_in`` is held low while ``test_mode`` is high.
+There are 16 scan chains, stitched by clock leaf once the tree is built (see Clock tree and power grid) and balanced within 5%. The ``pclk`` flip-flops lead one chain, and a lockup latch separates them from its ``clk`` flip-flops. No chain ends on a synchronizer's first stage. Register groups with an enable sit behind a ``clock_gate`` (ICG, test enable on ``scan_en``), with gate instances in each lane for the bin's copies, the kernel entries and each later lane stage, and one for the lane's valid bits, which are clocked only while a word is in the lane (design review, row S8). Every macro has its own ``clock_gate``, enabled by its access, because the macro Liberty charges 1.345 pJ on each clock edge (3.97 mW a macro at 1474.56 MHz if free-running). The port registers on the west and east edges sit behind gates of their own, enabled by their load condition, and the tree places those gates so that the registers stay at the mean clock arrival (design review, row S7). Every macro's ``ce_in`` is held low while ``test_mode`` is high.
 
 In ``shift`` the constraints remove hold from ``pclk`` to ``clk`` at the D pins of the scan flip-flops in ``control_registers``, where the held APB data and the synchronizers' first stages land, because SE is 1 at every flip-flop while shifting and D is never captured. The ASAP7 scan flip-flop's Liberty keeps its D hold check whatever SE selects, and both clocks come from one tester source, so without the exception the hold repair pads these paths for a check that cannot fail. The release 1.0 layout was built before the exception and carries 320 hold buffers on them (run record Closure at the cause). The exception covers 45 endpoints there, both in the sign-off's timing and with ``scan_en`` freed as in the flow. The scan links between the two clocks keep their hold checks, and ``make scan-sim`` checks that SE is 1 at every scan flip-flop on every shift edge.
 

@@ -14,13 +14,12 @@ module kernel_table (
   input  wire [7:0]   kernel_command_word,
   input  wire [255:0] kernel_holding,
   output reg          kernel_command_done,
-  output wire [255:0] kernel_read_word,
 
-  output wire [255:0] kernel_word
+  output reg          kernel_load,
+  output wire [255:0] kernel_data
 );
 
   reg command_issued;
-  reg word_load;
 
   // Run a command in a cycle with no bin read, once until it is done
   wire command_slot = kernel_command_valid & ~kernel_read_enable & ~command_issued & ~kernel_command_done;
@@ -32,17 +31,16 @@ module kernel_table (
     if (core_reset) begin
       command_issued <= 1'b0;
       kernel_command_done <= 1'b0;
-      word_load <= 1'b0;
+      kernel_load <= 1'b0;
     end else begin
       command_issued <= command_slot;
       kernel_command_done <= command_issued;
-      word_load <= macro_read;
+      kernel_load <= macro_read;
     end
   end
 
   // Entries 0 to 3 and 4 to 7
-  wire [255:0] macro_data;
-
+  // Each lane registers its own entries of the word, and a read command is answered from those registers.
   sram_256x128 u_kernel_0 (
     .clk           (clk),
     .core_reset    (core_reset),
@@ -53,7 +51,7 @@ module kernel_table (
     .write_enable  (macro_write),
     .write_address (kernel_command_word),
     .write_data    (kernel_holding[127:0]),
-    .read_data     (macro_data[127:0])
+    .read_data     (kernel_data[127:0])
   );
 
   sram_256x128 u_kernel_1 (
@@ -66,39 +64,7 @@ module kernel_table (
     .write_enable  (macro_write),
     .write_address (kernel_command_word),
     .write_data    (kernel_holding[255:128]),
-    .read_data     (macro_data[255:128])
+    .read_data     (kernel_data[255:128])
   );
-
-  // Register the word beside each macro
-  wire word_clock_0;
-  wire word_clock_1;
-  reg [127:0] word_0;
-  reg [127:0] word_1;
-
-  clock_gate u_gate_word_0 (
-    .clk       (clk),
-    .enable    (word_load | core_reset),
-    .scan_en   (scan_en),
-    .gated_clk (word_clock_0)
-  );
-
-  clock_gate u_gate_word_1 (
-    .clk       (clk),
-    .enable    (word_load | core_reset),
-    .scan_en   (scan_en),
-    .gated_clk (word_clock_1)
-  );
-
-  always @(posedge word_clock_0) begin
-    word_0 <= macro_data[127:0];
-  end
-
-  always @(posedge word_clock_1) begin
-    word_1 <= macro_data[255:128];
-  end
-
-  // Serve the lanes and a read command from the same register
-  assign kernel_word = {word_1, word_0};
-  assign kernel_read_word = {word_1, word_0};
 
 endmodule

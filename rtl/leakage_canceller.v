@@ -233,10 +233,11 @@ module leakage_canceller #(
   wire        credit;
   wire        kernel_read_enable;
   wire [7:0]  kernel_read_address;
-  wire        lane_valid;
-  wire [7:0]  lane_base;
-  wire        lane_set;
-  wire        lane_entry;
+  wire        lane_load;
+  wire [7:0]  antenna_base;
+  wire        bin_cancel_next;
+  wire        group_valid;
+  wire        group_entry;
   wire        bin_first;
   wire [31:0] bin_data;
   wire [15:0] bin_user;
@@ -258,15 +259,15 @@ module leakage_canceller #(
     .bin_range_error      (bin_range_error),
     .prach_start          (prach_start),
     .prach_start_tag      (prach_start_tag),
-    .read_set             (read_set),
     .read_valid           (read_valid),
     .read_base            (read_base),
     .kernel_read_enable   (kernel_read_enable),
     .kernel_read_address  (kernel_read_address),
-    .lane_valid           (lane_valid),
-    .lane_base            (lane_base),
-    .lane_set             (lane_set),
-    .lane_entry           (lane_entry),
+    .lane_load            (lane_load),
+    .antenna_base         (antenna_base),
+    .bin_cancel_next      (bin_cancel_next),
+    .group_valid          (group_valid),
+    .group_entry          (group_entry),
     .bin_first            (bin_first),
     .bin_data             (bin_data),
     .bin_user             (bin_user),
@@ -274,8 +275,9 @@ module leakage_canceller #(
     .bin_cancel           (bin_cancel)
   );
 
-  // Kernel table
-  wire [255:0] kernel_word;
+  // Kernel table, with the word registered in the lanes
+  wire         kernel_load;
+  wire [255:0] kernel_data;
 
   kernel_table u_kernel_table (
     .clk                  (clk),
@@ -289,8 +291,8 @@ module leakage_canceller #(
     .kernel_command_word  (kernel_command_word),
     .kernel_holding       (kernel_holding),
     .kernel_command_done  (kernel_command_done),
-    .kernel_read_word     (kernel_read_word),
-    .kernel_word          (kernel_word)
+    .kernel_load          (kernel_load),
+    .kernel_data          (kernel_data)
   );
 
   // Bank macros, index 8s + b
@@ -532,11 +534,15 @@ module leakage_canceller #(
         .clk               (clk),
         .core_reset        (core_reset),
         .scan_en           (scan_en),
-        .lane_valid        (lane_valid),
-        .lane_base         (lane_base),
-        .lane_set          (lane_set),
-        .lane_entry        (lane_entry),
-        .kernel_entries    (kernel_word[32 * ENTRIES * lane +: 32 * ENTRIES]),
+        .lane_load         (lane_load),
+        .antenna_base      (antenna_base),
+        .read_set          (read_set),
+        .bin_cancel_next   (bin_cancel_next),
+        .group_valid       (group_valid),
+        .group_entry       (group_entry),
+        .kernel_load       (kernel_load),
+        .kernel_data       (kernel_data[32 * ENTRIES * lane +: 32 * ENTRIES]),
+        .kernel_entries    (kernel_read_word[32 * ENTRIES * lane +: 32 * ENTRIES]),
         .bank_read_enable  (lane_read_enable),
         .bank_read_address (lane_read_address),
         .bank_read_data    (lane_read_data),

@@ -20,17 +20,17 @@ module prach_input #(
 
   output reg          prach_start,
   output wire [1:0]   prach_start_tag,
-  input  wire         read_set,
   input  wire         read_valid,
   input  wire [127:0] read_base,
 
   output wire         kernel_read_enable,
   output wire [7:0]   kernel_read_address,
 
-  output wire         lane_valid,
-  output reg  [7:0]   lane_base,
-  output reg          lane_set,
-  output wire         lane_entry,
+  output wire         lane_load,
+  output wire [7:0]   antenna_base,
+  output wire         bin_cancel_next,
+  output reg          group_valid,
+  output reg          group_entry,
 
   output reg          bin_first,
   output reg  [31:0]  bin_data,
@@ -56,10 +56,6 @@ module prach_input #(
   reg                  port_valid;
   reg [GROUP_BITS-1:0] group;
   reg                  bin_second;
-  reg                  port_valid_1;
-  reg                  port_valid_2;
-  reg                  entry_1;
-  reg                  entry_2;
 
   // Load the port registers on each accepted beat
   wire port_clock;
@@ -158,7 +154,7 @@ module prach_input #(
       bin_range_error <= bin_first & (bin > 10'd838);
   end
 
-  // Register the base, set and cancel flag of the bin
+  // Register the cancel flag of the bin
   wire bin_clock;
 
   clock_gate u_gate_bin (
@@ -168,35 +164,32 @@ module prach_input #(
     .gated_clk (bin_clock)
   );
 
-  wire [3:0] antenna = bin_user[13:10];
+  assign bin_cancel_next = edge_bin & bin_taken & bin_enable & read_valid;
 
   always @(posedge bin_clock) begin
     if (core_reset) begin
       bin_cancel <= 1'b0;
     end else begin
-      bin_cancel <= edge_bin & bin_taken & bin_enable & read_valid;
-      lane_base <= read_base[8 * antenna +: 8];
-      lane_set <= read_set;
+      bin_cancel <= bin_cancel_next;
     end
   end
 
-  // Delay the tap groups to the kernel word
+  // Load the lanes' copies of the base, set and cancel flag at the same edge
+  wire [3:0] antenna = bin_user[13:10];
+
+  assign lane_load = bin_second;
+  assign antenna_base = read_base[8 * antenna +: 8];
+
+  // Delay the tap groups to the kernel macros' read data; each lane delays them once more
   always @(posedge clk) begin
-    if (core_reset) begin
-      port_valid_1 <= 1'b0;
-      port_valid_2 <= 1'b0;
-    end else begin
-      port_valid_1 <= port_valid;
-      port_valid_2 <= port_valid_1;
-    end
+    if (core_reset)
+      group_valid <= 1'b0;
+    else
+      group_valid <= port_valid;
   end
 
   always @(posedge clk) begin
-    entry_1 <= group[0];
-    entry_2 <= entry_1;
+    group_entry <= group[0];
   end
-
-  assign lane_valid = port_valid_2 & bin_cancel;
-  assign lane_entry = entry_2;
 
 endmodule

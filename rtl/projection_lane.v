@@ -7,11 +7,16 @@ module projection_lane #(
   input  wire                      core_reset,
   input  wire                      scan_en,
 
-  input  wire                      lane_valid,
-  input  wire [7:0]                lane_base,
-  input  wire                      lane_set,
-  input  wire                      lane_entry,
-  input  wire [256/LANES-1:0]      kernel_entries,
+  input  wire                      lane_load,
+  input  wire [7:0]                antenna_base,
+  input  wire                      read_set,
+  input  wire                      bin_cancel_next,
+  input  wire                      group_valid,
+  input  wire                      group_entry,
+
+  input  wire                      kernel_load,
+  input  wire [256/LANES-1:0]      kernel_data,
+  output reg  [256/LANES-1:0]      kernel_entries,
 
   output wire [16/LANES-1:0]       bank_read_enable,
   output wire [128/LANES-1:0]      bank_read_address,
@@ -23,6 +28,56 @@ module projection_lane #(
 );
 
   localparam ENTRIES = 8 / LANES;
+
+  // Stage 2: the bin and tap group, and the lane's entries of the kernel word
+  // Every lane holds its own copies of the bin's registers, so that each copy is placed beside its lane.
+  // The copies are equal in every lane, and keep stops a synthesis from joining them.
+  wire base_clock;
+  (* keep *) reg [7:0] lane_base;
+  (* keep *) reg lane_set;
+  (* keep *) reg lane_cancel;
+  (* keep *) reg tap_valid;
+
+  clock_gate u_gate_base (
+    .clk       (clk),
+    .enable    (lane_load | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (base_clock)
+  );
+
+  always @(posedge base_clock) begin
+    if (core_reset)
+      lane_cancel <= 1'b0;
+    else
+      lane_cancel <= bin_cancel_next;
+  end
+
+  always @(posedge base_clock) begin
+    lane_base <= antenna_base;
+    lane_set <= read_set;
+  end
+
+  always @(posedge clk) begin
+    if (core_reset)
+      tap_valid <= 1'b0;
+    else
+      tap_valid <= group_valid;
+  end
+
+  wire lane_valid = tap_valid & lane_cancel;
+
+  wire kernel_clock;
+
+  clock_gate u_gate_kernel (
+    .clk       (clk),
+    .enable    (kernel_load | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (kernel_clock)
+  );
+
+  always @(posedge kernel_clock) begin
+    kernel_entries <= kernel_data;
+  end
 
   // Stage 3: bank access, with the coefficient registered beside it
   wire [31:0] entry;
@@ -72,7 +127,12 @@ module projection_lane #(
       assign bank_read_enable[1] = lane_valid & lane_set;
       assign bank_word = address_set ? bank_read_data[63:32] : bank_read_data[31:0];
     end else begin : g_pair
+      (* keep *) reg lane_entry;
       reg address_entry;
+
+      always @(posedge clk) begin
+        lane_entry <= group_entry;
+      end
 
       // Take entries 2l and 2l + 1 on consecutive cycles
       assign entry = lane_entry ? kernel_entries[63:32] : kernel_entries[31:0];
