@@ -54,6 +54,37 @@ prove-clear-rule-selftest:
 	    --unit $(CHECKS)/clear_rule/spoiled_$$bit/control_registers.v --work $(CHECKS)/clear_rule/spoiled_$$bit/proof || exit 1; \
 	done
 
+# Stage gates of the projection lane and the re-modulator, proved on copies of the units
+FORMAL_MODELS = $(filter %/clock_gate.v,$(CHECK_RTL_FILES)) $(filter %/ICGx1_ASAP7_75t_L.v,$(RTL_MODELS))
+UNIT_PROOF = $(CHECK_PYTHON) tests/formal/unit_proof.py --models $(FORMAL_MODELS) --limit 240
+LANE_FILE = $(filter %/projection_lane.v,$(CHECK_RTL_FILES))
+REMODULATOR_FILE = $(filter %/pusch_remodulator.v,$(CHECK_RTL_FILES))
+LANE_GATES = $(UNIT_PROOF) --name "stage gates" --module projection_lane --properties tests/formal/lane_gates.sv
+REMODULATOR_GATES = $(UNIT_PROOF) --name "stage gates" --module pusch_remodulator \
+  --properties tests/formal/remodulator_gates.sv
+.PHONY: prove-stage-gates prove-stage-gates-selftest
+prove-stage-gates:
+	@for lanes in 8 4; do \
+	  $(RUN_CHECK) prove-stage-gates-lane-$$lanes 300 $(CHECKS)/stage_gates/lane_$$lanes.log '^stage gates: PASS' -- \
+	    $(LANE_GATES) --unit $(LANE_FILE) --parameter LANES=$$lanes --work $(CHECKS)/stage_gates/lane_$$lanes || exit 1; \
+	done
+	$(RUN_CHECK) prove-stage-gates-remodulator 300 $(CHECKS)/stage_gates/remodulator.log '^stage gates: PASS' -- \
+	  $(REMODULATOR_GATES) --unit $(REMODULATOR_FILE) --work $(CHECKS)/stage_gates/remodulator
+
+# The re-modulator with map_valid stuck at 1 in the enable of its partial product gate must fail that gate's
+# property, and so must a lane whose product gate opens on the word stage's valid bit
+prove-stage-gates-selftest:
+	$(CHECK_PYTHON) tests/spoil.py part-gate-map-valid $(REMODULATOR_FILE) \
+	  $(CHECKS)/stage_gates/part_gate_map_valid/pusch_remodulator.v
+	$(RUN_CHECK) --expect-exit 1 prove-stage-gates-selftest-part-gate 300 $(CHECKS)/stage_gates/part_gate_map_valid.log \
+	  '^stage gates: failed part_gate_closed$$' -- $(REMODULATOR_GATES) \
+	  --unit $(CHECKS)/stage_gates/part_gate_map_valid/pusch_remodulator.v --work $(CHECKS)/stage_gates/part_gate_map_valid/proof
+	$(CHECK_PYTHON) tests/spoil.py product-gate-word-valid $(LANE_FILE) \
+	  $(CHECKS)/stage_gates/product_gate_word_valid/projection_lane.v
+	$(RUN_CHECK) --expect-exit 1 prove-stage-gates-selftest-product-gate 300 $(CHECKS)/stage_gates/product_gate_word_valid.log \
+	  '^stage gates: failed product_gate_closed$$' -- $(LANE_GATES) --parameter LANES=8 \
+	  --unit $(CHECKS)/stage_gates/product_gate_word_valid/projection_lane.v --work $(CHECKS)/stage_gates/product_gate_word_valid/proof
+
 # Power-up from unknown values, on the RTL and on the synthesized netlist
 xcheck:
 	$(call require,$(CHECK_RTL_FILES) $(RTL_MODELS) $(GATE_NETLIST) tests/power_up_tb.sv)

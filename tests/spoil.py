@@ -265,12 +265,36 @@ def clear_wins(register):
     return action
 
 
+def gate_enable(instance, signal, replacement):
+    """Put a term in place of one signal in the enable of a clock gate of an RTL unit."""
+    def action(source, target):
+        text = open(source).read()
+        match = re.search(r"\bclock_gate\s+" + re.escape(instance) + r"\s*\(.*?\.enable\s*\(", text, re.S)
+        if not match:
+            sys.exit(f"spoil: no clock gate {instance} with an enable")
+        start = depth = match.end()
+        level = 1
+        while level:
+            if depth >= len(text):
+                sys.exit(f"spoil: the enable of {instance} does not close")
+            level += {"(": 1, ")": -1}.get(text[depth], 0)
+            depth += 1
+        enable, count = re.subn(r"\b" + re.escape(signal) + r"\b", replacement, text[start:depth - 1])
+        if count != 1:
+            sys.exit(f"spoil: {signal} is {count} times in the enable of {instance}")
+        open(target, "w").write(text[:start] + enable + text[depth - 1:])
+        print(f"spoil: {signal} is {replacement} in the enable of {instance}")
+    return action
+
+
 def main():
     actions = {"base-reset": base_reset, "swap-scan": swap_scan, "cut-scan": cut_scan, "scan-enable-low": scan_enable_low,
                "gate-function": gate_function, "spare-input": spare_input, "spare-output": spare_output,
                "spare-scan-enable": spare_scan_enable, "spare-gate-open": spare_gate_open,
                "output-inverter": output_inverter, "clear-wins-0": clear_wins("error_bin_range"),
-               "clear-wins-1": clear_wins("error_pusch_late"), "clear-wins-2": clear_wins("error_set_unread")}
+               "clear-wins-1": clear_wins("error_pusch_late"), "clear-wins-2": clear_wins("error_set_unread"),
+               "part-gate-map-valid": gate_enable("u_part_gate", "map_valid", "1'b1"),
+               "product-gate-word-valid": gate_enable("u_gate_product", "partial_valid", "word_valid")}
     table_actions = {"spare-unlisted": spare_unlisted, "spare-gate-closed": spare_gate_closed}
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=sorted(list(actions) + list(table_actions)))
