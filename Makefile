@@ -201,7 +201,7 @@ signoff-early: $(BUILD)/place.odb
 # The integration checks, the hold-fix table and the worst paths read the sign-off's report, so they come after it
 SIGNOFF_FLAGS ?=
 signoff: check-frozen-start views checks check-spares test-spares check-models project-checks prove-clear-rule prove-clear-rule-selftest \
-  prove-stage-gates prove-stage-gates-selftest test-lanes4
+  prove-stage-gates prove-stage-gates-selftest prove-ring-slots prove-ring-slots-selftest test-lanes4
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-handoff test-handoff hold-report test-hold-report worst-paths test-units clock-report test-clock-report \
 	  power-report test-power-report test-recover
@@ -217,7 +217,8 @@ include tests/clock.mk
 .PHONY: ci
 CI_STEPS := check-frozen-start test-frozen-start signoff-function test-lanes4 views signoff-early checks test-checks test-gate test-recover check-spares \
   test-spares check-models test-models check-handoff-mirror check-handoff-abstract project-checks project-checks-selftest \
-  prove-clear-rule prove-clear-rule-selftest prove-stage-gates prove-stage-gates-selftest
+  prove-clear-rule prove-clear-rule-selftest prove-stage-gates prove-stage-gates-selftest \
+  prove-ring-slots prove-ring-slots-selftest
 .PHONY: print-ci-steps
 ci: $(CI_STEPS)
 

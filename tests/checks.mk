@@ -85,6 +85,40 @@ prove-stage-gates-selftest:
 	  '^stage gates: failed product_gate_closed$$' -- $(LANE_GATES) --parameter LANES=8 \
 	  --unit $(CHECKS)/stage_gates/product_gate_word_valid/projection_lane.v --work $(CHECKS)/stage_gates/product_gate_word_valid/proof
 
+# Raw-bin ring of align_subtract under the bin cadence, and that cadence on the PRACH input
+# Each size is LANES:most unread bins:induction cycles, the induction a few cycles longer than a bin's way through the ring.
+RING_SIZES := 8:6:18 4:4:22
+ALIGN_FILE = $(filter %/align_subtract.v,$(CHECK_RTL_FILES))
+PRACH_FILE = $(filter %/prach_input.v,$(CHECK_RTL_FILES))
+RING_SLOTS = $(UNIT_PROOF) --name "ring slots" --module align_subtract --properties tests/formal/ring_slots.sv --cover-cycles 20
+BIN_CADENCE = $(UNIT_PROOF) --name "bin cadence" --module prach_input --properties tests/formal/bin_cadence.sv --cycles 8
+ring_size = set -- $$(echo $$size | tr : ' '); lanes=$$1; most=$$2; cycles=$$3
+.PHONY: prove-ring-slots prove-ring-slots-selftest
+prove-ring-slots:
+	@for size in $(RING_SIZES); do \
+	  $(ring_size); \
+	  $(RUN_CHECK) prove-ring-slots-$$lanes 540 $(CHECKS)/ring_slots/ring_$$lanes.log '^ring slots: PASS' -- \
+	    $(RING_SLOTS) --unit $(ALIGN_FILE) --parameter LANES=$$lanes --define RING_MOST=$$most --cycles $$cycles \
+	    --work $(CHECKS)/ring_slots/ring_$$lanes || exit 1; \
+	  $(RUN_CHECK) prove-bin-cadence-$$lanes 300 $(CHECKS)/ring_slots/cadence_$$lanes.log '^bin cadence: PASS' -- \
+	    $(BIN_CADENCE) --unit $(PRACH_FILE) --parameter LANES=$$lanes --work $(CHECKS)/ring_slots/cadence_$$lanes || exit 1; \
+	done
+
+# A ring of one slot fewer than the most unread bins must fail on an overwrite at each size, and a PRACH input that
+# stays ready after an accepted bin must fail the cadence
+prove-ring-slots-selftest:
+	@for size in $(RING_SIZES); do \
+	  $(ring_size); slots=$$((most - 1)); folder=$(CHECKS)/ring_slots/slots_$$slots; \
+	  $(CHECK_PYTHON) tests/spoil.py ring-slots-$$slots $(ALIGN_FILE) $$folder/align_subtract.v || exit 1; \
+	  $(RUN_CHECK) --expect-exit 1 prove-ring-slots-selftest-$$lanes 540 $$folder.log '^ring slots: failed ring_no_overwrite$$' -- \
+	    $(RING_SLOTS) --unit $$folder/align_subtract.v --parameter LANES=$$lanes --define RING_MOST=$$most --cycles $$cycles \
+	    --work $$folder/proof || exit 1; \
+	done
+	$(CHECK_PYTHON) tests/spoil.py ready-after-accept $(PRACH_FILE) $(CHECKS)/ring_slots/ready_after_accept/prach_input.v
+	$(RUN_CHECK) --expect-exit 1 prove-ring-slots-selftest-cadence 300 $(CHECKS)/ring_slots/ready_after_accept.log \
+	  '^bin cadence: failed bin_cadence$$' -- $(BIN_CADENCE) --unit $(CHECKS)/ring_slots/ready_after_accept/prach_input.v \
+	  --parameter LANES=8 --work $(CHECKS)/ring_slots/ready_after_accept/proof
+
 # Power-up from unknown values, on the RTL and on the synthesized netlist
 xcheck:
 	$(call require,$(CHECK_RTL_FILES) $(RTL_MODELS) $(GATE_NETLIST) tests/power_up_tb.sv)

@@ -287,6 +287,31 @@ def gate_enable(instance, signal, replacement):
     return action
 
 
+def ring_cut(slots):
+    """Cut the raw-bin ring to fewer slots, with both pointers wrapping at the new size."""
+    def action(source, target):
+        text = open(source).read()
+        text, count = re.subn(r"localparam SLOTS = \d+;", f"localparam SLOTS = {slots};", text)
+        if count != 1:
+            sys.exit("spoil: the ring size is not where it was")
+        text, count = re.subn(r"(\w+_slot) <= \1 \+ (\{[^;]*\});", r"\1 <= (\1 + \2) % SLOTS;", text)
+        if count != 2:
+            sys.exit(f"spoil: {count} ring pointers found, not two")
+        open(target, "w").write(text)
+        print(f"spoil: the raw-bin ring has {slots} slots")
+    return action
+
+
+def ready_after_accept(source, target):
+    """Keep the PRACH port ready in the cycle after an accepted bin."""
+    text = open(source).read()
+    old = "s_prach_tready <= ~accept & "
+    if text.count(old) != 1:
+        sys.exit("spoil: the PRACH ready is not where it was")
+    open(target, "w").write(text.replace(old, "s_prach_tready <= "))
+    print("spoil: s_prach_tready stays high after an accepted bin")
+
+
 def main():
     actions = {"base-reset": base_reset, "swap-scan": swap_scan, "cut-scan": cut_scan, "scan-enable-low": scan_enable_low,
                "gate-function": gate_function, "spare-input": spare_input, "spare-output": spare_output,
@@ -294,7 +319,8 @@ def main():
                "output-inverter": output_inverter, "clear-wins-0": clear_wins("error_bin_range"),
                "clear-wins-1": clear_wins("error_pusch_late"), "clear-wins-2": clear_wins("error_set_unread"),
                "part-gate-map-valid": gate_enable("u_part_gate", "map_valid", "1'b1"),
-               "product-gate-word-valid": gate_enable("u_gate_product", "partial_valid", "word_valid")}
+               "product-gate-word-valid": gate_enable("u_gate_product", "partial_valid", "word_valid"),
+               "ring-slots-5": ring_cut(5), "ring-slots-3": ring_cut(3), "ready-after-accept": ready_after_accept}
     table_actions = {"spare-unlisted": spare_unlisted, "spare-gate-closed": spare_gate_closed}
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=sorted(list(actions) + list(table_actions)))
