@@ -214,7 +214,7 @@ A bin is held for 16 / ``LANES`` cycles, and the tap group counter steps each cy
      - ``m_clean`` output register
      - east
 
-The bin is transferred on ``m_clean`` at edge 15 when ``m_clean_tready`` is high, so the latency is 15 cycles against the limit of 17. The raw bin, its user field and its last flag wait in a ring of eight slots, written as the bin arrives and read one edge before the subtraction, while its valid bit and cancel flag travel alongside in a shift chain that is clocked only while it holds a bin (design review, row S8). At ``LANES`` = 4 each lane works through four taps of a bin on consecutive cycles, and the accumulator adds four group sums, which puts the bin sum two edges later (latency 17).
+The bin is transferred on ``m_clean`` at edge 15 when ``m_clean_tready`` is high, so the latency is 15 cycles against the limit of 17. The raw bin, its user field and its last flag wait in a ring of eight slots, written as the bin arrives and read one edge before the subtraction, while its valid bit and cancel flag travel alongside in a shift chain that is clocked only while it holds a bin (design review, row S8). A bin stays in its slot for 11 cycles (13 at ``LANES`` = 4) and bins arrive at most every 16 / ``LANES`` cycles, so at most six slots hold an unread bin at ``LANES`` = 8 and four at ``LANES`` = 4. At ``LANES`` = 4 each lane works through four taps of a bin on consecutive cycles, and the accumulator adds four group sums, which puts the bin sum two edges later (latency 17).
 
 Units
 -----

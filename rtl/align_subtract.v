@@ -68,7 +68,7 @@ module align_subtract #(
   endgenerate
 
   // Raw bins in a ring of slots, written as they arrive and read DEPTH - 1 cycles later
-  // A bin arrives at most every GROUPS cycles, so at most DEPTH / GROUPS + 1 bins are in the ring (7 at L = 8, 4 at L = 4).
+  // A bin arrives at most every GROUPS cycles, so at most (DEPTH - 2) / GROUPS + 1 bins are in the ring (6 at L = 8, 4 at L = 4).
   localparam SLOTS = 8;
 
   reg  [2:0]          write_slot;
