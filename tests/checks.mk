@@ -54,6 +54,71 @@ prove-clear-rule-selftest:
 	    --unit $(CHECKS)/clear_rule/spoiled_$$bit/control_registers.v --work $(CHECKS)/clear_rule/spoiled_$$bit/proof || exit 1; \
 	done
 
+# Stage gates of the projection lane and the re-modulator, proved on copies of the units
+FORMAL_MODELS = $(filter %/clock_gate.v,$(CHECK_RTL_FILES)) $(filter %/ICGx1_ASAP7_75t_L.v,$(RTL_MODELS))
+UNIT_PROOF = $(CHECK_PYTHON) tests/formal/unit_proof.py --models $(FORMAL_MODELS) --limit 240
+LANE_FILE = $(filter %/projection_lane.v,$(CHECK_RTL_FILES))
+REMODULATOR_FILE = $(filter %/pusch_remodulator.v,$(CHECK_RTL_FILES))
+LANE_GATES = $(UNIT_PROOF) --name "stage gates" --module projection_lane --properties tests/formal/lane_gates.sv
+REMODULATOR_GATES = $(UNIT_PROOF) --name "stage gates" --module pusch_remodulator \
+  --properties tests/formal/remodulator_gates.sv
+.PHONY: prove-stage-gates prove-stage-gates-selftest
+prove-stage-gates:
+	@for lanes in 8 4; do \
+	  $(RUN_CHECK) prove-stage-gates-lane-$$lanes 300 $(CHECKS)/stage_gates/lane_$$lanes.log '^stage gates: PASS' -- \
+	    $(LANE_GATES) --unit $(LANE_FILE) --parameter LANES=$$lanes --work $(CHECKS)/stage_gates/lane_$$lanes || exit 1; \
+	done
+	$(RUN_CHECK) prove-stage-gates-remodulator 300 $(CHECKS)/stage_gates/remodulator.log '^stage gates: PASS' -- \
+	  $(REMODULATOR_GATES) --unit $(REMODULATOR_FILE) --work $(CHECKS)/stage_gates/remodulator
+
+# The re-modulator with map_valid stuck at 1 in the enable of its partial product gate must fail that gate's
+# property, and so must a lane whose product gate opens on the word stage's valid bit
+prove-stage-gates-selftest:
+	$(CHECK_PYTHON) tests/spoil.py part-gate-map-valid $(REMODULATOR_FILE) \
+	  $(CHECKS)/stage_gates/part_gate_map_valid/pusch_remodulator.v
+	$(RUN_CHECK) --expect-exit 1 prove-stage-gates-selftest-part-gate 300 $(CHECKS)/stage_gates/part_gate_map_valid.log \
+	  '^stage gates: failed part_gate_closed$$' -- $(REMODULATOR_GATES) \
+	  --unit $(CHECKS)/stage_gates/part_gate_map_valid/pusch_remodulator.v --work $(CHECKS)/stage_gates/part_gate_map_valid/proof
+	$(CHECK_PYTHON) tests/spoil.py product-gate-word-valid $(LANE_FILE) \
+	  $(CHECKS)/stage_gates/product_gate_word_valid/projection_lane.v
+	$(RUN_CHECK) --expect-exit 1 prove-stage-gates-selftest-product-gate 300 $(CHECKS)/stage_gates/product_gate_word_valid.log \
+	  '^stage gates: failed product_gate_closed$$' -- $(LANE_GATES) --parameter LANES=8 \
+	  --unit $(CHECKS)/stage_gates/product_gate_word_valid/projection_lane.v --work $(CHECKS)/stage_gates/product_gate_word_valid/proof
+
+# Raw-bin ring of align_subtract under the bin cadence, and that cadence on the PRACH input
+# Each size is LANES:most unread bins:induction cycles, the induction a few cycles longer than a bin's way through the ring.
+RING_SIZES := 8:6:18 4:4:22
+ALIGN_FILE = $(filter %/align_subtract.v,$(CHECK_RTL_FILES))
+PRACH_FILE = $(filter %/prach_input.v,$(CHECK_RTL_FILES))
+RING_SLOTS = $(UNIT_PROOF) --name "ring slots" --module align_subtract --properties tests/formal/ring_slots.sv --cover-cycles 20
+BIN_CADENCE = $(UNIT_PROOF) --name "bin cadence" --module prach_input --properties tests/formal/bin_cadence.sv --cycles 8
+ring_size = set -- $$(echo $$size | tr : ' '); lanes=$$1; most=$$2; cycles=$$3
+.PHONY: prove-ring-slots prove-ring-slots-selftest
+prove-ring-slots:
+	@for size in $(RING_SIZES); do \
+	  $(ring_size); \
+	  $(RUN_CHECK) prove-ring-slots-$$lanes 540 $(CHECKS)/ring_slots/ring_$$lanes.log '^ring slots: PASS' -- \
+	    $(RING_SLOTS) --unit $(ALIGN_FILE) --parameter LANES=$$lanes --define RING_MOST=$$most --cycles $$cycles \
+	    --work $(CHECKS)/ring_slots/ring_$$lanes || exit 1; \
+	  $(RUN_CHECK) prove-bin-cadence-$$lanes 300 $(CHECKS)/ring_slots/cadence_$$lanes.log '^bin cadence: PASS' -- \
+	    $(BIN_CADENCE) --unit $(PRACH_FILE) --parameter LANES=$$lanes --work $(CHECKS)/ring_slots/cadence_$$lanes || exit 1; \
+	done
+
+# A ring of one slot fewer than the most unread bins must fail on an overwrite at each size, and a PRACH input that
+# stays ready after an accepted bin must fail the cadence
+prove-ring-slots-selftest:
+	@for size in $(RING_SIZES); do \
+	  $(ring_size); slots=$$((most - 1)); folder=$(CHECKS)/ring_slots/slots_$$slots; \
+	  $(CHECK_PYTHON) tests/spoil.py ring-slots-$$slots $(ALIGN_FILE) $$folder/align_subtract.v || exit 1; \
+	  $(RUN_CHECK) --expect-exit 1 prove-ring-slots-selftest-$$lanes 540 $$folder.log '^ring slots: failed ring_no_overwrite$$' -- \
+	    $(RING_SLOTS) --unit $$folder/align_subtract.v --parameter LANES=$$lanes --define RING_MOST=$$most --cycles $$cycles \
+	    --work $$folder/proof || exit 1; \
+	done
+	$(CHECK_PYTHON) tests/spoil.py ready-after-accept $(PRACH_FILE) $(CHECKS)/ring_slots/ready_after_accept/prach_input.v
+	$(RUN_CHECK) --expect-exit 1 prove-ring-slots-selftest-cadence 300 $(CHECKS)/ring_slots/ready_after_accept.log \
+	  '^bin cadence: failed bin_cadence$$' -- $(BIN_CADENCE) --unit $(CHECKS)/ring_slots/ready_after_accept/prach_input.v \
+	  --parameter LANES=8 --work $(CHECKS)/ring_slots/ready_after_accept/proof
+
 # Power-up from unknown values, on the RTL and on the synthesized netlist
 xcheck:
 	$(call require,$(CHECK_RTL_FILES) $(RTL_MODELS) $(GATE_NETLIST) tests/power_up_tb.sv)
