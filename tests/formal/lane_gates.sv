@@ -11,6 +11,10 @@
   // Open each gate exactly when its stage takes a valid word, and every gate during a core reset
   always @(posedge clk) begin
     if (!core_reset) begin
+      base_gate_closed: assert (lane_load || !u_gate_base.enable);
+      base_gate_open: assert (!lane_load || u_gate_base.enable);
+      kernel_gate_closed: assert (kernel_load || !u_gate_kernel.enable);
+      kernel_gate_open: assert (!kernel_load || u_gate_kernel.enable);
       address_gate_closed: assert (lane_valid || !u_gate_address.enable);
       address_gate_open: assert (!lane_valid || u_gate_address.enable);
       word_gate_closed: assert (address_valid || !u_gate_word.enable);
@@ -22,7 +26,7 @@
       valid_gate_closed: assert (formal_word_in_lane || !u_gate_valid.enable);
       valid_gate_open: assert (!formal_word_in_lane || u_gate_valid.enable);
     end else begin
-      lane_gates_reset: assert (u_gate_address.enable && u_gate_word.enable && u_gate_partial.enable
+      lane_gates_reset: assert (u_gate_base.enable && u_gate_kernel.enable && u_gate_address.enable && u_gate_word.enable && u_gate_partial.enable
                                 && u_gate_product.enable && u_gate_valid.enable);
     end
   end
