@@ -5,10 +5,17 @@ The leakage canceller is a hard ASAP7 block that the chip places eight times, on
 
 Layout and timing figures in these notes come from the release 1.2 run (run record Release 1.2), which rebuilt the block from a clean clone and passed sign-off, except where a figure names release 1.1.
 
+Speed grades
+------------
+
+The block comes in two speed grades from the same RTL. ``leakage_canceller`` runs ``clk`` at 1474.56 MHz (678 ps) and ``leakage_canceller_1720`` at 1720.32 MHz (581 ps), both at SS. Pick the grade whose clock your chip runs, and place all eight instances from that grade's views. Both grades have the same outline, ports, pins and pin order, each held by sign-off's frozen check against the same release 1.2 extract, so either grade fills the same place in the array and the chip's routing to the pins is the same for both. The cell in every view is ``leakage_canceller`` in both grades, and the view files carry the grade's name.
+
+The port budgets, the latency of 15 cycles, the 2 cycles a bin and the register map are the same in both grades. Only the timing inside differs, so the Liberty models, the SPEF, the netlist, the GDS and the DEF are the grade's own, and its ``func`` SDC has the grade's period. The faster grade takes more power on the same workload, because it runs 14/12 as many cycles a second and holds more SLVT cells (the release notes give both grades' figures).
+
 Hand-off package
 ----------------
 
-``make views`` builds the package from the final database into build/flow/views.
+``make views`` builds the package of the 1474.56 MHz grade from the final database into build/leakage_canceller/flow/views, and ``make views LEVEL=leakage_canceller_1720`` builds that of the 1720.32 MHz grade into build/leakage_canceller_1720/flow/views (``make views-all`` builds both). The files of a package are named after its grade, for example ``leakage_canceller_1720_SS.lib``.
 
 .. list-table::
    :header-rows: 1
