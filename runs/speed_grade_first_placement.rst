@@ -105,6 +105,38 @@ Sign-off timing of the trial
 
    figures: period_ns=0.581 setup_slack_ns=0.012834 hold_slack_ns=0.0053 timed_endpoints=28822
 
+A whole sign-off run of the same layout then passed every check of the layout, timing, power, IR drop,
+equivalence and the frozen outline, pins and pin order. It failed one testbench run at the grade's clock, on
+the RTL and both netlists:
+
+::
+
+   [apb] PUSCH_LATE against its clearing write: 141 trials, cleared up to 37 and kept from 38 cycles after the setup phase, 64 kept and 54 cleared within the write, 0 after it
+   ERROR [apb] cycle 75892: PUSCH_LATE: the events did not fall on both sides of the clear within the write and after it
+   [apb] SET_UNREAD against its clearing write: 141 trials, cleared up to 33 and kept from 34 cycles after the setup phase, 66 kept and 50 cleared within the write, 0 after it
+   ERROR [apb] cycle 141304: SET_UNREAD: the events did not fall on both sides of the clear within the write and after it
+
+The testbench moves each event 10 to 150 ``clk`` cycles from a ``pclk`` edge, and needs some events to land
+after the clearing write has ended. ``pclk`` stays at 10 ns, so at 581 ps the write lasts 14/12 as many
+``clk`` cycles as at 678 ps, where the same run passes with 20 and 18 events after the write. These two lines
+are the run's only errors, and every outcome that the testbench checks is right. Coverage and mutants, which
+start with this run, stopped on it too. The four items stand in signoff/pending for this level, and the
+property proof of the clearing-write rule covers the rule at any clock ratio.
+
+=========================== ====================== =================================
+Figure (sign-off)           1720.32 MHz trial      1474.56 MHz, release 2.0
+=========================== ====================== =================================
+setup, SS, ``func``          +12.8 ps              +23.5 ps
+hold, FF                     +5.3 ps               +4.7 ps
+clock latency, skew          232.5 ps, 39.8 ps     234.3 ps, 46.5 ps
+placed cells                 46,547                42,444
+synthesized cells            41,917                37,633
+IR drop                      1.14%                 0.74%
+power on the workload, TT    46.54 mW              41.40 mW
+clock network                2.62 mW               2.195 mW
+leakage                      2.50 mW               2.42 mW
+=========================== ====================== =================================
+
 So the grade met 581 ps at SS with +12.8 ps of setup and +5.3 ps of hold on the release 2.0 RTL, with 24.1%
 of the cells in SLVT against the limit of 35%. The port paths into the re-modulator and the output buffer and
 the shared lane base register are the thinnest classes, which is where the design review's rows G1 and G3
