@@ -213,6 +213,22 @@ test-frozen-start:
 	  $(PYTHON) scripts/frozen_start.py $(BUILD)/frozen_start_test/no_rows.def $(BUILD)/frozen_start_test/out.def \
 	  --release 1.2 $(FROZEN_MACROS)
 
+# Mode constraints hold no level's period as a number, since every bound of one core period follows the level
+MODE_SDC_FILES := constraints/common.sdc constraints/func.sdc constraints/shift.sdc constraints/model.sdc
+.PHONY: check-period-literals test-period-literals
+check-period-literals:
+	$(PYTHON) scripts/check_period_literals.py --levels constraints/levels $(MODE_SDC_FILES)
+
+# The check must fail on a copy of the functional constraints with one crossing bound written as 678
+test-period-literals:
+	@mkdir -p $(LEVEL_BUILD)/period_literals
+	sed 's/^set_max_delay $$::clk_period -ignore_clock_latency -from \[get_clocks clk\]/set_max_delay 678 -ignore_clock_latency -from [get_clocks clk]/' \
+	  constraints/func.sdc > $(LEVEL_BUILD)/period_literals/func.sdc
+	! cmp -s constraints/func.sdc $(LEVEL_BUILD)/period_literals/func.sdc
+	tests/run_check.sh --expect-exit 1 test-period-literals 60 $(LEVEL_BUILD)/period_literals/check.log \
+	  '^period literals: FAIL, .*func.sdc:[0-9]+ holds the period 678' -- \
+	  $(PYTHON) scripts/check_period_literals.py --levels constraints/levels $(LEVEL_BUILD)/period_literals/func.sdc
+
 # Sign-off
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
@@ -241,7 +257,7 @@ views-all:
 
 # The integration checks, the hold-fix table and the worst paths read the sign-off's report, so they come after it
 SIGNOFF_FLAGS ?=
-signoff-level: check-frozen-start views checks check-spares test-spares check-models project-checks prove-clear-rule prove-clear-rule-selftest \
+signoff-level: check-frozen-start check-period-literals views checks check-spares test-spares check-models project-checks prove-clear-rule prove-clear-rule-selftest \
   prove-stage-gates prove-stage-gates-selftest prove-ring-slots prove-ring-slots-selftest test-lanes4
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-handoff test-handoff hold-report test-hold-report worst-paths test-units clock-report test-clock-report \
@@ -257,7 +273,7 @@ include tests/clock.mk
 # Continuous integration: the test command of the README
 # A step named target@level runs at that level; the others at the default level.
 .PHONY: ci
-CI_COMMON_STEPS := check-frozen-start test-frozen-start signoff-function test-lanes4 project-checks-selftest \
+CI_COMMON_STEPS := check-frozen-start test-frozen-start check-period-literals test-period-literals signoff-function test-lanes4 project-checks-selftest \
   prove-clear-rule prove-clear-rule-selftest prove-stage-gates prove-stage-gates-selftest \
   prove-ring-slots prove-ring-slots-selftest
 CI_LEVEL_STEPS := views signoff-early checks test-checks test-gate test-recover check-spares test-spares check-models test-models \
