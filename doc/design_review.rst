@@ -125,11 +125,26 @@ The plan was reviewed from the requirements and the plan alone, working concrete
      - The raw bin waits in a ring of eight 49-bit slots. A slot is loaded once as its bin arrives and read into one register one edge before the subtraction, so each bin clocks 98 registers instead of 588. A bin arrives at most every other cycle and is read 11 cycles later, so at most six bins are in the ring at ``LANES`` = 8 (four at ``LANES`` = 4). The delay line's valid bits and cancel flags, and each lane's valid bits, shift only while a bin or word is in their chain. Latency and throughput stay 15 cycles and 2 cycles a bin.
      - the testbench runs at ``LANES`` = 8 and 4, power in run record Release 2.0
 
+   * - G2
+     - Both lane multiply stages sit on the wall at 678 ps, stage 5 (``cq_xi_high[15]`` +18.9 ps, ``ci_xq_low[15]`` +20.2 ps) and stage 6 (``product_i[21]`` +22.1 ps, ``product_q[18]`` +23.6 ps), so at 581 ps both come to about -76 ps, and moving logic between them gains nothing.
+     - serious
+     - No RTL change. The gates of a lane's word, partial-product and product stages are clocked at the registers' mean arrival by the tree's gate tuning, so the two stages see no adverse skew between their gates. Synthesis at the grade's own period builds the products for 581 ps, and the repairs size and swap Vt within the 35% share. Radix-4 recoding of the coefficient in stage 4, or of the RE after the bank read, was synthesized on its own and gained no more than an unchanged lane moves with its input constraint, so it was left out.
+     - the lane classes and the SLVT share in the first placement record of the 1720.32 MHz grade, the grade's sign-off slack
    * - G3
      - ``u_buffer_1_6/addr_in[3]`` has +21.2 ps at 678 ps and -75.8 ps at 581 ps. It starts at the single ``lane_base`` and ``lane_set`` registers in ``prach_input``, which feed eight lanes over about 170 um, passes the 8-bit add and the address select, and ends at the macro's fixed 50 ps setup. The skew with the macros leaves about 8 ps to gain from the clock.
      - serious
      - Each lane holds its own copies of the bin's base, read set and cancel flag and of the tap group's valid bit (at ``LANES`` = 4 also the entry select), loaded at the same edges, and registers its own entries of the kernel word in stage 2, where the kernel read has about 300 ps to spare. The cancel flag and the valid bit are copied too, because the select's enable came from ``prach_input`` over the same distance. Every register before the select is then in the lane or in ``buffer_writer``, and latency stays 15 cycles. The write address is the short input of the select, so the hold delay for the macro's hold at FF goes on that input, ahead of the select.
      - the macro address class in the first placement record of the 1720.32 MHz grade, the testbench runs at ``LANES`` = 8 and 4
+   * - G4
+     - A 200 x 116 um die (23,200 um2) passes a goal on area alone, and the outline, ports and pins were otherwise held only by the project's own frozen table.
+     - minor
+     - The grade's limits hold the die's width and height to those of the 1474.56 MHz grade, and its sign-off configuration keeps ports, pins, pin order and outline against the same release 1.2 extract.
+     - sign-off's goals and frozen check at the 1720.32 MHz level
+   * - G5
+     - The crossing and reset bounds (``set_max_delay`` of one ``clk`` period) were written as 678 in the constraints, so constraints for a grade that changed only the clock would keep a bound longer than the grade's period and still pass.
+     - minor
+     - Each level has a file that sets its core period, which the mode constraints read. The clock, the crossing bounds and the reset bound all take the period from it, and the mode constraints hold no period as a number.
+     - sign-off's sdc check at each level, ``make check-period-literals`` and its self-test
 
 Release 1.3 made the change of row S6 in metal only, as a patch of the frozen RTL and bench. Release 2.0 folds that functional change into rtl/, tb/ and model/ and builds new base layers from them; row S6 is the reason, and it lifts the RTL freeze for this fold alone. The bench and reference model are those of release 1.3, and the locked copies bind them.
 
