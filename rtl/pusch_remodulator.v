@@ -54,46 +54,10 @@ module pusch_remodulator (
 
   reg [1:0] mode;
 
-  wire accept = s_pusch_tvalid & s_pusch_tready;
-  wire accept_last = accept & s_pusch_tlast;
-  wire decided = pusch_claim | pusch_drop;
-
-  // Stream mode
-  always @(posedge clk) begin
-    if (core_reset)
-      mode <= MODE_SKIP;
-    else if (mode == MODE_FIRST && pusch_claim)
-      mode <= MODE_FILL;
-    else if (mode == MODE_FIRST && pusch_drop)
-      mode <= MODE_DROP;
-    else if (mode != MODE_FIRST && accept_last)
-      mode <= MODE_FIRST;
-  end
-
-  // Lower ready after each TLAST, raise it on a decision for the next occasion
-  always @(posedge clk) begin
-    if (core_reset)
-      s_pusch_tready <= 1'b0;
-    else if (mode == MODE_FIRST)
-      s_pusch_tready <= decided;
-    else
-      s_pusch_tready <= ~accept_last;
-  end
-
-  // Sample the waiting first beat while ready is low
-  always @(posedge clk) begin
-    if (core_reset)
-      pusch_request <= 1'b0;
-    else
-      pusch_request <= (mode == MODE_FIRST) & s_pusch_tvalid & ~decided;
-  end
-
-  always @(posedge clk) begin
-    pusch_request_tag <= s_pusch_tuser[12:11];
-  end
-
   // Port registers
-  reg        port_valid;
+  reg        port_tvalid;
+  reg        port_taken;
+  reg  [1:0] port_tag;
   reg        port_last;
   reg  [1:0] port_modulation;
   reg  [7:0] port_bits;
@@ -102,11 +66,19 @@ module pusch_remodulator (
   reg  [3:0] port_antenna;
   reg  [6:0] port_re;
 
+  // Sample TVALID and the tag in every cycle, so that a first beat held while ready is low is seen
   always @(posedge clk) begin
-    if (core_reset)
-      port_valid <= 1'b0;
-    else
-      port_valid <= accept & (mode == MODE_FILL);
+    if (core_reset) begin
+      port_tvalid <= 1'b0;
+      port_taken <= 1'b0;
+    end else begin
+      port_tvalid <= s_pusch_tvalid;
+      port_taken <= s_pusch_tready;
+    end
+  end
+
+  always @(posedge clk) begin
+    port_tag <= s_pusch_tuser[12:11];
   end
 
   // Load on ready alone, so that TVALID stays off the gate's enable
@@ -129,6 +101,50 @@ module pusch_remodulator (
     port_re <= s_pusch_tuser[6:0];
   end
 
+  // Decode the beat that the port registers hold
+  wire beat = port_tvalid & port_taken;
+  wire beat_last = beat & port_last;
+  wire beat_fill = beat & (mode == MODE_FILL);
+  wire decided = pusch_claim | pusch_drop;
+
+  // Stream mode
+  always @(posedge clk) begin
+    if (core_reset)
+      mode <= MODE_SKIP;
+    else if (mode == MODE_FIRST && pusch_claim)
+      mode <= MODE_FILL;
+    else if (mode == MODE_FIRST && pusch_drop)
+      mode <= MODE_DROP;
+    else if (mode != MODE_FIRST && beat_last)
+      mode <= MODE_FIRST;
+  end
+
+  // Lower ready after each TLAST, raise it on a decision for the next occasion
+  // Ready must fall at the edge that accepts the TLAST, or the next occasion's first beat would be taken before
+  // its decision, so the pins reach this D pin through the TLAST term and nothing else.
+  wire tlast_taken = s_pusch_tvalid & s_pusch_tready & s_pusch_tlast;
+
+  always @(posedge clk) begin
+    if (core_reset)
+      s_pusch_tready <= 1'b0;
+    else if (mode == MODE_FIRST)
+      s_pusch_tready <= decided;
+    else
+      s_pusch_tready <= ~beat_last & ~tlast_taken;
+  end
+
+  // Request a decision on the waiting first beat
+  always @(posedge clk) begin
+    if (core_reset)
+      pusch_request <= 1'b0;
+    else
+      pusch_request <= (mode == MODE_FIRST) & port_tvalid & ~decided;
+  end
+
+  always @(posedge clk) begin
+    pusch_request_tag <= port_tag;
+  end
+
   // Map the bits to the constellation point
   wire [15:0] magnitude_i = level_magnitude(port_modulation, port_bits[2], port_bits[4], port_bits[6]);
   wire [15:0] magnitude_q = level_magnitude(port_modulation, port_bits[3], port_bits[5], port_bits[7]);
@@ -147,7 +163,7 @@ module pusch_remodulator (
 
   clock_gate u_map_gate (
     .clk       (clk),
-    .enable    (port_valid | core_reset),
+    .enable    (beat_fill | core_reset),
     .scan_en   (scan_en),
     .gated_clk (map_clock)
   );
@@ -156,7 +172,7 @@ module pusch_remodulator (
     if (core_reset)
       map_valid <= 1'b0;
     else
-      map_valid <= port_valid;
+      map_valid <= beat_fill;
   end
 
   always @(posedge map_clock) begin
