@@ -29,12 +29,23 @@ module output_buffer (
   reg [3:0] count;
   reg [3:0] outstanding;
 
-  wire take = ~m_clean_tvalid | m_clean_tready;
-  wire empty = count == 4'd0;
-  wire from_buffer = take & ~empty;
-  wire from_result = take & empty & result_valid;
-  wire push = result_valid & ~from_result;
-  wire transfer = m_clean_tvalid & m_clean_tready;
+  // What the last edge did, from the registered ready
+  reg ready_seen;
+  reg shown;
+  reg offered_entry;
+  reg offered_result;
+  reg result_seen;
+
+  wire taken = ready_seen | ~shown;
+  wire popped = offered_entry & taken;
+  wire pushed = result_seen & ~(offered_result & taken);
+  wire transfer = shown & ready_seen;
+
+  // Bring the pointers and the count up to the last edge
+  wire [2:0] read_now = read_pointer + {2'd0, popped};
+  wire [2:0] write_now = write_pointer + {2'd0, pushed};
+  wire [3:0] count_now = count + {3'd0, pushed} - {3'd0, popped};
+  wire       empty = count_now == 4'd0;
 
   // Write every result at the write pointer, and keep it only when it does not pass straight through
   wire [49*DEPTH-1:0] entries;
@@ -47,7 +58,7 @@ module output_buffer (
 
       clock_gate u_gate (
         .clk       (clk),
-        .enable    ((result_valid & (write_pointer == index)) | core_reset),
+        .enable    ((result_valid & (write_now == index)) | core_reset),
         .scan_en   (scan_en),
         .gated_clk (entry_clock)
       );
@@ -60,62 +71,76 @@ module output_buffer (
     end
   endgenerate
 
-  wire [48:0] head = entries[49 * read_pointer +: 49];
+  wire [48:0] head = entries[49 * read_now +: 49];
+
+  // Offer the head of the buffer, or the new result while the buffer is empty
+  wire        offer_entry = ~empty;
+  wire        offer_result = empty & result_valid;
+  wire        offer_valid = offer_entry | offer_result;
+  wire [48:0] offer = offer_entry ? head : {result_last, result_user, result_data};
 
   always @(posedge clk) begin
     if (core_reset) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
       count <= 4'd0;
+      ready_seen <= 1'b0;
+      shown <= 1'b0;
+      offered_entry <= 1'b0;
+      offered_result <= 1'b0;
+      result_seen <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {2'd0, push};
-      read_pointer <= read_pointer + {2'd0, from_buffer};
-      count <= count + {3'd0, push} - {3'd0, from_buffer};
+      write_pointer <= write_now;
+      read_pointer <= read_now;
+      count <= count_now;
+      ready_seen <= m_clean_tready;
+      shown <= m_clean_tvalid;
+      offered_entry <= offer_entry;
+      offered_result <= offer_result;
+      result_seen <= result_valid;
     end
   end
 
   // Output register
+  // The reset is folded into both inputs of the select, and both are kept as nets, so that m_clean_tready passes
+  // one multiplexer to each D pin. Synthesis otherwise merges the select into the offer logic.
+  wire [48:0] held = {m_clean_tlast, m_clean_tuser, m_clean_tdata};
+
+  (* keep *) wire [48:0] ready_beat = core_reset ? 49'd0 : offer;
+  (* keep *) wire [48:0] stall_beat = core_reset ? 49'd0 : (m_clean_tvalid ? held : offer);
+  (* keep *) wire        ready_valid = ~core_reset & offer_valid;
+  (* keep *) wire        stall_valid = ~core_reset & (m_clean_tvalid | offer_valid);
+
   always @(posedge clk) begin
-    if (core_reset)
-      m_clean_tvalid <= 1'b0;
-    else if (take)
-      m_clean_tvalid <= ~empty | result_valid;
+    m_clean_tvalid <= m_clean_tready ? ready_valid : stall_valid;
   end
 
-  // Load the output beat only when a new one is taken
+  // Open the beat gate whenever a beat is offered
   wire beat_clock;
 
   clock_gate u_gate_beat (
     .clk       (clk),
-    .enable    (from_buffer | from_result | core_reset),
+    .enable    (offer_valid | core_reset),
     .scan_en   (scan_en),
     .gated_clk (beat_clock)
   );
 
   always @(posedge beat_clock) begin
-    if (core_reset) begin
-      m_clean_tdata <= 32'd0;
-      m_clean_tuser <= 16'd0;
-      m_clean_tlast <= 1'b0;
-    end else if (from_buffer) begin
-      m_clean_tdata <= head[31:0];
-      m_clean_tuser <= head[47:32];
-      m_clean_tlast <= head[48];
-    end else begin
-      m_clean_tdata <= result_data;
-      m_clean_tuser <= result_user;
-      m_clean_tlast <= result_last;
-    end
+    {m_clean_tlast, m_clean_tuser, m_clean_tdata} <= m_clean_tready ? ready_beat : stall_beat;
   end
 
   // Count the bins accepted and not yet transferred, and give credit while two more fit
+  // The count takes each transfer one edge late, from the registered ready. The credit compares the count after
+  // that update, which gives the credit of every cycle exactly as a count from the pin would.
+  wire [3:0] outstanding_now = outstanding + {3'd0, bin_first} - {3'd0, transfer};
+
   always @(posedge clk) begin
     if (core_reset) begin
       outstanding <= 4'd0;
       credit <= 1'b0;
     end else begin
-      outstanding <= outstanding + {3'd0, bin_first} - {3'd0, transfer};
-      credit <= outstanding + {3'd0, bin_first} <= CREDIT_LIMIT;
+      outstanding <= outstanding_now;
+      credit <= outstanding_now <= CREDIT_LIMIT;
     end
   end
 
