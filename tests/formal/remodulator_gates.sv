@@ -11,8 +11,8 @@
     if (!core_reset) begin
       port_gate_closed: assert (s_pusch_tready || !u_port_gate.enable);
       port_gate_open: assert (!s_pusch_tready || u_port_gate.enable);
-      map_gate_closed: assert (port_valid || !u_map_gate.enable);
-      map_gate_open: assert (!port_valid || u_map_gate.enable);
+      map_gate_closed: assert (beat_fill || !u_map_gate.enable);
+      map_gate_open: assert (!beat_fill || u_map_gate.enable);
       part_gate_closed: assert (map_valid || !u_part_gate.enable);
       part_gate_open: assert (!map_valid || u_part_gate.enable);
       product_gate_closed: assert (part_valid || !u_product_gate.enable);
