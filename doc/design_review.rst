@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R14 come from the first review of the plan, rows S1 to S4 from a second one, S5 from the RTL since, S6 from the residual limit of the occasion tag, which release 1.3 takes up, and S7 and S8 from the power of release 1.3. The test names are runs of the top-level testbench (see the test plan), or flow runs with their records in runs/.
+The plan was reviewed from the requirements and the plan alone, working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R14 come from the first review of the plan, rows S1 to S4 from a second one, S5 from the RTL since, S6 from the residual limit of the occasion tag, which release 1.3 takes up, S7 and S8 from the power of release 1.3, and G1 from the review of the 1720.32 MHz speed grade. The test names are runs of the top-level testbench (see the test plan), or flow runs with their records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +124,12 @@ The plan was reviewed from the requirements and the plan alone, working concrete
      - minor
      - The raw bin waits in a ring of eight 49-bit slots. A slot is loaded once as its bin arrives and read into one register one edge before the subtraction, so each bin clocks 98 registers instead of 588. A bin arrives at most every other cycle and is read 11 cycles later, so at most six bins are in the ring at ``LANES`` = 8 (four at ``LANES`` = 4). The delay line's valid bits and cancel flags, and each lane's valid bits, shift only while a bin or word is in their chain. Latency and throughput stay 15 cycles and 2 cycles a bin.
      - the testbench runs at ``LANES`` = 8 and 4, power in run record Release 2.0
+
+   * - G1
+     - Found in the review of the 1720.32 MHz grade (581 ps), whose port budgets stay in ps. ``u_pusch_remodulator.mode[1]`` (+19.2 ps at 678 ps) starts at ``s_pusch_tvalid`` and ``s_pusch_tlast`` and passes ``accept_last``. With the 340 ps PUSCH budget its share inside falls from 293.6 to 196.6 ps, against 274.4 ps used. ``m_clean_tready`` reaches the output buffer's take logic, pointers, credit compare, the beat gate's enable and 49 D pins, with 256 ps inside at 581 ps. The pins are frozen, so no register can come before them.
+     - serious
+     - The re-modulator decodes each beat from its port registers, one edge after acceptance. ``port_tvalid`` and ``port_tag`` take every edge, ungated, so that a first beat waiting with ``s_pusch_tready`` low is seen. Only ``s_pusch_tready`` keeps a term of TVALID and TLAST at its D pin, because it must fall at the edge that accepts a TLAST. A ready from registers alone, with a skid entry for the beat after the TLAST, accepted the next occasion's first beat before its decision, and ``test=occasions`` failed on it (accepted with no free set). The decision now comes one cycle later, so a first beat is accepted five cycles after the TLAST at the earliest, against four. ``m_clean_tready`` reaches ``ready_seen`` and one select in front of the 50 D pins of the ``m_clean`` output register. The pointers, counts and credit take the handshake one edge late, and the offer and credit come from the counts brought up to date, so the credit of every cycle and its limit of 7 stay, with 15 cycles of latency (17 at ``LANES`` = 4) and 2 cycles a bin. In the synthesized netlist ``s_pusch_tvalid`` passes three cells to a register and ``m_clean_tready`` two, against four and nine before.
+     - port paths by class in the first placement record of the 1720.32 MHz grade, the testbench runs at ``LANES`` = 8 and 4
 
 Release 1.3 made the change of row S6 in metal only, as a patch of the frozen RTL and bench. Release 2.0 folds that functional change into rtl/, tb/ and model/ and builds new base layers from them; row S6 is the reason, and it lifts the RTL freeze for this fold alone. The bench and reference model are those of release 1.3, and the locked copies bind them.
 

@@ -176,7 +176,7 @@ The latency of a bin is the number of ``clk`` cycles from the edge that accepts 
 Backpressure
 ~~~~~~~~~~~~
 
-While ``m_clean_tready`` is low, bins in flight collect in the output buffer. ``s_prach_tready`` is lowered early enough that no bin is ever lost, and it stays high, apart from the cadence above, while ``m_clean_tready`` is high. After a stall the buffer drains at one bin a cycle, so latency returns to its fixed value once the buffer is empty.
+While ``m_clean_tready`` is low, bins in flight collect in the output buffer. ``s_prach_tready`` is lowered early enough that no bin is ever lost, and it stays high, apart from the cadence above, while ``m_clean_tready`` is high. A bin waiting in the buffer is presented in the cycle after the transfer of the one before, and a bin that finds ``m_clean_tvalid`` low is presented in the cycle after it arrives, whatever ``m_clean_tready`` is. After a stall the buffer therefore drains at one bin a cycle, so latency returns to its fixed value once the buffer is empty.
 
 ``s_prach_tready`` is also low while a kernel command is pending (see ``KERNEL_CMD``) and while the core is in reset.
 
@@ -208,7 +208,7 @@ The first beat of each PUSCH occasion (once the stream is taken) is handled by i
    * - d = 0 or d = 3
      - the whole occasion is accepted and dropped (it is late), and ``ERROR.PUSCH_LATE`` is set
 
-Once accepted, the rest of an occasion's beats are taken at one a cycle. When its ``s_pusch_tlast`` beat has been written, the set becomes ready with tag t.
+Once accepted, the rest of an occasion's beats are taken at one a cycle. When its ``s_pusch_tlast`` beat has been written, the set becomes ready with tag t. ``s_pusch_tready`` is low in the cycle after each ``s_pusch_tlast`` beat and stays low for at least four cycles while the block decides on the next first beat, so that beat is accepted five cycles after the ``s_pusch_tlast`` beat at the earliest.
 
 At the start of each PRACH occasion with tag p, each ready set is handled by d = (t - p) mod 4:
 

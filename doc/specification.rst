@@ -221,6 +221,64 @@ Units
 
 Each unit is one module in its own file, and the top ``leakage_canceller`` instantiates them. Every signal below is on ``clk``, active high, and registered at its source unless stated otherwise. ``core_reset`` is the synchronized core reset.
 
+Stream ports
+~~~~~~~~~~~~
+
+Every stream input ends at a register in the port strips, and every stream output leaves one. The table gives the cells that synthesis places between a pin and the register that it reaches, inverters included. The handshake inputs pass three cells at most, so that the paths inside the block stay short at both speed grades (design review, row G1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - first or last register
+     - cells between
+   * - ``s_prach_tvalid``
+     - PRACH port gate, ``taken``, ``next_starts``, tap group counter, ``s_prach_tready``, ``bin_first``, ``prach_start``
+     - the accept term and the register's select, three cells at most
+   * - ``s_prach_tlast``
+     - ``bin_last``, ``taken``, ``next_starts``
+     - one at most
+   * - ``s_prach_tdata``, ``s_prach_tuser``
+     - PRACH port registers
+     - none
+   * - ``s_pusch_tvalid``
+     - ``port_tvalid``, ``s_pusch_tready``
+     - the reset gate, and the TLAST term of ``s_pusch_tready`` (three cells)
+   * - ``s_pusch_tlast``
+     - ``port_last``, ``s_pusch_tready``
+     - none, and the TLAST term (two cells)
+   * - ``s_pusch_tdata``, ``s_pusch_tuser``
+     - PUSCH port registers, ``port_tag``
+     - none
+   * - ``m_clean_tready``
+     - ``ready_seen``, ``m_clean`` output register (50 D pins)
+     - the reset gate, and one select (two cells)
+   * - ``s_prach_tready``, ``s_pusch_tready``, ``m_clean_*``
+     - the port's own register
+     - the inverter at the flip-flop's output
+
+The re-modulator decodes each PUSCH beat one edge after its acceptance, from its port registers. ``port_tvalid`` and ``port_tag`` sample TVALID and the occasion field in every cycle, and ``port_taken`` holds ``s_pusch_tready`` of the same edge, so together they tell an accepted beat from a first beat that waits while ``s_pusch_tready`` is low. The stream mode, ``pusch_request`` and the valid bit of the mapper stage decode these registers alone. ``s_pusch_tready`` is the only register that still sees TVALID and TLAST, because it must fall at the edge that accepts a TLAST beat. The first beat of the next occasion may be accepted only after ``occasion_control`` has decided on it, since a beat with d = 2, or with d = 1 and no free set, must wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - PUSCH port after a TLAST beat
+   * - E
+     - the TLAST beat is accepted, ``s_pusch_tready`` falls
+   * - E + 1
+     - the stream mode waits for a decision
+   * - E + 2
+     - ``pusch_request`` is registered for a first beat presented by E + 1
+   * - E + 3
+     - ``occasion_control`` registers ``pusch_claim`` or ``pusch_drop``
+   * - E + 4
+     - ``s_pusch_tready`` rises
+   * - E + 5
+     - the first beat of the next occasion is accepted, at the earliest
+
+The ``m_clean`` output register loads the offered beat at an edge where ``m_clean_tready`` is high. Where it is low, the register holds its beat, or loads the offer if it holds none. The offer is the head of the buffer, or the new result while the buffer is empty. ``m_clean_tready`` therefore drives only this select, in front of the D pins of ``m_clean_tvalid``, ``m_clean_tdata``, ``m_clean_tuser`` and ``m_clean_tlast``, and ``ready_seen``. Both inputs of the select are formed from registers and kept as nets in synthesis. At the next edge, ``ready_seen``, ``shown`` (``m_clean_tvalid`` at the edge) and the registered offer tell whether the head was taken, whether the result was kept in the buffer and whether a beat was transferred. The pointers, the fill count and the credit count take these one edge late. The offer, the entry that a result is written to and the credit are formed from the counts brought up to date with them. The ports then behave exactly as when the buffer decoded ``m_clean_tready`` at its own edge, with the same latency and the same credit in every cycle, so the credit limit stays at 7. The beat gate opens whenever a beat is offered, also while a stalled beat is held.
+
 Occasion start
 ~~~~~~~~~~~~~~
 
