@@ -17,7 +17,7 @@ $(ECO_SRC)/applied: $(BUILD)/hash/eco_sources.sha256
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	$(PYTHON) -c "import json, sys; d = json.load(open('design.json')); p = '$(ECO_SRC)/'; \
+	$(PYTHON) -c "import json, sys; d = json.load(open('$(LEVEL_DESIGN)')); p = '$(ECO_SRC)/'; \
 	  d['files'] = [p + f for f in d['files']]; d['bench']['files'] = [p + f for f in d['bench']['files']]; \
 	  d['model'] = p + d['model']; json.dump(d, open('$(ECO_SRC)/design.json', 'w'), indent=2)"
 	cp $< $@
@@ -83,7 +83,7 @@ $(ECO_DIR)/spare_patch.tsv: $(BUILD)/hash/eco_patch.sha256 | $(BUILD)/base.check
 	  --scope $(ECO_SCOPE) --work $(ECO_DIR)/patch --output $@
 
 # Apply the committed table to the base, route the changed nets and write the final layout
-INPUTS_final = $(BUILD)/base.checked eco/spare_patch.tsv $(FLOW)/metal_eco.tcl $(FLOW)/setup.tcl $(FLOW)/config.tcl \
+INPUTS_final = $(BUILD)/base.checked eco/spare_patch.tsv $(FLOW)/metal_eco.tcl $(FLOW)/setup.tcl $(FLOW)/config.tcl $(LEVEL_CONFIG) \
   $(FLOW)/report.tcl $(FLOW)/ir.tcl tools/pnr_hooks.tcl $(SDC_FILES)
 final: $(BUILD)/final.odb
 $(BUILD)/hash/final.sha256: | $(BUILD)/base.checked

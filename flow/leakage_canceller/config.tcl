@@ -41,6 +41,9 @@ set cts_max_slew 45
 set macro_clock_gate ICGx4_ASAP7_75t_L
 set macro_gate_sizes {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set gate_skew_allowance 10
+
+# Arrival after the registers' mean, on the tree builder's estimate, beyond which a register moves up the tree
+set register_late_allowance 20.0
 set gate_sizes_by_load {8 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 24 ICGx4_ASAP7_75t_L 40 ICGx5_ASAP7_75t_L}
 
 # Clock slew at SS up to which a register gate drives its group without a buffer

@@ -122,7 +122,12 @@ estimate_parasitics -placement
 
 # Move a clock gate up the tree, a level at a time, while the pin that it clocks stays later than the target
 proc raise_gate {gate probe target} {
-  set clock_pin [$gate findITerm CLK]
+  raise_clock_pin [$gate findITerm CLK] $probe $target
+}
+
+# Move a clock input up the tree, a level at a time, while the probe stays later than the target
+# A level ends at a clock gate, whose output has no parent buffer.
+proc raise_clock_pin {clock_pin probe target} {
   set arrival [get_property $probe arrival_max_rise]
   set start $arrival
   for {set level 0} {$level < 4 && $arrival > $target} {incr level} {
@@ -147,7 +152,8 @@ proc raise_gate {gate probe target} {
     }
     set arrival $moved
   }
-  puts [format "cts: %s clocked at %.1f ps, then %.1f ps, target %.1f ps, gate on %s" [get_full_name $probe] $start $arrival $target [[$clock_pin getNet] getName]]
+  puts [format "cts: %s clocked at %.1f ps, then %.1f ps, target %.1f ps, on %s" [get_full_name $probe] $start $arrival $target [[$clock_pin getNet] getName]]
+  return $arrival
 }
 
 # Net that drives the clock tree buffer ahead of a net, or NULL at the root
@@ -452,6 +458,44 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
+
+# Take out the tree buffers that clock one late register alone
+# The tree builder can end a branch on a buffer with a single register. On the first release 3.0 layout of
+# the 1474.56 MHz level, u_adder_tree.g_pair[2].node_valid came 50 ps after the registers' mean behind
+# four leaf levels, the last with that register alone, and the skew reached 74.5 ps, where the next
+# register came 26 ps after the mean. Such a register goes on its buffer's input net where that brings it
+# nearer the mean, and the buffer goes. Moving registers or gates further up was tried and loaded the
+# trunk nets, which took the skew up.
+estimate_parasitics -placement
+set register_mean [mean_arrival $register_clocks]
+set lone 0
+foreach pin $register_clocks {
+  set start [get_property $pin arrival_max_rise]
+  if {$start <= $register_mean + $register_late_allowance} continue
+  set clock_pin [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]
+  set net [$clock_pin getNet]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1 || [llength $drivers] != 1} continue
+  set buffer [[lindex $drivers 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set parent [[$buffer findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $parent
+  estimate_parasitics -placement
+  set arrival [get_property $pin arrival_max_rise]
+  if {abs($arrival - $register_mean) < abs($start - $register_mean)} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr lone
+    puts [format "cts: %s clocked at %.1f ps, then %.1f ps on %s, mean %.1f ps" [get_full_name $pin] $start $arrival [$parent getName] $register_mean]
+  } else {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+  }
+}
+puts "cts: $lone late registers taken off a buffer of their own"
 
 # Clock each macro a set time before the registers' mean, on the finished tree
 # The macros need 50 ps of hold at every input, and their reads take 218 ps, so an early macro clock
