@@ -17,6 +17,10 @@ LEVEL_DESIGN_leakage_canceller_1720 := design_1720.json
 LEVEL_DESIGN := $(LEVEL_DESIGN_$(LEVEL))
 LEVEL_SDC := constraints/levels/$(LEVEL).sdc
 LEVEL_BUILD := build/$(LEVEL)
+# The outline is sized at the first level, and the second level keeps it
+LEVEL_OUTLINE_leakage_canceller := 1
+LEVEL_OUTLINE_leakage_canceller_1720 := 0
+export OUTLINE_SIZED_HERE := $(LEVEL_OUTLINE_$(LEVEL))
 LEVEL_IMAGE_leakage_canceller := doc/images/layout.png
 LEVEL_IMAGE_leakage_canceller_1720 := doc/images/layout_1720.png
 export LEVEL LEVEL_SDC

@@ -65,8 +65,12 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 puts [format "floorplan check: utilization %.1f%% of %.1f um2" $utilization $core_area]
-if {$stage eq "floorplan" && abs($utilization - 62.0) > 1.5} {
+set outline_sized_here [expr {$::env(OUTLINE_SIZED_HERE) eq "1"}]
+if {$stage eq "floorplan" && $outline_sized_here && abs($utilization - 62.0) > 1.5} {
   fault [format "starting utilization %.1f%% is not 62%%" $utilization]
+}
+if {$stage eq "floorplan" && !$outline_sized_here} {
+  puts "floorplan check: the outline is sized at another level, so the starting utilization is not held to 62%"
 }
 if {$stage ne "floorplan" && $utilization > 75.0} {
   fault [format "placed utilization %.1f%% is over 75%%" $utilization]
