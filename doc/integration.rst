@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The leakage canceller is a hard ASAP7 block that the chip places eight times, one instance for each group of 16 receive antennas, between the PRACH FFT and the preamble correlator. Each instance has its own ``clk`` (1474.56 MHz) and ``pclk`` (100 MHz) pins, its own two resets and 16 scan chains, and takes its supply from the chip's M8 grid through its M7 straps. Its ports and registers, and the outcome of every request, are given in the leakage canceller interface specification.
+The leakage canceller is a hard ASAP7 block that the chip places eight times, one instance for each group of 16 receive antennas, between the PRACH FFT and the preamble correlator. Each instance has its own ``clk`` (1474.56 MHz, or 1720.32 MHz in the faster grade) and ``pclk`` (100 MHz) pins, its own two resets and 16 scan chains, and takes its supply from the chip's M8 grid through its M7 straps. Its ports and registers, and the outcome of every request, are given in the leakage canceller interface specification.
 
 Layout and timing figures in these notes come from the release 1.2 run (run record Release 1.2), which rebuilt the block from a clean clone and passed sign-off, except where a figure names release 1.1.
 
@@ -97,9 +97,9 @@ The block keeps no routing clearance at its short edges. The band between core a
 Clock
 -----
 
-The balancing point of the core clock is the ``clk`` pin at the north centre. One tree inside drives every register and macro clock. The port registers on both short edges sit at the mean arrival of the registers, behind gates that the tree places for it, and every port budget counts from that mean. Treat each ``clk`` pin as a sink with the sign-off's mean insertion in the table below, and balance the arrival at that mean against the registers of the FFT, the correlator and the neighbouring instances that the instance exchanges data with. The Liberty models carry the insertion as the minimum and maximum clock tree path of ``clk``.
+The balancing point of the core clock is the ``clk`` pin at the north centre. One tree inside drives every register and macro clock. The port registers on both short edges sit at the mean arrival of the registers, behind gates that the tree places for it, and every port budget counts from that mean. Treat each ``clk`` pin as a sink with the sign-off's mean insertion in the table of your grade below, and balance the arrival at that mean against the registers of the FFT, the correlator and the neighbouring instances that the instance exchanges data with. The Liberty models carry the insertion as the minimum and maximum clock tree path of ``clk``.
 
-.. list-table::
+.. list-table:: 1474.56 MHz grade (``leakage_canceller``)
    :header-rows: 1
 
    * - corner
@@ -112,54 +112,114 @@ The balancing point of the core clock is the ``clk`` pin at the north centre. On
      - mean (ps)
    * - SS
      - sign-off
-     - 218.2 to 264.7
-     - 234.3
-     - 46.5
-     - 15.6
-     - 118.7 to 121.9
-     - 119.7
+     - 206.7 to 261.0
+     - 234.4
+     - 54.4
+     - 20.7
+     - 98.8 to 102.5
+     - 99.8
    * - SS
      - clock check
-     - 221.8 to 273.5
-     - 241.0
-     - 51.7
-     - 15.6
-     - 117.8 to 125.4
-     - 124.4
+     - 211.9 to 265.4
+     - 239.8
+     - 53.5
+     - 18.7
+     - 104.3 to 107.0
+     - 106.1
    * - TT
      - sign-off
-     - 158.7 to 195.5
-     - 174.0
+     - 153.3 to 196.2
+     - 173.1
+     - 42.9
+     - not reported
+     - 70.6 to 73.4
+     - 72.0
+   * - TT
+     - clock check
+     - 156.2 to 198.4
+     - 176.0
+     - 42.2
+     - 12.7
+     - 74.2 to 76.6
+     - 76.2
+   * - FF
+     - sign-off
+     - 123.8 to 160.6
+     - 139.1
      - 36.8
-     - 12.3
-     - 83.7 to 87.3
-     - 86.3
+     - not reported
+     - 55.0 to 57.4
+     - 56.9
+   * - FF
+     - clock check
+     - 123.5 to 161.6
+     - 140.7
+     - 38.1
+     - 11.6
+     - 57.5 to 60.3
+     - 59.7
+
+.. list-table:: 1720.32 MHz grade (``leakage_canceller_1720``)
+   :header-rows: 1
+
+   * - corner
+     - check
+     - ``clk`` insertion (ps)
+     - mean (ps)
+     - skew (ps)
+     - port registers from the mean (ps)
+     - ``pclk`` insertion (ps)
+     - mean (ps)
+   * - SS
+     - sign-off
+     - 220.4 to 268.3
+     - 234.8
+     - 47.9
+     - 23.4
+     - 108.0 to 112.1
+     - 109.4
+   * - SS
+     - clock check
+     - 222.5 to 271.0
+     - 240.1
+     - 48.5
+     - 10.1
+     - 105.1 to 114.4
+     - 113.1
+   * - TT
+     - sign-off
+     - 164.5 to 197.7
+     - 174.2
+     - 33.2
+     - not reported
+     - 77.2 to 83.1
+     - 80.1
    * - TT
      - clock check
-     - 161.8 to 200.9
-     - 178.1
-     - 39.1
-     - 12.4
-     - 84.0 to 90.3
-     - 89.5
+     - 162.2 to 199.0
+     - 177.2
+     - 36.8
+     - 6.6
+     - 76.2 to 84.1
+     - 82.6
    * - FF
      - sign-off
-     - 125.7 to 156.4
-     - 140.3
-     - 30.7
-     - 10.6
-     - 64.7 to 69.6
-     - 67.9
+     - 131.6 to 158.2
+     - 140.7
+     - 26.5
+     - not reported
+     - 59.7 to 66.7
+     - 63.6
    * - FF
      - clock check
-     - 127.7 to 159.7
-     - 142.8
-     - 32.0
-     - 10.7
-     - 65.0 to 71.6
-     - 70.1
+     - 129.1 to 159.6
+     - 142.4
+     - 30.5
+     - 4.5
+     - 59.7 to 67.2
+     - 65.3
 
-Both checks are in ``func`` mode on the extracted layout. The sign-off rows come from the sign-off's own extraction and cover the registers alone. The clock check (``make check-clock``) times the flow's extraction without derates and covers the 18 macro clock pins as well. The macros are clocked ahead of the registers on purpose (useful skew), by 2 to 19 ps at SS on the release 2.0 layout, as the leakage canceller specification explains (section Clock tree and power grid), so the clock check gives the larger skew. The specification's limits are 380 ps of insertion and 60 ps of skew, macros included.
+Both checks are in ``func`` mode on the extracted layout. The sign-off rows come from the sign-off's own extraction and cover the registers alone. The clock check (``make check-clock``) times the flow's extraction without derates and covers the 18 macro clock pins as well. The macros are clocked ahead of the registers on purpose (useful skew), by 2 to 21 ps at SS on the release 3.0 layouts, as the leakage canceller specification explains (section Clock tree and power grid), so the clock check gives the larger skew. The specification's limits are 380 ps of insertion and 60 ps of skew, macros included.
 
 ``pclk`` is asynchronous to ``clk`` and needs a tree of its own, balanced to the APB master. Every crossing between the two domains is synchronized inside, so the two trees need no relation in functional mode. In ``shift`` both pins take one tester clock (see Scan).
 
@@ -222,7 +282,7 @@ Metal-only changes
 
 From release 1.2 on, the base layers hold 23 groups of spare cells beside the units, each with three ``SDFHx1`` flip-flops, 27 gates and a ``TIELO`` and a ``TIEHI`` cell (specification, section Spare cells). Every spare input is tied and every output is open. From release 2.0 on, each group's flip-flops also sit behind one integrated clock gate of the group, ``spare_<unit>_<n>_clockgate``. Its CLK is on the ``clk`` tree, its GCLK drives the flip-flops' CLK pins on the net ``spare_<unit>_<n>_clock``, and its ENA and SE are on the group's low tie net ``spare_<unit>_<n>_low``, so the gate is closed and the free flip-flops take no clock. The spare list among the views gives each cell with its place, group and unit, so that you can pick the cells of a change from the group beside the logic that it touches, or from the nearest other group. On the layout of release 1.2, 99.2% of the logic cells lie within 30 um of a group.
 
-Release 1.3 was such a change on the release 1.2 layers. It added the ``ERROR`` bits ``PUSCH_LATE`` and ``SET_UNREAD`` (interface specification, section APB registers) with 31 spare gates and 3 spare flip-flops, and every cell of release 1.2, filler included, kept its master, place and orientation. Release 2.0 folds that change into the RTL and builds new base layers, so its repository holds no patch. A next change on the release 2.0 layers starts by committing ``eco/rtl.patch`` and ``eco/bench.patch`` with the release 2.0 checksums of the views' GDS, DEF and netlist (``eco/base.sha256``) and of the synthesized netlist (``eco/synth.sha256``). make then takes the flow's last stage as the base and the steps below as the final layout, and the sign-off configuration is pointed at the patched copy (``build/flow/eco/src/design.json``, which ``make eco-sources`` writes) and at the synthesis of the changed RTL. The steps are those of release 1.3:
+Release 1.3 was such a change on the release 1.2 layers. It added the ``ERROR`` bits ``PUSCH_LATE`` and ``SET_UNREAD`` (interface specification, section APB registers) with 31 spare gates and 3 spare flip-flops, and every cell of release 1.2, filler included, kept its master, place and orientation. Release 2.0 folds that change into the RTL and builds new base layers, so its repository holds no patch. A next change on the release 2.0 layers starts by committing ``eco/rtl.patch`` and ``eco/bench.patch`` with the release 2.0 checksums of the views' GDS, DEF and netlist (``eco/base.sha256``) and of the synthesized netlist (``eco/synth.sha256``). make then takes the flow's last stage as the base and the steps below as the final layout, and the sign-off configuration is pointed at the patched copy (``build/LEVEL/flow/eco/src/design.json``, which ``make eco-sources`` writes for the level that ``LEVEL`` names) and at the synthesis of the changed RTL. The steps are those of release 1.3:
 
 #. The base is rebuilt from the frozen RTL and scripts, and its GDS, DEF and netlist are held to the checksums of the last release (``eco/base.sha256``).
 #. The frozen RTL is synthesized again from a copy of the synthesis script that also writes the choices that shaped each operator, and that copy's netlist is held to the released synthesized netlist (``eco/synth.sha256``). The changed RTL (``eco/rtl.patch`` applied to a copy) is then synthesized with the frozen script and settings, like those choices, so that its sums and products keep the form of the base where synthesis can follow them. ``scripts/eco_patch.py`` finds the register inputs that changed, builds their cones from base nets proven equal by SAT, maps them onto the spare gates alone and writes the patch table ``eco/spare_patch.tsv`` (new gate, spare instance, nets). Each gate takes the nearest free spare of its kind, and of base nets with the same function the patch reads one whose driver is not heavily loaded.

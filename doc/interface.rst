@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1474.56 MHz (678 ps)
+     - core clock, 1474.56 MHz (678 ps), or 1720.32 MHz (581 ps) in the 1720.32 MHz grade
    * - ``rst_n``
      - in
      - 1

@@ -1,6 +1,137 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 adds a second speed grade, ``leakage_canceller_1720``, which runs ``clk`` at 1720.32 MHz (581 ps) at SS, beside the 1474.56 MHz grade ``leakage_canceller``. Both come from one RTL, testbench and reference model, and both keep the outline, pins and pin order of release 1.2, so either grade fills the same place in the array (integration notes, section Speed grades). The function, the registers, the port budgets, the latency of 15 cycles and the throughput of 2 cycles a bin are those of release 2.0. The run records Speed grade first placement and Release 3.0 hold the figures.
+
+What changed
+~~~~~~~~~~~~
+
+* The constraints take the core period from a file of each level, and no mode file holds a period as a number (design review, row G5).
+* The PUSCH handshake inputs and ``m_clean_tready`` end at registers (row G1). The re-modulator decodes each beat from its port registers, so a PUSCH first beat is accepted five cycles after a TLAST at the earliest, against four, and ``s_pusch_tready`` keeps one term of TVALID and TLAST. ``m_clean_tready`` reaches one register and the select in front of the output register.
+* Each lane holds its own copies of the bin's base, read set, cancel flag and tap valid bit, and its own entries of the kernel word (row G3). The kernel table no longer registers the word.
+* The clock tree stage takes a late register off a tree buffer that clocks it alone.
+* Every layer of the 1474.56 MHz grade is new, from the changed RTL. Its clock network takes 2.009 mW, under the target of below 2.19 mW that release 2.0 missed, and its standard cells 4.89 mW.
+* Two property proofs join the clearing-write proof: the stage gates of the lanes and the re-modulator, which catches the surviving mutant, and the raw-bin ring, which shows that no slot is written while it holds an unread bin and that at most six bins wait in it at ``LANES`` = 8 (four at ``LANES`` = 4).
+
+Which views to replace
+~~~~~~~~~~~~~~~~~~~~~~
+
+For the 1474.56 MHz grade, replace every view of the layout. The pin order is the same file, and the LEF's 303 pins and its size are those of release 2.0, so only its obstructions differ. The scan chains are stitched anew, so take every bit's polarity from the new scan description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 2.0 (sha256)
+     - release 3.0 (sha256)
+   * - ``leakage_canceller.def``
+     - 1fe56b26a199f95f
+     - 5d8ad515f319014d
+   * - ``leakage_canceller.gds``
+     - f7796b6354195123
+     - 25b9ab63b1708104
+   * - ``leakage_canceller.lef``
+     - 1c807451137d4861
+     - 6011fa333f747ff5
+   * - ``leakage_canceller.pins``
+     - c0e4f0d8ea26f735
+     - c0e4f0d8ea26f735 (equal)
+   * - ``leakage_canceller.scan``
+     - 1474b1085cd5af0e
+     - 8feb6641260284cd
+   * - ``leakage_canceller.spares``
+     - 5542a66d3bb8ace6
+     - a289f9bcddd05058
+   * - ``leakage_canceller.v``
+     - c6bb082965441981
+     - 36e020f78c5cc865
+   * - ``leakage_canceller_FF.lib``
+     - 7ae7dac3f3eb6be4
+     - a110dd646ff18f7b
+   * - ``leakage_canceller_FF.spef``
+     - b092073d6a5c1f0c
+     - 0ce97050e9aefc39
+   * - ``leakage_canceller_SS.lib``
+     - 5d6548842e4aa2a5
+     - 19e6e83bf9590012
+   * - ``leakage_canceller_SS.spef``
+     - 42acce2fc39e3bfd
+     - 577b2c22faf1af77
+   * - ``leakage_canceller_TT.lib``
+     - ef3dd17cdc5d36d6
+     - 9dcd4334ffbbb3a7
+   * - ``leakage_canceller_TT.spef``
+     - 6b6b87806aa37f90
+     - f547d37599f62d9f
+   * - ``leakage_canceller_func.sdc``
+     - 2307031023a5392d
+     - 16900bfc09071f51
+   * - ``leakage_canceller_shift.sdc``
+     - c4f9140ff3616df4
+     - 5eba5829779058e4
+
+The 1720.32 MHz grade is new. Its views carry the grade's name, and the cell in them is ``leakage_canceller``. Its pin order lists the same pins at the same offsets and layers as the other grade's, and differs only in the name in its title line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 3.0 (sha256)
+   * - ``leakage_canceller_1720.def``
+     - 6e45fb46a75bffa9
+   * - ``leakage_canceller_1720.gds``
+     - 347bf718fc2d08f5
+   * - ``leakage_canceller_1720.lef``
+     - 91874d81ec067b87
+   * - ``leakage_canceller_1720.pins``
+     - e9e42981f4db78c6
+   * - ``leakage_canceller_1720.scan``
+     - 701158174c36766c
+   * - ``leakage_canceller_1720.spares``
+     - 4be212d0a36a07f2
+   * - ``leakage_canceller_1720.v``
+     - 3b5e0ac8c208af93
+   * - ``leakage_canceller_1720_FF.lib``
+     - 17f703f76abfb3df
+   * - ``leakage_canceller_1720_FF.spef``
+     - 466fdc45159508ef
+   * - ``leakage_canceller_1720_SS.lib``
+     - baa243049dade0fd
+   * - ``leakage_canceller_1720_SS.spef``
+     - 0a96dd0d33db42b3
+   * - ``leakage_canceller_1720_TT.lib``
+     - c367ccfeba9ebf30
+   * - ``leakage_canceller_1720_TT.spef``
+     - bc5f5222badfd68a
+   * - ``leakage_canceller_1720_func.sdc``
+     - 67ee77834d197ae7
+   * - ``leakage_canceller_1720_shift.sdc``
+     - 9276dce43bbc2115
+
+Figures and open items
+~~~~~~~~~~~~~~~~~~~~~~
+
+====================================== ====================== ====================== ======================
+Figure (sign-off unless named)         1720.32 MHz            1474.56 MHz            1474.56 MHz, 2.0
+====================================== ====================== ====================== ======================
+setup at SS                            +19.4 ps               +20.9 ps               +23.5 ps
+highest clock that the layout closes   561.7 ps (1780 MHz)    657.1 ps (1522 MHz)    654.5 ps
+hold at FF                             +4.9 ps                +4.9 ps                +4.7 ps
+skew with the macros, SS (check-clock) 48.5 ps                53.5 ps                51.7 ps
+IR drop                                1.18%                  0.92%                  0.74%
+SLVT share                             25.5%                  12.6%                  13.6%
+placed cells                           47,226                 43,163                 42,444
+standard cells on the workload, TT     5.71 mW                4.89 mW                5.03 mW
+clock network                          2.55 mW                2.009 mW               2.195 mW
+leakage                                2.51 mW                2.42 mW                2.42 mW
+all, macros included (estimate)        46.51 mW               41.27 mW               41.40 mW
+====================================== ====================== ====================== ======================
+
+The 1474.56 MHz grade meets every target. At the 1720.32 MHz grade one run of the locked testbench, ``test=apb``, fails at 581 ps on two lines of its own clearing-write sweep, which needs ERROR events after the APB write has ended. ``pclk`` stays at 10 ns, so at 581 ps the write lasts 14/12 as many ``clk`` cycles and the sweep of 10 to 150 cycles ends within it. Every outcome that the run checks is right, the same RTL passes it at 678 ps, and the clearing-write rule is proved at any clock ratio. The run, and coverage and mutants at that level, stand in signoff/pending, so that grade is not signed off. The weaknesses of release 2.0 that the RTL keeps are unchanged.
+
 Release 2.0
 -----------
 
@@ -406,7 +537,7 @@ Release 1.0 is the first hand-off of the leakage canceller, a flat ASAP7 block o
 Contents
 --------
 
-``make views`` builds the hand-off package from the final database into build/flow/views, and writes MANIFEST.txt with each view's size, SHA-256 checksum and the commit it was built from.
+``make views`` builds the hand-off package from the final database into build/LEVEL/flow/views, and writes MANIFEST.txt with each view's size, SHA-256 checksum and the commit it was built from.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Leakage canceller specification
 
 The leakage canceller sits between the PRACH FFT and the preamble correlator of a 5G NR base station. PUSCH at 30 kHz subcarrier spacing leaks into the long-format PRACH grid (839 bins at 1.25 kHz) and masks weak preambles. The block rebuilds that leakage for the 64 bins nearest each edge of the grid from the decided PUSCH bits and the channel estimate, and subtracts it. Every other bin passes at the same fixed latency. One instance serves 16 receive antennas, and the chip arrays eight of them.
 
-The block is one flat level on ASAP7, named ``leakage_canceller``, with one sizing parameter ``LANES`` (4 or 8, default 8). It runs at 1474.56 MHz (678 ps), twelve times the 122.88 MHz sample rate, at the SS corner (0.63 V, 100 C). The ports, registers and the outcome of every request are given in the leakage canceller interface specification, which you should read first.
+The block is one flat level on ASAP7, named ``leakage_canceller``, with one sizing parameter ``LANES`` (4 or 8, default 8). It runs at 1474.56 MHz (678 ps), twelve times the 122.88 MHz sample rate, at the SS corner (0.63 V, 100 C). A second speed grade, the level ``leakage_canceller_1720``, runs the same RTL at 1720.32 MHz (581 ps), fourteen times the sample rate, at the same corner, in the same outline and with the same pins (section Clocks, resets and modes). The ports, registers and the outcome of every request are given in the leakage canceller interface specification, which you should read first.
 
 Data flow
 ---------
@@ -427,7 +427,7 @@ Clocks, resets and modes
      - period
      - relation
    * - ``clk``
-     - 678 ps (1474.56 MHz)
+     - 678 ps (1474.56 MHz), or 581 ps (1720.32 MHz) at the level ``leakage_canceller_1720``
      - core
    * - ``pclk``
      - 10 ns
@@ -440,11 +440,13 @@ Clocks, resets and modes
      - clocks
      - case analysis
    * - ``func``
-     - ``clk`` 678 ps, ``pclk`` 10 ns
+     - ``clk`` 678 ps or 581 ps, ``pclk`` 10 ns
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
      - ``clk`` and ``pclk`` 10 ns from one tester source
      - ``scan_en`` = 1, ``test_mode`` = 1
+
+Each level's constraints take the core period from that level's own file, and every bound of one core period (the reset bound and the crossing bounds between the clocks) follows it. The two levels differ in nothing else that the RTL or the constraints hold. The 1720.32 MHz level's static drop check charges each macro 1.4 mW and 4.1 mW, the figures of the 1474.56 MHz level scaled with the clock by 14/12, and its outline, sized at the 1474.56 MHz level, starts at 65.4% utilization.
 
 ASAP7 scan flip-flops have no asynchronous reset, so both resets are synchronous inside. ``rst_n`` and ``presetn`` each pass a two-flop ``reset_synchronizer``. The synchronized core reset is ORed into every clock gate's enable, so every register with a reset sees it.
 

@@ -1,38 +1,43 @@
 # Leakage canceller
 
-`leakage_canceller` is a PUSCH leakage canceller for the PRACH receiver of a 5G NR base station, hardened as one flat ASAP7 block. It sits between the PRACH FFT and the preamble correlator, rebuilds the PUSCH leakage for the 64 bins nearest each edge of the 839-bin long-format PRACH grid, and subtracts it. Every other bin passes at the same fixed latency. One instance serves 16 receive antennas at 1474.56 MHz (678 ps) at the SS corner, with 18 SRAM macros (16 buffer banks and 2 kernel-table macros) and `LANES` = 8 projection lanes.
+`leakage_canceller` is a PUSCH leakage canceller for the PRACH receiver of a 5G NR base station, hardened as one flat ASAP7 block. It sits between the PRACH FFT and the preamble correlator, rebuilds the PUSCH leakage for the 64 bins nearest each edge of the 839-bin long-format PRACH grid, and subtracts it. Every other bin passes at the same fixed latency. One instance serves 16 receive antennas, with 18 SRAM macros (16 buffer banks and 2 kernel-table macros) and `LANES` = 8 projection lanes. The block comes in two speed grades from the same RTL, in the same outline and with the same pins and pin order: `leakage_canceller` at 1474.56 MHz (678 ps) and `leakage_canceller_1720` at 1720.32 MHz (581 ps), both at the SS corner.
 
 ![Placed layout: kernel macros back to back at the centre, bank macros staggered on the north and south edges, M7 supply straps](doc/images/layout.png)
 
-## Release 2.0
+## Release 3.0
 
-This is release 2.0. It builds new base layers from the RTL with the `ERROR` bits `PUSCH_LATE` and `SET_UNREAD` of release 1.3 folded in, so that sign-off's equivalence check compares the final netlist with the flow's own synthesis of `rtl/` again. The outline, ports, pins and pin order are those of releases 1.2 and 1.3, held by sign-off's frozen check against an extract of the release 1.2 DEF (`signoff/start/release_1_2.def`, written by `scripts/frozen_start.py`). The flip-flops of each spare group sit behind a clock gate of the group that a tie holds off. For the workload's power, the port registers and the valid chains are gated, the raw-bin delay line is a ring of eight slots, and the clock tree aims at fewer buffers that switch with every edge (run record Release 2.0). The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit 1937c13 with build/ linked to an empty folder and the locked limits beside it, gave SIGNOFF PASS (30 passed, the frozen check, lock and record among them), and every project check passed before and after it on the same database. One target is missed: the clock network takes 2.195 mW against below 2.19 mW, and it stays on the pending list with its attempts. `make views` gave the same checksums for all 15 views in the release clone, in the CI clone and in the working copy.
+This is release 3.0. It adds the 1720.32 MHz grade as a second level, `leakage_canceller_1720`, beside the 1474.56 MHz level `leakage_canceller`, which is laid out again from the same RTL. Each level takes its core period from its own constraints file, has its own flow settings, build folder, hand-off views and sign-off configuration, and keeps the outline, ports, pins and pin order of release 1.2 by sign-off's frozen check. The RTL ends the stream handshake inputs at registers and gives each lane its own copies of the bank address's sources (design review, rows G1 and G3), with latency and throughput unchanged. The run records Speed grade first placement and Release 3.0 give the trial, the changes and the closure.
 
-| target | limit | release 2.0 | release 1.3 | source |
-|---|---|---|---|---|
-| frozen ports, pins, pin order, outline | unchanged from release 1.2 | 0, 0, 0, 0 changes | held with the base layers | sign-off frozen |
-| setup, `func`, SS, 5% OCV, 20 ps uncertainty | 678 ps, not below +12.6 ps | +23.5 ps (`u_pusch_remodulator.map_h_q[13]` to `part_qq_high[16]`) | +22.1 ps | sign-off slack |
-| hold, SS, TT and FF, both modes, 10 ps uncertainty | 0, +3 ps at FF | +4.7 ps at FF (`shift`), +5.2 ps at FF (`func`) | +3.9 ps | sign-off slack |
-| `shift` at 100 MHz | 10 ns | +591 ps | +596 ps | sign-off slack |
-| equivalence of the final netlist | proof | sign-off equiv pass (6,636 of 6,636 registers), rtl pass; `make equivalence` EQUIVALENT | equiv open (tool row), rtl pass | sign-off equiv and rtl, `make equivalence` |
-| testbench on the RTL and the final netlist | pass | 16 of 16 (RTL), 24 of 24 (netlists) | the same | sign-off bench and gatesim |
-| latency and throughput | 15 cycles constant, 2 cycles a bin | 15 cycles, 2.000 | 15, 2.000 | testbench workload |
-| mutants, coverage | as in release 1.3 | 29 of 30 caught; 99.3% of lines, 98.6% of branches | 29 of 30; 99.3%, 98.7% | sign-off mutants and coverage |
-| standard-cell power on the workload, TT | 5.2 mW | 5.03 mW | 5.97 mW | sign-off power |
-| clock network power | below 2.19 mW | 2.195 mW, open (run record Release 2.0) | 2.62 mW | sign-off power |
-| clock insertion, skew with the macros | 380 ps, 60 ps at SS, TT and FF | 273.5 ps; 51.7, 39.1, 32.0 ps | 249 ps mean; 48.8, 41.5, 38.4 ps | `make check-clock` |
-| port registers from the mean arrival | 30 ps | 15.6 ps | 12.6 ps | sign-off clocks |
-| IR drop per rail | 2% | 0.74% (estimate) | 0.76% | sign-off ir |
-| SLVT share of cells | 35% | 13.6% | 12.6% | `make check-vt` |
-| DRC, global-route overflow | 0 | 0, 0 | 0, 0 | sign-off drc and routing, `make check-gate` |
-| `m_clean` pins mirror `s_prach`, abstract against the DEF | exact | pass on the DEF and the LEF; pass | pass | `make check-handoff-mirror`, `check-handoff-abstract` |
-| Liberty models against flat timing | 3% or 5 ps an arc | worst 0.45 ps (SS), 0.25 ps (TT), 0.25 ps (FF) | 0.47, 0.39, 0.34 ps | `make check-models` |
-| scan | 16 chains, every flop but the spares | 16 chains, 6,618 flops, the 69 spare flops off the chains | 16 chains | `make scan-sim` |
-| placed cells | planned 80,000 (limit 94,000) | 42,444 (37,633 synthesized, 6,618 registers) | 42,225 | sign-off placement and size |
-| power on the workload, all | | 41.40 mW, 36.38 mW of it macros (estimate) | 42.36 mW | sign-off power |
+RELEASE_LINE
 
-The release notes in doc/ list what changed, which views the integrator replaces and which stay equal, and the known weaknesses. The earlier releases stay reproducible from their commits: check out the commit in a clean clone, link build/ to an empty folder and run `make views` (and `make signoff SIGNOFF_FLAGS=--release` for its verdict).
+| target | limit | 1720.32 MHz grade | 1474.56 MHz grade | release 2.0 (1474.56 MHz) | source |
+|---|---|---|---|---|---|
+| frozen ports, pins, pin order, outline | unchanged from release 1.2 | 0, 0, 0, 0 changes | 0, 0, 0, 0 changes | the same | sign-off frozen |
+| setup, `func`, SS, 5% OCV, 20 ps uncertainty | 581 ps and 678 ps | +19.4 ps (`u_adder_tree.g_quad[0].node_i[8]` to `sum_i[31]`), closes at 561.7 ps (1780 MHz) | +20.9 ps (`u_prach_input.bin_user[0]` to `u_kernel_1` `addr_in[0]`), closes at 657.1 ps (1522 MHz) | +23.5 ps | sign-off slack |
+| hold, SS, TT and FF, both modes, 10 ps uncertainty | +3 ps at FF | +4.9 ps at FF | +4.9 ps at FF | +4.7 ps | sign-off slack |
+| `shift` at 100 MHz | 10 ns | +509.7 ps | +605.4 ps | +591 ps | sign-off slack |
+| equivalence of the final netlist | proof | equiv pass, rtl pass | equiv pass, rtl pass | the same | sign-off equiv and rtl |
+| testbench on the RTL and the final netlist | pass | 15 of 16 and 22 of 24: `test=apb` stops on the locked testbench's own sweep at 581 ps (pending, below) | 16 of 16, 24 of 24 | the same | sign-off bench and gatesim |
+| latency and throughput | 15 cycles constant, 2 cycles a bin | 15 cycles, 2.000 | 15 cycles, 2.000 | the same | testbench workload |
+| mutants, coverage | as in release 2.0 | judged at the 1474.56 MHz level (shared RTL and testbench) | 29 of 30 caught; 99.3% of lines, 98.6% of branches | 29 of 30; 99.3%, 98.6% | sign-off mutants and coverage |
+| clock insertion, skew with the macros | 380 ps, 60 ps at SS, TT and FF | 271.0 ps; 48.5, 36.8, 30.5 ps | 265.4 ps; 53.5, 42.2, 38.1 ps | 273.5 ps; 51.7, 39.1, 32.0 ps | `make check-clock` |
+| port registers from the mean arrival | 30 ps | 23.4 ps | 20.7 ps | 15.6 ps | sign-off clocks |
+| IR drop per rail | 2% (macro power scaled to the clock at 1720.32 MHz) | 1.18% (estimate) | 0.92% (estimate) | 0.74% | sign-off ir |
+| SLVT share of cells | 35% | 25.5% | 12.6% | 13.6% | `make check-vt` |
+| DRC, global-route overflow, signal layers | 0, 0, M2 to M7 | 0, 0, M2 to M7 | 0, 0, M2 to M7 | the same | sign-off drc and routing, `make check-gate` |
+| `m_clean` pins mirror `s_prach`, abstract against the DEF | exact | pass on the DEF and the LEF; pass | pass; pass | pass | `make check-handoff-mirror`, `check-handoff-abstract` |
+| Liberty models against flat timing | 3% or 5 ps an arc | worst 0.21, 0.29, 0.27 ps (SS, TT, FF) | MODELS_1474 | 0.45, 0.25, 0.25 ps | `make check-models` |
+| scan | 16 chains, every flop but the spares | 16 chains, 6,704 flops, the 69 spares off the chains | 16 chains, 6,704 flops, the 69 spares off | 6,618 flops | `make scan-sim` |
+| spare groups behind closed clock gates | every free group | 23 groups closed | 23 groups closed | the same | `make check-spares` |
+| placed cells | planned 80,000 (limit 94,000) | 47,226 (43,200 synthesized) | 43,163 (38,293 synthesized) | 42,444 (37,633) | sign-off placement and size |
+| standard-cell power on the workload, TT | 5.2 mW at 1474.56 MHz; none at 1720.32 MHz | 5.71 mW | 4.89 mW | 5.03 mW | sign-off power |
+| clock network power | below 2.19 mW at 1474.56 MHz; none at 1720.32 MHz | 2.55 mW | 2.009 mW | 2.195 mW | sign-off power |
+| leakage | | 2.51 mW | 2.42 mW | 2.42 mW | sign-off power |
+| power on the workload, all | | 46.51 mW, 40.80 mW of it macros (estimate) | 41.27 mW, 36.38 mW of it macros (estimate) | 41.40 mW | sign-off power |
 
+The grade runs 14/12 as many cycles a second on the same workload, so its dynamic power rises, and its closure put 25.5% of the cells in SLVT against 12.6%, which shows in the clock network (faster, larger gates and buffers) and in the leakage. The release notes in doc/ list what changed, which views the integrator replaces and which stay equal, and the known weaknesses. The earlier releases stay reproducible from their commits: check out the commit in a clean clone, link build/ to an empty folder and run `make views` (and `make signoff SIGNOFF_FLAGS=--release` for its verdict).
+
+- Release 2.0, commit 1937c13: new base layers with the `ERROR` bits of release 1.3 folded into the RTL, and the workload's power under its targets but for the clock network (2.195 mW against below 2.19 mW). Its clean-clone release run gave SIGNOFF PASS (30 passed), with setup +23.5 ps and hold +4.7 ps.
 - Release 1.3, commit df277f1: the `ERROR` bits `PUSCH_LATE` and `SET_UNREAD` in metal only on the release 1.2 base layers, with 31 spare gates and 3 spare flip-flops. Its clean-clone release run ended with SIGNOFF FAIL on sign-off's equiv check alone (57 registers of lane 4's products undecided), with setup +22.1 ps and hold +3.9 ps. Its views are replaced by those of release 2.0.
 - Release 1.3, first build, commit 77124b4: the same change with a patch table from the changed RTL synthesized alone. Its release run ended with SIGNOFF FAIL on the equiv check alone (59 registers undecided), with setup +21.4 ps and hold +3.9 ps. Its views are replaced by those of commit df277f1.
 - Release 1.2, commit 1c9ca8e: timing models within their limit at every arc and 736 spare cells in the base layers. Its clean-clone release run gave SIGNOFF PASS (29 passed), with setup +21.2 ps at SS and hold +3.9 ps at FF.
@@ -41,11 +46,11 @@ The release notes in doc/ list what changed, which views the integrator replaces
 
 ## What is closed and what is open
 
-Closed: RTL, the reference model and the self-checking testbench (12 runs, mutants, coverage above 99% of lines and 98% of branches), constraints for both modes, the flow to GDS with scan, spare cells behind their groups' clock gates, clock tree, routing and fill, every sign-off check, the frozen check of the outline, ports, pins and pin order against release 1.2, and the hand-off views with their manifest. The project's own checks (four-state power-up, scan shift through every chain, netlist equivalence, floorplan and scan targets, clock insertion and skew at SS, TT and FF, pin mirror on DEF and LEF, the abstract against the DEF, port budgets in the SS model, the hand-off SDC replayed against the sign-off's slacks, SLVT share, routed-layout gate with global-route overflow, timing models, spare connections, ties, open outputs and closed clock gates, the frozen start's checksum, and the property proof of the clearing-write rule of `ERROR`) pass and are each seen to fail on a spoiled input.
+Closed at both levels: RTL, the reference model and the self-checking testbench (12 runs, mutants, coverage above 99% of lines and 98% of branches), constraints for both modes with the period from each level, the flow to GDS with scan, spare cells behind their groups' clock gates, clock tree, routing and fill, every sign-off check of the layout, timing, power and equivalence, the frozen check of the outline, ports, pins and pin order against release 1.2, and the hand-off views with their manifests. The project's own checks (four-state power-up, scan shift through every chain, netlist equivalence, floorplan and scan targets, clock insertion and skew at SS, TT and FF, pin mirror on DEF and LEF, the abstract against the DEF, port budgets in the SS model, the hand-off SDC replayed against the sign-off's slacks, SLVT share, routed-layout gate with global-route overflow, timing models, spare connections, ties, open outputs and closed clock gates, the frozen start's checksum, no period as a number in the mode constraints, and the property proofs of the clearing-write rule of `ERROR`, of the stage gates and of the raw-bin ring) pass at each level and are each seen to fail on a spoiled input. Every target of the 1474.56 MHz level is met, the clock network power included.
 
-Open, in signoff/pending: clock network power, 2.195 mW on the workload against the target of below 2.19 mW, with every other target met. The row names the attempts (run record Release 2.0, section Power). Known weaknesses are written down in the test plan and the release notes: one surviving mutant that no port can observe, the netlist proof that gives no answer on one of its two spoiled netlists, a lag of two occasions that holds steady, which the `ERROR` bits do not show, and the cycle of a clearing write, which the bench cannot see at the ports and a property proof of the control register unit covers. The level is flat, so flat timing across a hierarchy does not apply.
+Open, in signoff/pending, at the 1720.32 MHz level only: one run of the locked testbench, `test=apb`, fails at 581 ps on the RTL and both netlists, and coverage and mutants, which start with that run, stop on it. Its clearing-write sweep moves each `ERROR` event 10 to 150 `clk` cycles from a `pclk` edge and needs some events after the APB write has ended. `pclk` stays at 10 ns, so at 581 ps the write lasts 14/12 as many `clk` cycles and no event lands after it. These two lines of the sweep are the run's only errors, and every outcome that it checks is right. The same RTL passes the run at 678 ps, and `make prove-clear-rule` proves the clearing-write rule whatever the clock ratio. The testbench is locked, so the four rows stay until it changes, and the 1720.32 MHz level is therefore not signed off. Known weaknesses are written down in the test plan and the release notes: one surviving mutant that no port can observe (the stage gate proof catches it), the netlist proof that gives no answer on one of its two spoiled netlists, a lag of two occasions that holds steady, which the `ERROR` bits do not show, and the cycle of a clearing write, which the testbench cannot see at the ports and a property proof of the control register unit covers. Each level is flat, so flat timing across a hierarchy does not apply.
 
-RTL freeze was declared at commit af7046d. Release 1.3 changed the function as a patch in eco/ applied to a copy, and release 2.0 folds that change into rtl/ and gates registers for power (design review table, rows S6 to S8). The metal-only stage, its make include (`eco/eco.mk`) and the patch generator stay for a next change on the release 2.0 base layers: it starts by committing `eco/rtl.patch` and `eco/bench.patch` with the release 2.0 checksums of the base views (`eco/base.sha256`) and of the synthesized netlist (`eco/synth.sha256`), as the integration notes describe (section Metal-only changes).
+RTL freeze was declared at commit af7046d. Release 1.3 changed the function as a patch in eco/ applied to a copy, release 2.0 folds that change into rtl/ and gates registers for power (design review table, rows S6 to S8), and release 3.0 changes the RTL for the speed grade without a change of function (rows G1 and G3). The metal-only stage, its make include (`eco/eco.mk`) and the patch generator stay for a next change on the base layers of one level (`LEVEL`): it starts by committing `eco/rtl.patch` and `eco/bench.patch` with that level's checksums of the base views (`eco/base.sha256`) and of the synthesized netlist (`eco/synth.sha256`), as the integration notes describe (section Metal-only changes).
 
 ## Using the repository
 
@@ -53,17 +58,19 @@ You need the tools that the machine provides: the `signoff` command (the project
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the frozen start's checksum and its self-test, sign-off function checks (lock, design, bench, mutants, coverage), the testbench at `LANES` = 4, the flow at full size through detailed routing and GDS, the views, the early sign-off on the placed design, the layout checks and their self-tests, the recovery stage's self-test, the spare check and its self-test, the timing models, the pin mirror and abstract checks, and the project checks and the property proof |
-| `make views` | the flow to the hand-off views and their manifest in build/flow/views/ |
-| `make signoff` | the flow, the project checks, the whole sign-off run, then the hand-off checks, the hold-fix table, the worst paths, the clock network report and the power by unit (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make ci` | the test command: the frozen start's checksum and its self-test, the period check and its self-test, sign-off function checks (lock, design, bench, mutants, coverage), the testbench at `LANES` = 4, the property proofs and their self-tests, then at each level the flow at full size through detailed routing and GDS, the views, the early sign-off on the placed design, the layout checks and their self-tests, the recovery stage's self-test, the spare check and its self-test, the timing models, the pin mirror and abstract checks and the project checks, and the 1720.32 MHz level's lock, design and testbench |
+| `make views`, `make views LEVEL=leakage_canceller_1720`, `make views-all` | the flow to the hand-off views and their manifest in build/LEVEL/flow/views/, for one level or both |
+| `make signoff` | at each level in turn, the flow, the project checks, the whole sign-off run, then the hand-off checks, the hold-fix table, the worst paths, the clock network report and the power by unit (`SIGNOFF_FLAGS=--release` for the release bars); `make signoff-level LEVEL=...` does one level |
+| `make path-classes PATH_STAGE=place` | a stage's setup paths by class and every timed port, at the level that `LEVEL` names |
 | `make check-handoff`, `make test-handoff` | the integration checks of the views and their self-tests, after a sign-off run |
 | `make hold-report`, `make worst-paths`, `make clock-report`, `make power-report` | the hold-fix cells by class, the worst paths by unit, the clock network's cells and net power, and sign-off's workload power by unit, register group and clock buffer |
 | `make check-frozen-start`, `make frozen-start RELEASE_DEF=...`, `make test-frozen-start` | the frozen start held to its checksum, written again from the release 1.2 DEF and compared, and the extract's self-test |
+| `make check-period-literals`, `make test-period-literals` | no level's period as a number in the mode constraints, and the self-test |
 | `make eco-sources`, `make eco-choices`, `make eco-synth`, `make eco-patch` | for a metal-only change only (with `eco/rtl.patch`): the patched RTL and bench, the operator choices of the released synthesis, the changed RTL's synthesis built like them, and the patch table |
-| `make prove-clear-rule`, `make prove-clear-rule-selftest` | the property proof of `ERROR`'s clearing-write rule on the control register unit, and its self-test on three spoiled copies |
+| `make prove-clear-rule`, `make prove-stage-gates`, `make prove-ring-slots` | the property proofs of `ERROR`'s clearing-write rule, of the lanes' and the re-modulator's stage gates, and of the raw-bin ring at `LANES` = 8 and 4, each with a `-selftest` target on spoiled copies |
 | `make check-spares`, `make test-spares` | the used spares' connections, the free spares' ties, open outputs and closed clock gates on the views' netlist, and the self-test |
 | `make model-probe` | flat timing of the stream controls' arcs at the SS model's index points, beside the model's table values |
-| `make unit-image`, `make layout-image` | the pictures in doc/images/ |
+| `make unit-image`, `make layout-image` | the pictures in doc/images/ (the layout of each level) |
 | `make test-lanes4` | the testbench against the RTL at `LANES` = 4 |
 
-`make ci` (20 steps) passed from a clean clone of commit 1937c13 in 24 min 31 s, through `.ci/run` on 7 cores while the release run went on. `build/` is a scratch folder, and every result is rebuilt from the committed files. The documents are in doc/: the leakage canceller specification, the interface specification, the design review table, the integration notes and the release notes. The test plan is in tests/, and the run records, with their table, are in runs/.
+CI_LINE `build/` is a scratch folder, and every result is rebuilt from the committed files. The documents are in doc/: the leakage canceller specification, the interface specification, the design review table, the integration notes and the release notes. The test plan is in tests/, and the run records, with their table, are in runs/.
