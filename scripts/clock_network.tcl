@@ -5,7 +5,10 @@ set layout_def $::env(LAYOUT_DEF)
 set layout_spef $::env(LAYOUT_SPEF)
 set report_file $::env(CLOCK_REPORT)
 set supply_volts 0.63
-set clock_hertz {clk 1474.56e6 pclk 100e6}
+
+# Take the core clock from the level's period
+source $::env(LEVEL_SDC)
+set clock_hertz [list clk [expr {1e12 / $::clk_period}] pclk 100e6]
 set faults 0
 if {[info exists ::env(THREADS)]} {
   sta::set_thread_count $::env(THREADS)

@@ -26,7 +26,7 @@ RELEASE_LINE
 | SLVT share of cells | 35% | 25.5% | 12.6% | 13.6% | `make check-vt` |
 | DRC, global-route overflow, signal layers | 0, 0, M2 to M7 | 0, 0, M2 to M7 | 0, 0, M2 to M7 | the same | sign-off drc and routing, `make check-gate` |
 | `m_clean` pins mirror `s_prach`, abstract against the DEF | exact | pass on the DEF and the LEF; pass | pass; pass | pass | `make check-handoff-mirror`, `check-handoff-abstract` |
-| Liberty models against flat timing | 3% or 5 ps an arc | worst 0.21, 0.29, 0.27 ps (SS, TT, FF) | MODELS_1474 | 0.45, 0.25, 0.25 ps | `make check-models` |
+| Liberty models against flat timing | 3% or 5 ps an arc | worst 0.21, 0.29, 0.27 ps (SS, TT, FF) | worst 0.65, 0.24, 0.27 ps | 0.45, 0.25, 0.25 ps | `make check-models` |
 | scan | 16 chains, every flop but the spares | 16 chains, 6,704 flops, the 69 spares off the chains | 16 chains, 6,704 flops, the 69 spares off | 6,618 flops | `make scan-sim` |
 | spare groups behind closed clock gates | every free group | 23 groups closed | 23 groups closed | the same | `make check-spares` |
 | placed cells | planned 80,000 (limit 94,000) | 47,226 (43,200 synthesized) | 43,163 (38,293 synthesized) | 42,444 (37,633) | sign-off placement and size |
