@@ -103,3 +103,64 @@ and delays every register on it. The stage now takes a late register off a tree 
 where that brings it nearer the mean, and removes the buffer. That moved the one register (302.4 ps to 271.7 ps
 on the estimate), and the routed layout read 53.5 ps at SS. The same pass found no such register at the
 1720.32 MHz level, whose layout stayed byte for byte the same.
+
+Sign-off of both levels
+-----------------------
+
+Each level was signed off on its final layout of commit b0b4876 (RTL and flow of the release), and again
+with ``--record`` to renew its rows in runs/signoff.csv. The 1474.56 MHz level gave SIGNOFF PASS (30 passed),
+its record check within 2% of release 2.0's rows before the renewal. The 1720.32 MHz level gave SIGNOFF OPEN:
+25 checks passed, and bench, gatesim, coverage and mutants are open on the four rows of signoff/pending for
+that level (next section).
+
+==================================== ========================= =========================
+Figure (sign-off)                    1720.32 MHz               1474.56 MHz
+==================================== ========================= =========================
+setup at SS, ``func``                +19.4 ps                  +20.9 ps
+worst path                           ``u_adder_tree.g_quad[0].node_i[8]`` to ``sum_i[31]``  ``u_prach_input.bin_user[0]`` to ``u_kernel_1`` ``addr_in[0]``
+highest clock that the layout closes 561.7 ps (1780 MHz)       657.1 ps (1522 MHz)
+hold at FF, both modes               +4.9 ps                   +4.9 ps
+``shift`` setup at SS                +509.7 ps                 +605.4 ps
+clock latency (registers), skew      234.8 ps, 47.9 ps         234.4 ps, 54.4 ps
+port registers from the mean         23.4 ps                   20.7 ps
+IR drop                              1.18%                     0.92%
+placed cells, synthesized            47,226, 43,200            43,163, 38,293
+==================================== ========================= =========================
+
+The testbench at 581 ps
+-----------------------
+
+The apb run of the locked testbench fails at 581 ps on the RTL and on both netlists, on two lines of its
+clearing-write sweep and nothing else (test plan, section Runs at the 1720.32 MHz grade). The sweep moves
+each ``ERROR`` event 10 to 150 ``clk`` cycles from a ``pclk`` edge and needs events after the APB write has
+ended. With ``pclk`` at 10 ns the write lasts 14/12 as many ``clk`` cycles at 581 ps, and none of the 141 trials
+of either bit lands after it, where 20 and 18 do at 678 ps. Shortening the APB write would change the bridge's
+documented behaviour to suit the testbench's window, so the RTL was left alone. The four items stand in
+signoff/pending at that level, and the clearing-write proof covers the rule at any clock ratio.
+
+Power
+-----
+
+Sign-off's power at TT on the workload run (the same 4,002 bins at each level):
+
+==================================== ============ ============ ==================
+mW                                   1720.32 MHz  1474.56 MHz  1474.56 MHz, 2.0
+==================================== ============ ============ ==================
+registers (sequential)               1.87         1.77         not split
+logic (combinational)                1.29         1.11         not split
+clock network                        2.55         2.009        2.195
+standard cells, the three together   5.71         4.89         5.03
+leakage                              2.51         2.42         2.42
+macros (estimate)                    40.80        36.38        36.38
+all                                  46.51        41.27        41.40
+==================================== ============ ============ ==================
+
+The clock network of the 1474.56 MHz level now meets its target of below 2.19 mW (2.009 mW), so its row
+is gone from signoff/pending. The lever that release 2.0 named, a second gate tuning once the repairs have
+sized the gates, was not needed and was not tried. The new layout has fewer tree levels behind the gates, and
+the tree stage's removal of a lone buffer took one more out.
+
+The grade's clock network takes 0.54 mW more. It clocks the same 6,686 register and 18 macro pins 14/12 as
+often, which alone gives about 2.34 mW from the 1474.56 MHz figure, and its repair sized 102 of the 184 clock
+gates into SLVT (against fewer at 678 ps), whose clock pins take more energy at the tree's slew. Leakage rises
+by 0.09 mW at TT with the SLVT share, 25.5% of the cells against 12.6%.
