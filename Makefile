@@ -277,13 +277,13 @@ include tests/clock.mk
 # Continuous integration: the test command of the README
 # A step named target@level runs at that level; the others at the default level.
 .PHONY: ci
-CI_COMMON_STEPS := check-frozen-start test-frozen-start check-period-literals test-period-literals signoff-function test-lanes4 project-checks-selftest \
+CI_COMMON_STEPS := check-frozen-start test-frozen-start check-period-literals test-period-literals signoff-function test-lanes4 \
   prove-clear-rule prove-clear-rule-selftest prove-stage-gates prove-stage-gates-selftest \
   prove-ring-slots prove-ring-slots-selftest
 CI_LEVEL_STEPS := views signoff-early checks test-checks test-gate test-recover check-spares test-spares check-models test-models \
   check-handoff-mirror check-handoff-abstract project-checks
 CI_STEPS := $(CI_COMMON_STEPS) $(foreach level,$(LEVELS),$(addsuffix @$(level),$(CI_LEVEL_STEPS))) \
-  signoff-function@leakage_canceller_1720
+  project-checks-selftest signoff-function@leakage_canceller_1720
 .PHONY: print-ci-steps
 ci:
 	@for step in $(CI_STEPS); do $(MAKE) LEVEL=$$(echo $$step@$(LEVEL) | cut -d@ -f2) $${step%@*} || exit 1; done
