@@ -157,10 +157,13 @@ all                                  46.51        41.27        41.40
 
 The clock network of the 1474.56 MHz level now meets its target of below 2.19 mW (2.009 mW), so its row
 is gone from signoff/pending. The lever that release 2.0 named, a second gate tuning once the repairs have
-sized the gates, was not needed and was not tried. The new layout has fewer tree levels behind the gates, and
-the tree stage's removal of a lone buffer took one more out.
+sized the gates, was not needed and was not tried. The new layout's tree has 447 buffers and 2 pad buffers
+(``make clock-report``), one lone buffer fewer after the tree stage's new pass. The 0.19 mW fall against
+release 2.0 was not split further by cause.
 
-The grade's clock network takes 0.54 mW more. It clocks the same 6,686 register and 18 macro pins 14/12 as
-often, which alone gives about 2.34 mW from the 1474.56 MHz figure, and its repair sized 102 of the 184 clock
-gates into SLVT (against fewer at 678 ps), whose clock pins take more energy at the tree's slew. Leakage rises
-by 0.09 mW at TT with the SLVT share, 25.5% of the cells against 12.6%.
+The grade's clock network takes 0.54 mW more. ``make clock-report`` and ``make power-report`` at each level
+give the cause. The grade clocks the same 6,686 register and 18 macro pins 14/12 as often, which alone would
+take the 1474.56 MHz level's 2.009 mW to about 2.34 mW. Its tree also holds 550 buffers against 447, on a
+placement with 4,000 more cells and 25.5% of them in SLVT, and 94 of its 184 clock gates are SLVT against 82.
+Its clock buffers take 2.27 mW on the workload against 1.73 mW. Leakage rises by 0.09 mW at TT with the SLVT
+share, 25.5% of the cells against 12.6%.
