@@ -130,7 +130,7 @@ leakage                                2.51 mW                2.42 mW           
 all, macros included (estimate)        46.51 mW               41.27 mW               41.40 mW
 ====================================== ====================== ====================== ======================
 
-The 1474.56 MHz grade meets every target. At the 1720.32 MHz grade one run of the locked testbench, ``test=apb``, fails at 581 ps on two lines of its own clearing-write sweep, which needs ERROR events after the APB write has ended. ``pclk`` stays at 10 ns, so at 581 ps the write lasts 14/12 as many ``clk`` cycles and the sweep of 10 to 150 cycles ends within it. Every outcome that the run checks is right, the same RTL passes it at 678 ps, and the clearing-write rule is proved at any clock ratio. The run, and coverage and mutants at that level, stand in signoff/pending, so that grade is not signed off. The weaknesses of release 2.0 that the RTL keeps are unchanged.
+The 1474.56 MHz grade meets every target. At the 1720.32 MHz grade one run of the locked testbench, ``test=apb``, fails at 581 ps on two lines of its own clearing-write sweep, which needs ERROR events after the APB write has ended. ``pclk`` stays at 10 ns, so at 581 ps the write lasts 14/12 as many ``clk`` cycles and the sweep of 10 to 150 cycles ends within it. Every outcome that the run checks is right, the same RTL passes it at 678 ps, and the clearing-write rule is proved at any clock ratio. The run, and coverage and mutants at that level, stand in signoff/pending, so that grade is not signed off. The weaknesses of release 2.0 that the RTL keeps are unchanged. The release run of commit d8c9868 gave SIGNOFF PASS at the 1474.56 MHz level (30 passed) and SIGNOFF FAIL at the 1720.32 MHz level on those four items alone (26 passed), whose release bars let nothing stand open.
 
 Release 2.0
 -----------

@@ -167,3 +167,33 @@ take the 1474.56 MHz level's 2.009 mW to about 2.34 mW. Its tree also holds 550 
 placement with 4,000 more cells and 25.5% of them in SLVT, and 94 of its 184 clock gates are SLVT against 82.
 Its clock buffers take 2.27 mW on the workload against 1.73 mW. Leakage rises by 0.09 mW at TT with the SLVT
 share, 25.5% of the cells against 12.6%.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of commit d8c9868, with build/ linked to an
+empty folder and the locked limits beside it, in 86 min 19 s for both levels:
+
+::
+
+   SIGNOFF PASS leakage_canceller: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL leakage_canceller_1720 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+
+Both levels' lock, frozen and record checks passed (20 of 20 record items each), and each level's figures
+equal those of its record run above. The 1720.32 MHz level failed only the four items of the testbench's apb
+run at 581 ps, which the release bars do not let stand open. make stops after a failed sign-off, so the
+hand-off checks, the hold-fix table, the worst paths, the clock and power reports and the recovery self-test
+of that level were run by hand in the same clone afterwards, on the same database, and passed. ``.ci/run``
+passed all 40 steps on a second clean clone of the same commit in 55 min 43 s, on 7 cores beside the release
+run. ``make views`` gave the same checksums for all 15 views of each level in the release clone, the CI clone
+and the working copy.
+
+Not run or not closed
+---------------------
+
+* The 1720.32 MHz level is not signed off, because of the locked testbench's apb run at 581 ps.
+* No ECO stage was needed at either level, so the scripted ECO stage on the routed database was not run.
+* The gated clock groups that come late were left to the first gate tuning. Moving gates or many registers up
+  the tree after the repairs was tried on the placement estimate and made the skew worse.
+* Radix-4 recoding in the lanes was judged on a synthesis of the lane alone, not on a layout.
+* The metal-only path takes one level per change and was not run.

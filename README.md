@@ -8,7 +8,7 @@
 
 This is release 3.0. It adds the 1720.32 MHz grade as a second level, `leakage_canceller_1720`, beside the 1474.56 MHz level `leakage_canceller`, which is laid out again from the same RTL. Each level takes its core period from its own constraints file, has its own flow settings, build folder, hand-off views and sign-off configuration, and keeps the outline, ports, pins and pin order of release 1.2 by sign-off's frozen check. The RTL ends the stream handshake inputs at registers and gives each lane its own copies of the bank address's sources (design review, rows G1 and G3), with latency and throughput unchanged. The run records Speed grade first placement and Release 3.0 give the trial, the changes and the closure.
 
-RELEASE_LINE
+The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit d8c9868 with build/ linked to an empty folder and the locked limits beside it (86 min 19 s for both levels), gave SIGNOFF PASS at the 1474.56 MHz level (30 passed, the frozen check, lock and record among them), and every project check passed before and after it on that database. At the 1720.32 MHz level it gave SIGNOFF FAIL: 26 checks passed, setup and hold among them with the frozen check, lock and record, and the locked testbench's `test=apb` run at 581 ps failed in bench, gatesim, coverage and mutants, which the release bars do not let stand open (section below). That level's project checks passed before its sign-off, and those after it, which make skips after a failed sign-off, passed when run by hand in the same clone. `make views` gave the same checksums for all 15 views of each level in the release clone, in the CI clone and in the working copy. The 1720.32 MHz grade is therefore not signed off.
 
 | target | limit | 1720.32 MHz grade | 1474.56 MHz grade | release 2.0 (1474.56 MHz) | source |
 |---|---|---|---|---|---|
@@ -54,7 +54,7 @@ RTL freeze was declared at commit af7046d. Release 1.3 changed the function as a
 
 ## Using the repository
 
-You need the tools that the machine provides: the `signoff` command (the project's sign-off), the synthesis, place-and-route, simulation and equivalence tools that the Tools page in tools/ names with their versions, OpenROAD, OpenSTA, Verilator, Yosys, SymbiYosys with Yices for the property proof, Python 3, ImageMagick for the unit picture and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
+You need the tools that the machine provides: the `signoff` command (the project's sign-off), the synthesis, place-and-route, simulation and equivalence tools that the Tools page in tools/ names with their versions, OpenROAD, OpenSTA, Verilator, Yosys, SymbiYosys with Yices for the property proofs, Python 3, ImageMagick for the unit picture and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
@@ -73,4 +73,4 @@ You need the tools that the machine provides: the `signoff` command (the project
 | `make unit-image`, `make layout-image` | the pictures in doc/images/ (the layout of each level) |
 | `make test-lanes4` | the testbench against the RTL at `LANES` = 4 |
 
-CI_LINE `build/` is a scratch folder, and every result is rebuilt from the committed files. The documents are in doc/: the leakage canceller specification, the interface specification, the design review table, the integration notes and the release notes. The test plan is in tests/, and the run records, with their table, are in runs/.
+`make ci` (40 steps) passed from a clean clone of commit d8c9868 in 55 min 43 s, through `.ci/run` on 7 cores beside the release run. `build/` is a scratch folder, and every result is rebuilt from the committed files. The documents are in doc/: the leakage canceller specification, the interface specification, the design review table, the integration notes and the release notes. The test plan is in tests/, and the run records, with their table, are in runs/.
