@@ -283,7 +283,7 @@ CI_COMMON_STEPS := check-frozen-start test-frozen-start check-period-literals te
 CI_LEVEL_STEPS := views signoff-early checks test-checks test-gate test-recover check-spares test-spares check-models test-models \
   check-handoff-mirror check-handoff-abstract project-checks
 CI_STEPS := $(CI_COMMON_STEPS) $(foreach level,$(LEVELS),$(addsuffix @$(level),$(CI_LEVEL_STEPS))) \
-  project-checks-selftest signoff-function@leakage_canceller_1720
+  project-checks-selftest signoff-function@leakage_canceller_1720 test-lanes4@leakage_canceller_1720
 .PHONY: print-ci-steps
 ci:
 	@for step in $(CI_STEPS); do $(MAKE) LEVEL=$$(echo $$step@$(LEVEL) | cut -d@ -f2) $${step%@*} || exit 1; done

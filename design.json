@@ -65,7 +65,8 @@
       "+test=stalls +seed=9",
       "+test=occasions +seed=10",
       "+test=resets +seed=11",
-      "+test=kernel +seed=12"
+      "+test=kernel +seed=12",
+      "+test=throttle +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -230,7 +230,8 @@ module leakage_canceller #(
   );
 
   // PRACH input
-  wire        credit;
+  wire        credit_one;
+  wire        credit_two;
   wire        kernel_read_enable;
   wire [7:0]  kernel_read_address;
   wire        lane_load;
@@ -255,7 +256,8 @@ module leakage_canceller #(
     .s_prach_tlast        (s_prach_tlast),
     .cancel_enable        (cancel_enable),
     .kernel_command_valid (kernel_command_valid),
-    .credit               (credit),
+    .credit_one           (credit_one),
+    .credit_two           (credit_two),
     .bin_range_error      (bin_range_error),
     .prach_start          (prach_start),
     .prach_start_tag      (prach_start_tag),
@@ -600,7 +602,8 @@ module leakage_canceller #(
     .core_reset     (core_reset),
     .scan_en        (scan_en),
     .bin_first      (bin_first),
-    .credit         (credit),
+    .credit_one     (credit_one),
+    .credit_two     (credit_two),
     .result_valid   (result_valid),
     .result_data    (result_data),
     .result_user    (result_user),

@@ -6,7 +6,8 @@ module output_buffer (
   input  wire        scan_en,
 
   input  wire        bin_first,
-  output reg         credit,
+  output reg         credit_one,
+  output reg         credit_two,
 
   input  wire        result_valid,
   input  wire [31:0] result_data,
@@ -22,7 +23,8 @@ module output_buffer (
 
   // The buffer and the output register hold every bin that the credit lets in
   localparam DEPTH = 8;
-  localparam [3:0] CREDIT_LIMIT = DEPTH - 1;
+  localparam [3:0] CREDIT_ONE = DEPTH;
+  localparam [3:0] CREDIT_TWO = DEPTH - 1;
 
   reg [2:0] write_pointer;
   reg [2:0] read_pointer;
@@ -129,18 +131,24 @@ module output_buffer (
     {m_clean_tlast, m_clean_tuser, m_clean_tdata} <= m_clean_tready ? ready_beat : stall_beat;
   end
 
-  // Count the bins accepted and not yet transferred, and give credit while two more fit
-  // The count takes each transfer one edge late, from the registered ready. The credit compares the count after
-  // that update, which gives the credit of every cycle exactly as a count from the pin would.
+  // Count the bins accepted and not yet transferred, and give credit while one or two more fit
+  // The count takes each acceptance and each transfer one edge late, from bin_first and the registered ready. The
+  // credits compare the count after that update, so they are registered at edge X-2 from the bins in flight after
+  // X-3, and the input port registers its ready from them at X-1 for an acceptance at X. credit_two (count at most
+  // 7) leaves room for bins at X-2 and X, and serves when a bin was accepted at X-2; credit_one (count at most 8)
+  // leaves room for the bin at X alone, and serves when none was. No bin can be accepted at X-1 beside one at X.
+  // Either way at most 9 bins are in flight, which the buffer and the output register hold.
   wire [3:0] outstanding_now = outstanding + {3'd0, bin_first} - {3'd0, transfer};
 
   always @(posedge clk) begin
     if (core_reset) begin
       outstanding <= 4'd0;
-      credit <= 1'b0;
+      credit_one <= 1'b0;
+      credit_two <= 1'b0;
     end else begin
       outstanding <= outstanding_now;
-      credit <= outstanding_now <= CREDIT_LIMIT;
+      credit_one <= outstanding_now <= CREDIT_ONE;
+      credit_two <= outstanding_now <= CREDIT_TWO;
     end
   end
 

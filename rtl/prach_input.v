@@ -15,7 +15,8 @@ module prach_input #(
 
   input  wire         cancel_enable,
   input  wire         kernel_command_valid,
-  input  wire         credit,
+  input  wire         credit_one,
+  input  wire         credit_two,
   output reg          bin_range_error,
 
   output reg          prach_start,
@@ -110,6 +111,10 @@ module prach_input #(
       assign cadence_ready = ~port_valid | group[1];
     end
   endgenerate
+
+  // Take the output buffer's credit for two more bins after an accepted bin, since that bin is not yet in the count,
+  // and its credit for one more otherwise
+  wire credit = bin_first ? credit_two : credit_one;
 
   always @(posedge clk) begin
     if (core_reset)

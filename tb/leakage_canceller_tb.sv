@@ -7,6 +7,7 @@ module leakage_canceller_tb;
   localparam int MAX_FAILURES = 20;
   localparam int RACE_FIRST = 10;
   localparam int RACE_LAST = 150;
+  localparam int THROTTLE_DRAIN = 32;
 
   typedef struct {
     bit [31:0] data;
@@ -281,6 +282,11 @@ module leakage_canceller_tb;
   // Test state
   int next_tag = 0;
 
+  // Input throttle check
+  bit throttle_checking = 0;
+  int throttle_offered = 0;
+  int throttle_low = 0;
+
   // Failures
   function automatic void fail(string message);
     failures++;
@@ -349,6 +355,16 @@ module leakage_canceller_tb;
           && cycle - last_accept_cycle != bin_cycles)
         fail($sformatf("bin accepted %0d cycles after the one before with s_prach_tvalid held high, expected %0d",
                        cycle - last_accept_cycle, bin_cycles));
+      // Hold s_prach_tready to the cadence once m_clean_tready has been high long enough to empty the output buffer
+      if (throttle_checking && s_prach_tvalid && cycle - last_accept_cycle >= bin_cycles
+          && cycle - last_stall_cycle > THROTTLE_DRAIN) begin
+        throttle_offered++;
+        if (!s_prach_tready) begin
+          throttle_low++;
+          fail($sformatf("s_prach_tready low %0d cycles after the last accepted bin, with m_clean_tready high for %0d cycles",
+                         cycle - last_accept_cycle, cycle - last_stall_cycle));
+        end
+      end
       if (s_prach_tvalid && s_prach_tready) begin
         expected_bin e = model.prach_beat(cycle, s_prach_tdata, s_prach_tuser, s_prach_tlast);
         last_accept_cycle = cycle;
@@ -1511,7 +1527,9 @@ module leakage_canceller_tb;
     int later = 0;
     int kept_first = 1000000;
     int cleared_last = -1000000;
-    for (int delay = RACE_FIRST; delay <= RACE_LAST; delay++) begin
+    // Scale the sweep with the clk period, since the write lasts a fixed number of pclk cycles
+    int race_last = int'(RACE_LAST * 0.678 / period_ns);
+    for (int delay = RACE_FIRST; delay <= race_last; delay++) begin
       int p = model.prach_tag;
       int starts = model.prach_start_count;
       longint decision = 0;
@@ -1784,6 +1802,28 @@ module leakage_canceller_tb;
     check_counters();
   endtask
 
+  // Source gaps of every length with m_clean_tready high
+  task automatic test_throttle();
+    int first;
+    start_run();
+    load_kernels(8);
+    write_checked(ADDR_CONTROL, 1);
+    first = stim.planned_starts;
+    prach_gap_percent = 40;
+    throttle_checking = 1;
+    queue_in_time(6, 400, 60, 16, 8, 32);
+    wait_prach_idle();
+    throttle_checking = 0;
+    prach_gap_percent = 0;
+    wait_drained();
+    $display("[%s] %0d cycles with a bin offered after the cadence and m_clean_tready high, s_prach_tready low in %0d",
+             test_name, throttle_offered, throttle_low);
+    if (throttle_offered < 1000)
+      fail($sformatf("only %0d cycles with a bin offered after the cadence", throttle_offered));
+    expect_outcomes("throttle", first, 1, 5);
+    check_counters();
+  endtask
+
   // Band edges, out-of-range bins and cancellation switched mid-traffic
   task automatic queue_edge_occasion(int tag);
     int chosen [12] = '{0, 63, 775, 838, 64, 774, 839, 840, 1023, 0, 838, 400};
@@ -1855,6 +1895,7 @@ module leakage_canceller_tb;
       "remodulate": test_remodulate();
       "stalls": test_stalls();
       "edges": test_edges();
+      "throttle": test_throttle();
       default: fail({"unknown test ", test_name});
     endcase
     wait_drained();

@@ -1,9 +1,7 @@
 # Testbench runs outside the sign-off
 
 LANES4_DIR ?= $(LEVEL_BUILD)/lanes4
-# The runs judge the RTL that both levels share, at the 1474.56 MHz clock; at 581 ps the apb run stops on the
-# testbench's clearing-write sweep as it does at LANES = 8 (test plan, section Runs at the 1720.32 MHz grade)
-LANES4_DESIGN ?= design.json
+LANES4_DESIGN ?= $(LEVEL_DESIGN)
 THREADS ?= 4
 EXPECT_LANES ?= 4
 
