@@ -262,7 +262,7 @@ views-all:
 # The integration checks, the hold-fix table and the worst paths read the sign-off's report, so they come after it
 SIGNOFF_FLAGS ?=
 signoff-level: check-frozen-start check-period-literals views checks check-spares test-spares check-models project-checks prove-clear-rule prove-clear-rule-selftest \
-  prove-stage-gates prove-stage-gates-selftest prove-ring-slots prove-ring-slots-selftest test-lanes4
+  prove-stage-gates prove-stage-gates-selftest prove-ring-slots prove-ring-slots-selftest prove-credit prove-credit-selftest test-lanes4
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-handoff test-handoff hold-report test-hold-report worst-paths test-units clock-report test-clock-report \
 	  power-report test-power-report test-recover
@@ -279,7 +279,7 @@ include tests/clock.mk
 .PHONY: ci
 CI_COMMON_STEPS := check-frozen-start test-frozen-start check-period-literals test-period-literals signoff-function test-lanes4 \
   prove-clear-rule prove-clear-rule-selftest prove-stage-gates prove-stage-gates-selftest \
-  prove-ring-slots prove-ring-slots-selftest
+  prove-ring-slots prove-ring-slots-selftest prove-credit prove-credit-selftest
 CI_LEVEL_STEPS := views signoff-early checks test-checks test-gate test-recover check-spares test-spares check-models test-models \
   check-handoff-mirror check-handoff-abstract project-checks
 CI_STEPS := $(CI_COMMON_STEPS) $(foreach level,$(LEVELS),$(addsuffix @$(level),$(CI_LEVEL_STEPS))) \

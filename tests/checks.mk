@@ -119,6 +119,32 @@ prove-ring-slots-selftest:
 	  '^bin cadence: failed bin_cadence$$' -- $(BIN_CADENCE) --unit $(CHECKS)/ring_slots/ready_after_accept/prach_input.v \
 	  --parameter LANES=8 --work $(CHECKS)/ring_slots/ready_after_accept/proof
 
+# Output buffer credit of the PRACH input, on both units around a delay line in place of the datapath
+# Each size is LANES:cycles from bin_first to result_valid:cover cycles, the delay as the top gives it in simulation.
+CREDIT_SIZES := 8:13:40 4:15:56
+BUFFER_FILE = $(filter %/output_buffer.v,$(CHECK_RTL_FILES))
+BUFFER_CREDIT = $(UNIT_PROOF) --name "buffer credit" --module credit_loop --unit tests/formal/credit_loop.v \
+  --properties tests/formal/buffer_credit.sv --models $(BUFFER_FILE)
+credit_size = set -- $$(echo $$size | tr : ' '); lanes=$$1; delay=$$2; cover=$$3
+.PHONY: prove-credit prove-credit-selftest
+prove-credit:
+	@for size in $(CREDIT_SIZES); do \
+	  $(credit_size); \
+	  $(RUN_CHECK) prove-credit-$$lanes 300 $(CHECKS)/buffer_credit/credit_$$lanes.log '^buffer credit: PASS' -- \
+	    $(BUFFER_CREDIT) --models $(PRACH_FILE) --parameter LANES=$$lanes --parameter DELAY=$$delay --cycles 4 \
+	    --cover-cycles $$cover --work $(CHECKS)/buffer_credit/credit_$$lanes || exit 1; \
+	done
+
+# A PRACH input that takes credit_one also after an accepted bin must overflow the buffer at LANES = 8
+# The outstanding count fails about 12 cycles before the overflow, so the base case runs 40 cycles and keeps going
+# after the first failed property.
+prove-credit-selftest:
+	$(CHECK_PYTHON) tests/spoil.py credit-one-only $(PRACH_FILE) $(CHECKS)/buffer_credit/credit_one_only/prach_input.v
+	$(RUN_CHECK) --expect-exit 1 prove-credit-selftest 300 $(CHECKS)/buffer_credit/credit_one_only.log \
+	  '^buffer credit: failed buffer_no_overflow$$' -- $(BUFFER_CREDIT) --models $(CHECKS)/buffer_credit/credit_one_only/prach_input.v \
+	  --parameter LANES=8 --parameter DELAY=13 --cycles 40 --engine "smtbmc --keep-going yices" \
+	  --work $(CHECKS)/buffer_credit/credit_one_only/proof
+
 # Power-up from unknown values, on the RTL and on the synthesized netlist
 xcheck:
 	$(call require,$(CHECK_RTL_FILES) $(RTL_MODELS) $(GATE_NETLIST) tests/power_up_tb.sv)

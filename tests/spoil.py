@@ -312,6 +312,16 @@ def ready_after_accept(source, target):
     print("spoil: s_prach_tready stays high after an accepted bin")
 
 
+def credit_one_only(source, target):
+    """Take the one-compare credit of the output buffer also after an accepted bin."""
+    text = open(source).read()
+    old = "wire credit = bin_first ? credit_two : credit_one;"
+    if text.count(old) != 1:
+        sys.exit("spoil: the PRACH credit select is not where it was")
+    open(target, "w").write(text.replace(old, "wire credit = credit_one;"))
+    print("spoil: the PRACH input takes credit_one also when a bin was accepted two edges before")
+
+
 def main():
     actions = {"base-reset": base_reset, "swap-scan": swap_scan, "cut-scan": cut_scan, "scan-enable-low": scan_enable_low,
                "gate-function": gate_function, "spare-input": spare_input, "spare-output": spare_output,
@@ -320,7 +330,8 @@ def main():
                "clear-wins-1": clear_wins("error_pusch_late"), "clear-wins-2": clear_wins("error_set_unread"),
                "part-gate-map-valid": gate_enable("u_part_gate", "map_valid", "1'b1"),
                "product-gate-word-valid": gate_enable("u_gate_product", "partial_valid", "word_valid"),
-               "ring-slots-5": ring_cut(5), "ring-slots-3": ring_cut(3), "ready-after-accept": ready_after_accept}
+               "ring-slots-5": ring_cut(5), "ring-slots-3": ring_cut(3), "ready-after-accept": ready_after_accept,
+               "credit-one-only": credit_one_only}
     table_actions = {"spare-unlisted": spare_unlisted, "spare-gate-closed": spare_gate_closed}
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=sorted(list(actions) + list(table_actions)))

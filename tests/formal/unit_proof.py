@@ -49,7 +49,8 @@ def main():
     parser.add_argument("--unit", required=True, help="RTL file of the unit")
     parser.add_argument("--module", required=True)
     parser.add_argument("--properties", required=True, help="properties put into the copy before its endmodule")
-    parser.add_argument("--models", nargs="+", default=[], help="other modules that the unit instantiates")
+    parser.add_argument("--models", nargs="+", action="extend", default=[],
+                        help="other modules that the unit instantiates, from every --models option")
     parser.add_argument("--parameter", action="append", default=[], help="NAME=VALUE for the unit")
     parser.add_argument("--define", action="append", default=[], help="NAME=VALUE macro for the properties")
     parser.add_argument("--engine", default="smtbmc yices")
