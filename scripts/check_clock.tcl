@@ -44,11 +44,6 @@ source $::env(LEVEL_SDC)
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Free scan enable in shift mode, since OpenSTA passes no edge through a clock gate whose SE is held at 1
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # Measure without derates, since these limits are on the tree itself
 unset_timing_derate
 

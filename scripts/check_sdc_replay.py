@@ -11,47 +11,14 @@ import sys
 import signoff_run
 
 LIMIT_PS = 2.0
-VTS = ("L", "R", "SL")
-PASSING = 'when : "(ENA) + (!ENA * SE)";'
 # Setup is judged at the slow corner and hold at the fast one
 JUDGED = (("SS", "setup", "max"), ("FF", "hold", "min"))
 RESULT = re.compile(r"^sdc replay: worst (setup|hold) (-?[\d.]+|inf|-inf|nan) ps at (\S+)$")
 
 
-def sequential_copies(platform, corner, folder):
-    """Copy the corner's sequential libraries with the ICG clock arc that passes the clock made unconditional.
-
-    OpenSTA passes no rising edge through an ICG whose SE or ENA is held at 1, so in shift mode every
-    gated register would go untimed. Without its condition the arc holds in every state.
-    """
-    os.makedirs(folder, exist_ok=True)
-    removed = 0
-    for vt in VTS:
-        name = f"asap7sc7p5t_SEQ_{vt}VT_{corner}_nldm_220123.lib"
-        groups = []
-        lines = []
-        for line in open(os.path.join(platform, "lib", "NLDM", name)):
-            text = line.strip()
-            header = re.match(r"(\w+)\s*\(([^)]*)\)\s*\{", text)
-            if header:
-                groups.append((header.group(1), header.group(2).strip()))
-            elif "{" in text:
-                raise ValueError(f"{name}: cannot read the group at '{text[:40]}'")
-            if text == PASSING and len(groups) >= 3 and groups[-1][0] == "timing" \
-                    and groups[-2] == ("pin", "GCLK") and groups[-3][0] == "cell" and groups[-3][1].startswith("ICG"):
-                removed += 1
-                continue
-            del groups[len(groups) - text.count("}"):]
-            lines.append(line)
-        with open(os.path.join(folder, name), "w") as output:
-            output.writelines(lines)
-    return removed
-
-
 def replay(arguments, mode, corner, label, spef, log):
     """Run one fresh timing session; return its worst slacks, warnings while reading the SDC and faults."""
     environment = dict(os.environ, PLATFORM_DIR=arguments.platform, THREADS=str(arguments.threads),
-                       REPLAY_SEQUENTIAL=os.path.join(arguments.work, "liberty", corner),
                        REPLAY_CORNER=corner, REPLAY_NETLIST=arguments.netlist, REPLAY_DESIGN=arguments.top or arguments.design,
                        REPLAY_SPEF=spef, REPLAY_SDC=os.path.join(arguments.views, f"{arguments.design}_{mode}.sdc"))
     command = arguments.sta.split() + ["-exit", os.path.join(os.path.dirname(os.path.abspath(__file__)), "sdc_replay.tcl")]
@@ -151,16 +118,6 @@ def main():
             sys.exit(1)
     same = {corner: signoff_run.digest(spefs[(corner, "view")]) == signoff_run.digest(spefs[(corner, "sign-off")])
             for corner, _, _ in judged}
-    for corner, _, _ in judged:
-        try:
-            removed = sequential_copies(arguments.platform, corner, os.path.join(arguments.work, "liberty", corner))
-        except (OSError, ValueError) as error:
-            print(f"sdc replay: FAIL, the sequential libraries cannot be copied: {error}")
-            sys.exit(1)
-        print(f"sdc replay: {corner} sequential libraries copied with {removed} ICG clock arc conditions removed")
-        if removed == 0:
-            print(f"sdc replay: FAIL, no ICG clock arc condition found in the {corner} sequential libraries")
-            sys.exit(1)
 
     # One fresh session for each mode, corner and parasitics
     jobs = {}

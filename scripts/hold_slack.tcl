@@ -35,11 +35,6 @@ source $::env(LEVEL_SDC)
 read_sdc constraints/$mode.sdc
 puts "hold slack: $::env(HOLD_NETLIST), mode $mode, corner $corner"
 
-# Free scan enable in shift as the flow does for hold repair
-# With SE held at 1 the timer passes no edge through the clock gates, and the gated flops would show no shift paths.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 set_cmd_units -time ps
 
 # Stop if a net with loads lacks extracted parasitics

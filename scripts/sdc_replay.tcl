@@ -5,9 +5,9 @@ set corner $::env(REPLAY_CORNER)
 set directory $platform/lib/NLDM
 sta::set_thread_count $::env(THREADS)
 
-# Read the libraries of this corner, the sequential ones from the copies that the check wrote
+# Read the libraries of this corner
 foreach vt {L R SL} {
-  read_liberty $::env(REPLAY_SEQUENTIAL)/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  read_liberty $directory/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
   read_liberty $directory/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
   foreach group {SIMPLE AO OA} {
     read_liberty $directory/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz

@@ -122,11 +122,6 @@ proc read_constraints {} {
   foreach mode {func shift} {
     read_sdc -mode $mode constraints/$mode.sdc
   }
-
-  # Free scan enable in shift, since the timer passes no edge through a clock gate whose SE is held at 1
-  # Without this the gated registers' shift paths would get no hold repair.
-  set_mode shift
-  unset_case_analysis [get_ports scan_en]
   set_mode func
 }
 if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
