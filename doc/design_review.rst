@@ -105,7 +105,7 @@ The plan was reviewed from the requirements and the plan alone, working concrete
    * - S5
      - Found in the RTL since. The bridge loads its request toggle from the synchronized acknowledge when it leaves its reset. If the core were still executing the access at that moment, the load would flip the request and the core would execute the held access a second time.
      - minor
-     - No change. A pending kernel command holds ``s_prach_tready`` low, so every access completes within a few ``clk`` cycles, far inside the minimum bridge reset of 4 ``pclk`` cycles (59 ``clk`` cycles).
+     - No change. A pending kernel command holds ``s_prach_tready`` low, so the core acknowledges every access within 11 ``clk`` edges of taking its request, far inside the minimum bridge reset of 4 ``pclk`` cycles (about 59 ``clk`` cycles at 678 ps and 69 at 581 ps).
      - reasoning only, with ``test=apb`` covering bridge resets with short accesses
    * - S6
      - The occasion tag is 2 bits wide, so a PUSCH source that lags PRACH by two occasions is taken as leading by two (and by three as leading by one). Its sets are read by the PRACH occasion four after their own, and nothing at the ports or in the registers showed the drift, which software must see at integration.
@@ -128,7 +128,7 @@ The plan was reviewed from the requirements and the plan alone, working concrete
    * - G1
      - Found in the review of the 1720.32 MHz grade (581 ps), whose port budgets stay in ps. ``u_pusch_remodulator.mode[1]`` (+19.2 ps at 678 ps) starts at ``s_pusch_tvalid`` and ``s_pusch_tlast`` and passes ``accept_last``. With the 340 ps PUSCH budget its share inside falls from 293.6 to 196.6 ps, against 274.4 ps used. ``m_clean_tready`` reaches the output buffer's take logic, pointers, credit compare, the beat gate's enable and 49 D pins, with 256 ps inside at 581 ps. The pins are frozen, so no register can come before them.
      - serious
-     - The re-modulator decodes each beat from its port registers, one edge after acceptance. ``port_tvalid`` and ``port_tag`` take every edge, ungated, so that a first beat waiting with ``s_pusch_tready`` low is seen. Only ``s_pusch_tready`` keeps a term of TVALID and TLAST at its D pin, because it must fall at the edge that accepts a TLAST. A ready from registers alone, with a skid entry for the beat after the TLAST, accepted the next occasion's first beat before its decision, and ``test=occasions`` failed on it (accepted with no free set). The decision now comes one cycle later, so a first beat is accepted five cycles after the TLAST at the earliest, against four. ``m_clean_tready`` reaches ``ready_seen`` and one select in front of the 50 D pins of the ``m_clean`` output register. The pointers, counts and credit take the handshake one edge late, and the offer and credit come from the counts brought up to date, so the credit of every cycle and its limit of 7 stay, with 15 cycles of latency (17 at ``LANES`` = 4) and 2 cycles a bin. In the synthesized netlist ``s_pusch_tvalid`` passes three cells to a register and ``m_clean_tready`` two, against four and nine before.
+     - The re-modulator decodes each beat from its port registers, one edge after acceptance. ``port_tvalid`` and ``port_tag`` take every edge, ungated, so that a first beat waiting with ``s_pusch_tready`` low is seen. Only ``s_pusch_tready`` keeps a term of TVALID and TLAST at its D pin, because it must fall at the edge that accepts a TLAST. A ready from registers alone, with a skid entry for the beat after the TLAST, accepted the next occasion's first beat before its decision, and ``test=occasions`` failed on it (accepted with no free set). The decision now comes one cycle later, so a first beat is accepted five cycles after the TLAST at the earliest, against four. ``m_clean_tready`` reaches ``ready_seen`` and one select in front of the 50 D pins of the ``m_clean`` output register. The pointers and counts take the handshake one edge late, and the offer comes from the counts brought up to date. The credit count takes each transfer and each acceptance one edge late, so the output buffer registers two credits from it (at most 7 and at most 8 bins in flight). ``prach_input`` takes the first in the cycle after an accepted bin, which the count does not yet hold, and the second otherwise. The input is then never throttled while ``m_clean_tready`` is high and no bin waits, at most 9 bins are in flight, and latency stays 15 cycles (17 at ``LANES`` = 4) with 2 cycles a bin. In the synthesized netlist ``s_pusch_tvalid`` passes three cells to a register and ``m_clean_tready`` two, against four and nine before.
      - port paths by class in the first placement record of the 1720.32 MHz grade, the testbench runs at ``LANES`` = 8 and 4
    * - G2
      - Both lane multiply stages sit on the wall at 678 ps, stage 5 (``cq_xi_high[15]`` +18.9 ps, ``ci_xq_low[15]`` +20.2 ps) and stage 6 (``product_i[21]`` +22.1 ps, ``product_q[18]`` +23.6 ps), so at 581 ps both come to about -76 ps, and moving logic between them gains nothing.

@@ -226,7 +226,7 @@ Both checks are in ``func`` mode on the extracted layout. The sign-off rows come
 Resets
 ------
 
-``rst_n`` resets the core domain and ``presetn`` the APB bridge, both active low. The pins are asynchronous and need no timing to either clock. Inside, each passes a two-flop synchronizer that both asserts and releases on its own clock's edges, because the ASAP7 scan flops have no asynchronous reset. A reset therefore takes effect within three cycles of its clock after the pin falls and ends within three cycles after the pin rises, and that clock must run for the whole reset. The minimum lengths are those of the leakage canceller interface specification (section Resets), derived in the leakage canceller specification (section Sizes and margins):
+``rst_n`` resets the core domain and ``presetn`` the APB bridge, both active low. The pins are asynchronous and need no timing to either clock. Inside, each passes a two-flop synchronizer that both asserts and releases on its own clock's edges, because the ASAP7 scan flops have no asynchronous reset. A reset therefore takes effect within three cycles of its clock after the pin falls and ends within three cycles after the pin rises (``s_prach_tready`` rises one cycle later, at the fourth ``clk`` edge after ``rst_n`` rises), and that clock must run for the whole reset. The minimum lengths are those of the leakage canceller interface specification (section Resets), derived in the leakage canceller specification (section Sizes and margins):
 
 .. list-table::
    :header-rows: 1
@@ -236,8 +236,8 @@ Resets
      - minimum low time
      - reason
    * - ``rst_n``
-     - 64 ``clk`` cycles (43.4 ns), ``clk`` running
-     - the bridge must see the core reset, which takes 3 ``pclk`` cycles of synchronizer and sampling plus one (40 ns)
+     - 64 ``clk`` cycles (43.4 ns at 678 ps, 37.2 ns at 581 ps), ``clk`` running
+     - an access that the bridge starts before it sees the core reset, up to 30 ns after ``rst_n`` falls, must reach the core before the core leaves reset, which takes 30 ns plus one ``clk`` period (30.7 ns at 678 ps, 30.6 ns at 581 ps)
    * - ``presetn``
      - 4 ``pclk`` cycles (40 ns), ``pclk`` running
      - the core sees the bridge reset within 3 ``clk`` cycles, and the APB master needs its own reset cycles

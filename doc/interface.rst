@@ -176,7 +176,7 @@ The latency of a bin is the number of ``clk`` cycles from the edge that accepts 
 Backpressure
 ~~~~~~~~~~~~
 
-While ``m_clean_tready`` is low, bins in flight collect in the output buffer. ``s_prach_tready`` is lowered early enough that no bin is ever lost, and it stays high, apart from the cadence above, while ``m_clean_tready`` is high. A bin waiting in the buffer is presented in the cycle after the transfer of the one before, and a bin that finds ``m_clean_tvalid`` low is presented in the cycle after it arrives, whatever ``m_clean_tready`` is. After a stall the buffer therefore drains at one bin a cycle, so latency returns to its fixed value once the buffer is empty.
+While ``m_clean_tready`` is low, bins in flight collect in the output buffer. ``s_prach_tready`` is lowered early enough that no bin is ever lost, and it stays high, apart from the cadence above, while ``m_clean_tready`` is high and no bin waits. While bins wait in the output buffer, and for up to two cycles after the last of them is transferred, ``s_prach_tready`` can also be low (at ``LANES`` = 4 only while they wait). A bin waiting in the buffer is presented in the cycle after the transfer of the one before, and a bin that finds ``m_clean_tvalid`` low is presented in the cycle after it arrives, whatever ``m_clean_tready`` is. After a stall the buffer therefore drains at one bin a cycle, so latency returns to its fixed value once the buffer is empty.
 
 ``s_prach_tready`` is also low while a kernel command is pending (see ``KERNEL_CMD``) and while the core is in reset.
 
@@ -202,13 +202,13 @@ The first beat of each PUSCH occasion (once the stream is taken) is handled by i
    * - p unknown
      - the beat waits (``s_pusch_tready`` low)
    * - d = 1
-     - the beat waits until a free, cleared set exists, then the occasion fills that set
+     - the beat waits until a free, cleared set exists and no set is still being filled, then the occasion fills that set
    * - d = 2
      - the beat waits until the PRACH stream starts its next occasion
    * - d = 0 or d = 3
      - the whole occasion is accepted and dropped (it is late), and ``ERROR.PUSCH_LATE`` is set
 
-Once accepted, the rest of an occasion's beats are taken at one a cycle. When its ``s_pusch_tlast`` beat has been written, the set becomes ready with tag t. ``s_pusch_tready`` is low in the cycle after each ``s_pusch_tlast`` beat and stays low for at least four cycles while the block decides on the next first beat, so that beat is accepted five cycles after the ``s_pusch_tlast`` beat at the earliest.
+Once accepted, the rest of an occasion's beats are taken at one a cycle. When its ``s_pusch_tlast`` beat has been written, the set becomes ready with tag t. ``s_pusch_tready`` is low in the cycle after each ``s_pusch_tlast`` beat and stays low for at least four cycles while the block decides on the next first beat, so that beat is accepted five cycles after the ``s_pusch_tlast`` beat at the earliest. A first beat that can be decided when it is presented (d = 0 or 3, or d = 1 with a free, cleared set and no set still being filled) is accepted at the fourth ``clk`` edge after the first edge at which it is presented, one cycle later if a PRACH occasion starts meanwhile, and not before those five cycles. A set is still being filled until eight cycles after its ``s_pusch_tlast`` beat, so a first beat with d = 1 that follows an occasion that filled a set is accepted eleven cycles after that ``s_pusch_tlast`` beat at the earliest.
 
 At the start of each PRACH occasion with tag p, each ready set is handled by d = (t - p) mod 4:
 
@@ -228,7 +228,7 @@ If no ready set has d = 0, the occasion is bypassed and ``BYPASS_COUNT`` counts 
 
 If two ready sets both have d = 0 (a duplicated PUSCH occasion while both sets were free), the one that became ready first is read and the other is freed, which sets ``ERROR.SET_UNREAD``. ``CANCEL_COUNT`` and ``STATUS.CANCELLING`` count an occasion that has a read set whatever ``CONTROL.ENABLE`` says.
 
-A set counts as ready for a PRACH occasion whose first bin is accepted at least 64 cycles after the set's ``s_pusch_tlast`` beat. With a shorter gap, the occasion is either cancelled with that set or bypassed, and the order is free. A freed set can be claimed at most 300 cycles after the occasion start that freed it. A first PUSCH beat that waits within 32 cycles of a PRACH occasion start may be judged against the old or the new tag p, and the order is free.
+A set counts as ready for a PRACH occasion whose first bin is accepted at least 64 cycles after the set's ``s_pusch_tlast`` beat. With a shorter gap, the occasion is either cancelled with that set or bypassed, and the order is free. A freed set can be claimed at most 300 cycles after the occasion start that freed it. After a core reset both sets are free and cleared at most 260 cycles after ``rst_n`` rises. A first PUSCH beat that waits within 32 cycles of a PRACH occasion start may be judged against the old or the new tag p, and the order is free.
 
 PUSCH may lead PRACH by at most one occasion and lag it by at most one. The block sees only d, so a PUSCH stream that lags by two occasions is taken as leading by two, and one that lags by three as leading by one. Such a stream still fills a set, and the set is read by the PRACH occasion four after its own, which is then cancelled with the wrong leakage. The source must keep within one occasion.
 
@@ -246,7 +246,7 @@ Examples, with PRACH in occasion k:
 APB registers
 -------------
 
-Registers are 32 bits wide at word addresses. Bits not listed read as 0 and ignore writes. An access to an address not listed completes with ``PSLVERR`` high, reads 0 and has no effect. Every register is in the core clock domain, so an access takes several ``pclk`` cycles (``pready`` low meanwhile). Write, then read back, if you need to know that a write has landed. ``STATUS`` and the counters are read when the core executes the access, which is between the setup phase and ``pready``.
+Registers are 32 bits wide at word addresses. Bits not listed read as 0 and ignore writes. An access to an address not listed completes with ``PSLVERR`` high, reads 0 and has no effect. Every register is in the core clock domain, so an access waits for the core with ``pready`` low. Outside resets it takes six ``pclk`` cycles, from its setup phase to the cycle in which ``pready`` is high, at either ``clk`` frequency and for a ``KERNEL_CMD`` write too. Write, then read back, if you need to know that a write has landed. ``STATUS`` and the counters are read when the core executes the access, which is between the setup phase and ``pready``.
 
 .. list-table::
    :header-rows: 1
@@ -299,9 +299,30 @@ Registers are 32 bits wide at word addresses. Bits not listed read as 0 and igno
 
 ``CONTROL.ENABLE`` is sampled for each bin at its acceptance. A write to ``STATUS`` is ignored without ``PSLVERR``, ``prdata`` is 0 on a write, and ``KERNEL_CMD`` reads back the ``WORD`` and ``READ`` of the last command. If a counter counts in the cycle of a write that clears it, it reads 1 afterwards.
 
-Each ``ERROR`` bit is set a few ``clk`` cycles after its event and stays set until you write a one to it or the core is reset (a reset of the bridge alone leaves it). An event that reaches ``ERROR`` in the cycle in which the core executes a write of one to its bit leaves the bit set, and this holds for ``BIN_RANGE``, ``PUSCH_LATE`` and ``SET_UNREAD`` alike. An event during a clearing write, or in the few cycles before it, can therefore leave its bit set or cleared, and the next read tells which. An event after the write has completed always leaves its bit set.
+Stream transfers change these registers at a fixed ``clk`` edge, counted from the edge of the transfer:
 
-``BASE[a]`` places antenna a in every bank: RE r of antenna a is held in bank r mod 8 at address (``BASE[a]`` + r / 8) mod 256. The 16 bases are copied when a PUSCH occasion claims a set, and that copy serves every write to the set and every read from it. A change of ``BASE`` therefore applies from the next claimed set, and a set that is already filled or being read is never moved. With the reset values, each antenna has its own 16 addresses in every bank.
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - transfer
+     - edge of the change
+   * - ``ERROR.BIN_RANGE``
+     - the bin 839 to 1023
+     - 2 edges after
+   * - ``ERROR.PUSCH_LATE``
+     - the first beat of the dropped PUSCH occasion
+     - 1 edge before
+   * - ``STATUS``
+     - the first bin of a PRACH occasion
+     - 1 edge after
+   * - ``BYPASS_COUNT``, ``CANCEL_COUNT``, ``ERROR.SET_UNREAD``
+     - the first bin of a PRACH occasion
+     - 2 edges after
+
+Each ``ERROR`` bit stays set until you write a one to it or the core is reset (a reset of the bridge alone leaves it). An event that reaches ``ERROR`` in the cycle in which the core executes a write of one to its bit leaves the bit set, and this holds for ``BIN_RANGE``, ``PUSCH_LATE`` and ``SET_UNREAD`` alike. An event that reaches ``ERROR`` during a clearing write can therefore leave its bit set or cleared, and the next read tells which. The write clears an event that reached ``ERROR`` before its setup phase, and an event that reaches it after the write has completed always leaves its bit set.
+
+``BASE[a]`` places antenna a in every bank: RE r of antenna a is held in bank r mod 8 at address (``BASE[a]`` + r / 8) mod 256. The 16 bases are copied when a PUSCH occasion claims a set, and that copy serves every write to the set and every read from it. The copy is taken two cycles before the occasion's first beat is accepted. A change of ``BASE`` therefore applies from the next claimed set, and a set that is already filled or being read is never moved. With the reset values, each antenna has its own 16 addresses in every bank.
 
 Kernel table
 ~~~~~~~~~~~~
@@ -310,12 +331,12 @@ The kernel table has 256 words of eight entries. Words 2e and 2e + 1 hold taps 0
 
 You fill ``KERNEL_DATA[0..7]`` and then write ``KERNEL_CMD`` with ``READ`` = 0 to commit the eight entries to word ``WORD`` as one whole-word write. Writing ``KERNEL_CMD`` with ``READ`` = 1 loads word ``WORD`` into ``KERNEL_DATA``, where you can read it. The kernel table is not cleared by reset and reads as undefined until written.
 
-A command waits for a cycle in which no bin reads the table. While it waits, ``s_prach_tready`` is low, so it completes within a few cycles. The write to ``KERNEL_CMD`` completes on APB only after the command has taken effect, and an access to ``KERNEL_DATA`` or ``KERNEL_CMD`` is never executed while a command is pending. A bin accepted after the ``KERNEL_CMD`` write has completed uses the new word. A bin accepted before the setup phase of that write uses the old one. For a bin accepted in between, either is used, and the order is free. Every tap of one bin comes from one version of the table.
+A command waits for a cycle in which no bin reads the table. While it waits, ``s_prach_tready`` is low, so the command soon finds its cycle, and one command holds ``s_prach_tready`` low for at most six cycles at ``LANES`` = 8 (eight at ``LANES`` = 4). The write to ``KERNEL_CMD`` completes on APB only after the command has taken effect, and an access to ``KERNEL_DATA`` or ``KERNEL_CMD`` is never executed while a command is pending. A bin accepted after the ``KERNEL_CMD`` write has completed uses the new word. A bin accepted before the setup phase of that write uses the old one. For a bin accepted in between, either is used, and the order is free. Every tap of one bin comes from one version of the table.
 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``presetn`` resets the APB bridge. Each passes a two-flop synchronizer in its own clock domain, so a reset takes effect within three cycles of its clock after the pin falls and ends within three cycles after it rises. A reset of one domain alone leaves the other running.
+``rst_n`` resets the core domain and ``presetn`` resets the APB bridge. Each passes a two-flop synchronizer in its own clock domain, so a reset takes effect within three cycles of its clock after the pin falls and ends within three cycles after it rises. After a core reset ``s_pusch_tready`` rises at the third ``clk`` edge after ``rst_n`` rises, and ``s_prach_tready`` one cycle later, at the fourth. A reset of one domain alone leaves the other running.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +345,7 @@ Resets
      - minimum low time
      - what it does
    * - ``rst_n``
-     - 64 ``clk`` cycles, with ``clk`` running
+     - 64 ``clk`` cycles (43.4 ns at 678 ps, 37.2 ns at 581 ps), with ``clk`` running
      - clears the pipeline, the output buffer and every register of the map, and drops every bin in flight. Both buffer sets are cleared after it ends, the PRACH tag becomes unknown, and both streams are taken again from the beat after their first TLAST. The kernel table keeps its contents.
    * - ``presetn``
      - 4 ``pclk`` cycles, with ``pclk`` running
@@ -340,7 +361,7 @@ The bridge passes each access to the core through a toggle handshake and holds t
 * An access in flight when ``rst_n`` falls completes either normally, if the core executed it before its reset, or with ``PSLVERR``. Because the core reset clears every register, the only effect that can remain is a completed kernel command.
 * An access in flight when ``presetn`` falls is abandoned. The core may still execute it if its request had reached the core, and never executes it twice.
 * An access whose setup phase starts in the first ``pclk`` cycle after ``presetn`` rises completes normally.
-* The bridge sees the end of a core reset up to four ``pclk`` cycles after ``rst_n`` rises. It decides at the first edge of an access phase: an access whose access phase begins while the bridge still sees the core in reset completes with ``PSLVERR`` and no effect, and any later access completes normally.
+* The bridge sees a core reset from at most four ``pclk`` cycles after ``rst_n`` falls, and its end up to four ``pclk`` cycles after ``rst_n`` rises. It decides at the first edge of an access phase: an access whose access phase begins while the bridge still sees the core in reset completes with ``PSLVERR`` and no effect, and any later access completes normally.
 
 Test mode
 ---------

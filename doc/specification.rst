@@ -277,7 +277,9 @@ The re-modulator decodes each PUSCH beat one edge after its acceptance, from its
    * - E + 5
      - the first beat of the next occasion is accepted, at the earliest
 
-The ``m_clean`` output register loads the offered beat at an edge where ``m_clean_tready`` is high. Where it is low, the register holds its beat, or loads the offer if it holds none. The offer is the head of the buffer, or the new result while the buffer is empty. ``m_clean_tready`` therefore drives only this select, in front of the D pins of ``m_clean_tvalid``, ``m_clean_tdata``, ``m_clean_tuser`` and ``m_clean_tlast``, and ``ready_seen``. Both inputs of the select are formed from registers and kept as nets in synthesis. At the next edge, ``ready_seen``, ``shown`` (``m_clean_tvalid`` at the edge) and the registered offer tell whether the head was taken, whether the result was kept in the buffer and whether a beat was transferred. The pointers, the fill count and the credit count take these one edge late. The offer, the entry that a result is written to and the credit are formed from the counts brought up to date with them. The ports then behave exactly as when the buffer decoded ``m_clean_tready`` at its own edge, with the same latency and the same credit in every cycle, so the credit limit stays at 7. The beat gate opens whenever a beat is offered, also while a stalled beat is held.
+The ``m_clean`` output register loads the offered beat at an edge where ``m_clean_tready`` is high. Where it is low, the register holds its beat, or loads the offer if it holds none. The offer is the head of the buffer, or the new result while the buffer is empty. ``m_clean_tready`` therefore drives only this select, in front of the D pins of ``m_clean_tvalid``, ``m_clean_tdata``, ``m_clean_tuser`` and ``m_clean_tlast``, and ``ready_seen``. Both inputs of the select are formed from registers and kept as nets in synthesis. At the next edge, ``ready_seen``, ``shown`` (``m_clean_tvalid`` at the edge) and the registered offer tell whether the head was taken, whether the result was kept in the buffer and whether a beat was transferred. The pointers and the fill count take these one edge late. The offer and the entry that a result is written to are formed from the counts brought up to date with them, so the ports behave exactly as when the buffer decoded ``m_clean_tready`` at its own edge, with the same latency. The beat gate opens whenever a beat is offered, also while a stalled beat is held.
+
+The credit count (``outstanding``) holds the bins accepted and not yet transferred, and takes each acceptance (``bin_first``) and each transfer one edge late. Both credits are registered from the count brought up to date, so at edge X - 2 they give the bins in flight after edge X - 3. ``credit_two`` is high while that count is at most 7 and ``credit_one`` while it is at most 8. ``prach_input`` registers ``s_prach_tready`` at X - 1 for an acceptance at X, from ``credit_two`` when a bin was accepted at X - 2 (``bin_first`` high), because that bin is not yet counted, and from ``credit_one`` otherwise. No bin can be accepted at X - 1 beside one at X, so at most 9 bins are in flight either way, which the eight entries and the output register hold.
 
 Occasion start
 ~~~~~~~~~~~~~~
@@ -415,7 +417,7 @@ Control and status
      - ``control_registers``
      - the ``STATUS`` fields
 
-``control_registers`` holds the three ``ERROR`` bits. Each is set at the edge after its pulse and cleared at the edge that executes a write of one to its bit, and a pulse in the cycle of that write wins, so the bit stays set. Apart from such a write, only ``core_reset`` clears them, so a bridge reset alone leaves them. ``occasion_control`` decides on a waiting first PUSCH beat in one cycle and registers ``pusch_drop`` at the edge that ends it, so ``PUSCH_LATE`` is set two edges after the decision. That is the edge at which ``s_pusch_tready`` rises for the dropped occasion, one cycle before its first beat is accepted. ``set_unread`` is registered at the edge that ends the ``prach_start`` cycle, so ``SET_UNREAD`` is set two edges after the occasion start, together with the count of the occasion in ``BYPASS_COUNT`` or ``CANCEL_COUNT``. Bits 31:3 of ``ERROR`` read 0.
+``control_registers`` holds the three ``ERROR`` bits. Each is set at the edge after its pulse and cleared at the edge that executes a write of one to its bit, and a pulse in the cycle of that write wins, so the bit stays set. Apart from such a write, only ``core_reset`` clears them, so a bridge reset alone leaves them. ``occasion_control`` decides on a waiting first PUSCH beat in one cycle and registers ``pusch_drop`` at the edge that ends it, and ``PUSCH_LATE`` is set at the next edge, at which ``s_pusch_tready`` rises for the dropped occasion. ``set_unread`` is registered at the edge that ends the ``prach_start`` cycle, and ``SET_UNREAD`` is set at the next edge, together with the count of the occasion in ``BYPASS_COUNT`` or ``CANCEL_COUNT``. The interface specification gives these delays from the transfers at the ports (section APB registers). Bits 31:3 of ``ERROR`` read 0.
 
 Clocks, resets and modes
 ------------------------
@@ -730,16 +732,22 @@ Sizes and margins
      - 14 register stages from the port register to ``m_clean``, plus the transfer edge, which leaves 2 spare cycles against the limit of 17 for timing fixes
    * - output buffer
      - 8 entries and the output register
-     - at one bin every 2 cycles and 15 cycles of latency, 7.5 bins are in flight, so a credit of 9 bins never throttles the input while ``m_clean_tready`` is high
+     - a bin is transferred 15 cycles after its acceptance and bins come at least 2 cycles apart, so while no bin waits for ``m_clean_tready`` at most 8 bins are in flight after an edge, and at most 7 after an edge that accepted none. An acceptance at X needs at most 7 in flight after X - 3 when a bin was accepted at X - 2, which leaves X - 3 without one, and at most 8 otherwise (section Stream ports), so the credits never throttle the input then. The credits let at most 9 bins be in flight, which the 8 entries and the output register hold. At ``LANES`` = 4 (a bin every 4 cycles, 17 cycles of latency) at most 5 are in flight while no bin waits
    * - readiness window
      - 64 cycles
      - the RE leaves the re-modulator 5 cycles after acceptance, the write bus takes 2 more and the ready flag 2 more, so a set is ready within 9 cycles of its TLAST and 64 leaves room for changes
    * - claim after a release
      - 300 cycles
      - release 16 cycles after the occasion start, 256 cycles of clearing and a few cycles of hand-over (275 measured)
+   * - sets after a core reset
+     - free and cleared 260 cycles after ``rst_n`` rises
+     - the core leaves reset at the second ``clk`` edge, the clear engines count through the 256 addresses up to edge 257, and the done flag and the set's state take three more edges
    * - ``rst_n`` minimum
-     - 64 ``clk`` cycles (43.4 ns)
-     - the bridge must see the core reset: 3 ``pclk`` cycles of synchronizer and sampling, plus one
+     - 64 ``clk`` cycles (43.4 ns at 678 ps, 37.2 ns at 581 ps)
+     - the bridge takes the core reset through two ``pclk`` flip-flops, so it can still start an access at the third ``pclk`` edge after ``rst_n`` falls (30 ns). The core must not execute that access after its reset, so the request toggle must reach the core's synchronizer, within its crossing bound of one ``clk`` period, before the first ``clk`` edge that samples ``rst_n`` high. The core then loads its acknowledge from the request on leaving reset, and the bridge fails the access. That needs ``rst_n`` low for more than 30 ns plus one ``clk`` period (30.7 ns at 678 ps, 30.6 ns at 581 ps), and 64 cycles leave 12.7 ns and 6.6 ns. A reset of that length also lasts over one ``pclk`` period, so the bridge always sees it
+   * - APB access
+     - 6 ``pclk`` cycles from the setup phase to ``pready``
+     - the setup phase, the access phase's first cycle, which ends with the request toggle, two cycles of the bridge's synchronizer for the acknowledge, one for the ``pready`` register and the cycle with ``pready`` high. The core's synchronizer takes the request within two ``clk`` periods, counting its crossing bound of one period, and the core acknowledges 3 edges later, or at most 11 for a ``KERNEL_CMD`` write that waits for its slot (9 at ``LANES`` = 8). With the acknowledge's own crossing bound that is at most 14 ``clk`` periods (9.5 ns at 678 ps, 8.1 ns at 581 ps), within the first ``pclk`` cycle after the request
    * - ``presetn`` minimum
      - 4 ``pclk`` cycles (40 ns)
      - the core sees the bridge reset within 3 ``clk`` cycles, and the APB master needs its own reset cycles
