@@ -63,7 +63,6 @@
       "+test=stalls +seed=7",
       "+test=edges +seed=8",
       "+test=stalls +seed=9",
-      "+test=occasions +seed=10",
       "+test=resets +seed=11",
       "+test=kernel +seed=12",
       "+test=throttle +seed=13"

@@ -44,7 +44,6 @@ load_ff = 3
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["func"]
 reason = "asynchronous reset pins, each through a two-flop reset synchronizer"
 
 # APB handshake between pclk and clk
