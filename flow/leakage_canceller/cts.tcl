@@ -530,6 +530,50 @@ foreach entry $macro_gates {
     trim_gate $gate $probe [expr {$register_mean - $macro_clock_advance}]
   }
 }
+
+# Take out a tree buffer whose one load is the leaf buffer of late registers
+# On the first release 3.1 layout of the 1720.32 MHz level, the enables of u_buffer_writer.bank_port[2], [8] and
+# [10] and lane 2's tap_valid came 42 ps after the registers' mean on one leaf buffer, behind clkbuf_5_3__f_clk,
+# which drove that leaf buffer alone, and the skew reached 60.9 ps. The leaf buffer goes on that buffer's input
+# net where that brings its registers nearer the mean, and the buffer goes. The trunk net keeps one load for one.
+# This comes after the macros' pads, which load the trunk nets and made these registers late.
+estimate_parasitics -placement
+set register_mean [mean_arrival $register_clocks]
+set chained 0
+set leaves_tried {}
+set latest [lindex [lsort -real -decreasing [lmap pin $register_clocks { get_property $pin arrival_max_rise }]] 0]
+puts [format "cts: latest register %.1f ps, mean %.1f ps" $latest $register_mean]
+foreach pin $register_clocks {
+  set start [get_property $pin arrival_max_rise]
+  if {$start <= $register_mean + $register_late_allowance} continue
+  set leaf_net [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getNet]
+  set leaf_drivers [lmap iterm [$leaf_net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  if {[llength $leaf_drivers] != 1} continue
+  set leaf [[lindex $leaf_drivers 0] getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]] || [dict exists $leaves_tried [$leaf getName]]} continue
+  dict set leaves_tried [$leaf getName] 1
+  set leaf_input [$leaf findITerm A]
+  set net [$leaf_input getNet]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1 || [llength $drivers] != 1 || [llength [$net getBTerms]]} continue
+  set buffer [[lindex $drivers 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set parent [[$buffer findITerm A] getNet]
+  move_clock_pin $leaf_input $parent
+  set arrival [get_property $pin arrival_max_rise]
+  if {abs($arrival - $register_mean) < abs($start - $register_mean)} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr chained
+    puts [format "cts: %s and the rest of %s clocked at %.1f ps, then %.1f ps on %s, mean %.1f ps" \
+      [get_full_name $pin] [$leaf getName] $start $arrival [$parent getName] $register_mean]
+  } else {
+    move_clock_pin $leaf_input $net
+  }
+}
+puts "cts: $chained buffers that drove a late leaf buffer alone taken out"
+
 puts "cts: removed [remove_idle_clock_buffers] idle clock buffers"
 
 estimate_parasitics -placement
