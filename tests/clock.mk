@@ -56,8 +56,7 @@ test-clock-report: $(BUILD)/final.def $(BUILD)/final.spef scripts/clock_network.
 	  '^clock network: FAIL, pclk reaches no register or macro clock pin' -- \
 	  env LAYOUT_DEF=$(CLOCK_TEST)/unclocked.def LAYOUT_SPEF=$(BUILD)/final.spef CLOCK_REPORT=$(CLOCK_TEST)/unclocked.txt \
 	  $(CLOCK_NETWORK)
-	sed '0,/^\(    - clknet_leaf_[0-9]*_pclk ( [^ ]* Y ) ( [^ ]*\$$_[^ ]* \)CLK )/s//\1D )/' $(BUILD)/final.def > $(CLOCK_TEST)/stray.def
-	! cmp -s $(BUILD)/final.def $(CLOCK_TEST)/stray.def || { echo "test-clock-report: FAIL, no pclk leaf starts with a flop to spoil"; exit 1; }
+	$(PYTHON) tests/spoil.py pclk-data-pin $(BUILD)/final.def $(CLOCK_TEST)/stray.def
 	$(RUN_CHECK) --expect-exit 1 clock-data-pin $(CLOCK_LIMIT) $(CLOCK_TEST)/stray.log \
 	  '^clock network: FAIL, pclk reaches 1 pin other than clock inputs, such as .*/D$$' -- \
 	  env LAYOUT_DEF=$(CLOCK_TEST)/stray.def LAYOUT_SPEF=$(BUILD)/final.spef CLOCK_REPORT=$(CLOCK_TEST)/stray.txt \

@@ -322,6 +322,41 @@ def credit_one_only(source, target):
     print("spoil: the PRACH input takes credit_one also when a bin was accepted two edges before")
 
 
+def pclk_data_pin(source, target):
+    """Put the clock of a pclk leaf on a flop's D pin in a DEF.
+
+    The flop is one whose data net comes before the leaf net in the DEF, so that the reader leaves D on the leaf
+    net. With the data net after it, D goes back to its data net and the clock reaches no pin at all.
+    """
+    text = open(source).read()
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    body = text[start:end]
+    heads = [match.start() for match in re.finditer(r"\n    - ", body)]
+    nets = []
+    for index, head in enumerate(heads):
+        tail = heads[index + 1] if index + 1 < len(heads) else len(body)
+        chunk = body[head:tail]
+        nets.append((chunk.split()[1], head, tail, re.findall(r"\( (\S+) (\S+) \)", chunk)))
+    data_net = {}
+    for index, (name, head, tail, pins) in enumerate(nets):
+        for inst, pin in pins:
+            if pin == "D":
+                data_net[inst] = index
+    components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    masters = dict(re.findall(r"\n    - (\S+) (\S+) ", components))
+    for index, (name, head, tail, pins) in enumerate(nets):
+        if not re.fullmatch(r"clknet_leaf_\d+_pclk", name):
+            continue
+        for inst, pin in pins:
+            if pin == "CLK" and masters.get(inst, "").startswith(("SDFH", "DFF")) and data_net.get(inst, index) < index:
+                chunk = body[head:tail].replace(f"( {inst} CLK )", f"( {inst} D )", 1)
+                open(target, "w").write(text[:start] + body[:head] + chunk + body[tail:] + text[end:])
+                print(f"spoil: {name} drives {inst}/D instead of its CLK")
+                return
+    sys.exit("spoil: no pclk leaf clocks a flop whose data net comes before it")
+
+
 def main():
     actions = {"base-reset": base_reset, "swap-scan": swap_scan, "cut-scan": cut_scan, "scan-enable-low": scan_enable_low,
                "gate-function": gate_function, "spare-input": spare_input, "spare-output": spare_output,
@@ -331,7 +366,7 @@ def main():
                "part-gate-map-valid": gate_enable("u_part_gate", "map_valid", "1'b1"),
                "product-gate-word-valid": gate_enable("u_gate_product", "partial_valid", "word_valid"),
                "ring-slots-5": ring_cut(5), "ring-slots-3": ring_cut(3), "ready-after-accept": ready_after_accept,
-               "credit-one-only": credit_one_only}
+               "credit-one-only": credit_one_only, "pclk-data-pin": pclk_data_pin}
     table_actions = {"spare-unlisted": spare_unlisted, "spare-gate-closed": spare_gate_closed}
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=sorted(list(actions) + list(table_actions)))
