@@ -3,7 +3,7 @@ Integration notes
 
 The leakage canceller is a hard ASAP7 block that the chip places eight times, one instance for each group of 16 receive antennas, between the PRACH FFT and the preamble correlator. Each instance has its own ``clk`` (1474.56 MHz, or 1720.32 MHz in the faster grade) and ``pclk`` (100 MHz) pins, its own two resets and 16 scan chains, and takes its supply from the chip's M8 grid through its M7 straps. Its ports and registers, and the outcome of every request, are given in the leakage canceller interface specification.
 
-Layout and timing figures in these notes come from the release 1.2 run (run record Release 1.2), which rebuilt the block from a clean clone and passed sign-off, except where a figure names release 1.1.
+Layout and timing figures in these notes come from the release 3.1 sign-off of each grade on its final layout (run record Release 3.1), except where a figure names another run.
 
 Speed grades
 ------------
@@ -46,9 +46,33 @@ Hand-off package
    * - manifest
      - size and SHA-256 of every view, and the commit that they were built from
 
-The Liberty models were compared with full timing of the same layout (``make check-models``), and every one of the 964 arcs a corner is within 3% or 5 ps at SS, TT and FF. The models are written with each gate input timed alone, as flat timing in OpenSTA does. A timer that speeds up gates whose inputs switch together from one source reads up to 6 ps less hold and setup margin at the stream controls ``s_prach_tvalid``, ``s_pusch_tvalid`` and ``s_pusch_tlast`` than these models give, because their logic reconverges on such gates. If your chip is timed with that model, allow the difference at those three inputs.
+The Liberty models were compared with full timing of the same layout (``make check-models``), and every one of the 964 arcs a corner is within 3% or 5 ps at SS, TT and FF. The models are written with each gate input timed alone, as flat timing in OpenSTA does. A timer that speeds up gates whose inputs switch together from one source read up to 6 ps less hold and setup margin at the stream controls ``s_prach_tvalid``, ``s_pusch_tvalid`` and ``s_pusch_tlast`` than flat timing on the release 1.1 layout (run record Release 1.2), because their logic reconverges on such gates. If your chip is timed with that model, allow the difference at those three inputs.
 
-``make check-handoff`` replays the hand-off SDC of both modes in OpenSTA on the final netlist. On the sign-off's own parasitics it gives the sign-off's worst slacks within 0.90 ps. The SPEF views come from the flow's extraction, which differs from the sign-off's, and with them the worst ``func`` setup slack at SS is +17.5 ps instead of +21.2 ps, and the worst hold slack at FF +4.7 ps instead of +3.9 ps (release 1.2 run).
+``make check-handoff`` replays the hand-off SDC of both modes in OpenSTA on the final netlist, with the stock ASAP7 Liberty. On the sign-off's own parasitics it gives the sign-off's worst slacks of both grades within 1.94 ps, where the check allows 2 ps. The SPEF views come from the flow's extraction, which differs from the sign-off's, so the worst ``func`` slacks on them differ from the sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst ``func`` slack
+     - parasitics
+     - 1474.56 MHz grade
+     - 1720.32 MHz grade
+   * - setup at SS
+     - sign-off
+     - +24.6 ps
+     - +14.8 ps
+   * - setup at SS
+     - SPEF views
+     - +16.2 ps
+     - +15.4 ps
+   * - hold at FF
+     - sign-off
+     - +4.8 ps
+     - +4.6 ps
+   * - hold at FF
+     - SPEF views
+     - +4.9 ps
+     - +5.8 ps
 
 Placement
 ---------
@@ -90,9 +114,30 @@ The block is 240.976 x 96.390 um, long side east-west. The core begins 1.080 um 
 
 Offsets are pin centres, counted from the south end of the west and east edges and from the west end of the north edge. Every pin sits on the die boundary. The layers take turns along an edge, except for the PUSCH pins, which are all on M4 at a 0.240 um pitch. The PRACH and ``m_clean`` pins are at least 0.384 um apart, with wider gaps at the M6 supply straps. Bits 63 to 42 of ``s_pusch_tdata`` are reserved and ignored, as are ``paddr[1:0]``, so you can tie them. These pins connect to nothing inside.
 
-Each ``m_clean`` pin lies at the offset and on the layer of the ``s_prach`` pin of the same name and bit (``m_clean_tdata[i]`` opposite ``s_prach_tdata[i]``, ``m_clean_tvalid`` opposite ``s_prach_tvalid``). With two instances side by side in R0, the output pins of instance k therefore face the input pins of instance k+1 one for one, and straight wires on the pins' own layers join them. ``make check-mirror`` checks the mirror on the final DEF and ``make check-handoff`` on the LEF abstract, and both pass on this layout for all 51 pins.
+Each ``m_clean`` pin lies at the offset and on the layer of the ``s_prach`` pin of the same name and bit (``m_clean_tdata[i]`` opposite ``s_prach_tdata[i]``, ``m_clean_tvalid`` opposite ``s_prach_tvalid``). With two instances side by side in R0, the output pins of instance k therefore face the input pins of instance k+1 one for one, and straight wires on the pins' own layers join them. ``make check-mirror`` checks the mirror on the final DEF and ``make check-handoff`` on the LEF abstract, and both pass for all 51 pins in either grade.
 
-The block keeps no routing clearance at its short edges. The band between core and die edge carries the pins' access routing. The LEF obstructions reach the die edge on M4 and M6 beside the stream pins and come within 0.05 um of it on M2, M3 and M5, while M7 keeps at least 1.34 um from both short edges. Along the edge they cover 44.2 to 86.2 um of the west edge and 43.4 to 72.7 um of the east edge. The reserved PUSCH pins above 86.2 um have no obstruction beside them. Abutted with no gap, the whole PUSCH bus of instance k+1 (72.5 to 91.5 um) would face instance k, and a wire could reach it only through the 1.1 um band along the east edge of k. The lowest PUSCH pin (``s_pusch_tvalid``) would also meet the M2 and M3 obstructions of k, which end at 72.7 um. Leave a routing channel between instances wide enough for the PUSCH bus, and join ``m_clean`` to ``s_prach`` across it. Abutment without a gap has not been checked for DRC.
+The block keeps no routing clearance at its short edges. The band between core and die edge carries the pins' access routing. The LEF obstructions reach the die edge on M4 and M6 beside the stream pins and come within 0.05 um of it on M2, M3 and M5. The stretch of each short edge that they cover, and how far M7 keeps from it, differ between the grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - 1474.56 MHz grade
+     - 1720.32 MHz grade
+   * - west, obstructions within 0.05 um of the edge
+     - 44.2 to 86.2 um
+     - 44.2 to 86.5 um
+   * - east, obstructions within 0.05 um of the edge
+     - 44.2 to 72.1 um
+     - 44.3 to 73.6 um
+   * - west, M7 from the edge
+     - 1.47 um
+     - 1.22 um
+   * - east, M7 from the edge
+     - 0.05 um at 58.1 to 62.8 um and 65.1 to 66.9 um, 2.93 um elsewhere
+     - 0.05 um from 61.6 to 72.0 um, 1.71 um elsewhere
+
+The reserved PUSCH pins above the west stretch have no obstruction beside them. Abutted with no gap, the whole PUSCH bus of instance k+1 (72.5 to 91.5 um) would face instance k, and a wire could reach it only through the 1.1 um band along the east edge of k. In the 1720.32 MHz grade the east stretch of k also reaches past the five lowest PUSCH pins of k+1 (``s_pusch_tvalid`` to ``s_pusch_tuser[1]``), which would meet its M4 and M5 obstructions. In the 1474.56 MHz grade it ends below them. Leave a routing channel between instances wide enough for the PUSCH bus, and join ``m_clean`` to ``s_prach`` across it. Abutment without a gap has not been checked for DRC.
 
 Clock
 -----
@@ -112,52 +157,52 @@ The balancing point of the core clock is the ``clk`` pin at the north centre. On
      - mean (ps)
    * - SS
      - sign-off
-     - 206.7 to 261.0
-     - 234.4
-     - 54.4
-     - 20.7
-     - 98.8 to 102.5
-     - 99.8
+     - 209.2 to 259.7
+     - 222.6
+     - 50.5
+     - 22.4
+     - 108.5 to 114.3
+     - 109.9
    * - SS
      - clock check
-     - 211.9 to 265.4
-     - 239.8
-     - 53.5
-     - 18.7
-     - 104.3 to 107.0
-     - 106.1
+     - 212.3 to 266.4
+     - 228.5
+     - 54.1
+     - 21.3
+     - 111.5 to 116.2
+     - 114.3
    * - TT
      - sign-off
-     - 153.3 to 196.2
-     - 173.1
-     - 42.9
-     - not reported
-     - 70.6 to 73.4
-     - 72.0
+     - 154.3 to 188.2
+     - 164.5
+     - 33.9
+     - 15.2
+     - 77.4 to 81.2
+     - 78.7
    * - TT
      - clock check
-     - 156.2 to 198.4
-     - 176.0
-     - 42.2
-     - 12.7
-     - 74.2 to 76.6
-     - 76.2
+     - 156.2 to 192.3
+     - 168.1
+     - 36.2
+     - 14.6
+     - 79.5 to 83.3
+     - 81.6
    * - FF
      - sign-off
-     - 123.8 to 160.6
-     - 139.1
-     - 36.8
-     - not reported
-     - 55.0 to 57.4
-     - 56.9
+     - 123.2 to 148.4
+     - 132.3
+     - 25.3
+     - 11.1
+     - 60.4 to 63.1
+     - 61.4
    * - FF
      - clock check
-     - 123.5 to 161.6
-     - 140.7
-     - 38.1
-     - 11.6
-     - 57.5 to 60.3
-     - 59.7
+     - 122.5 to 151.0
+     - 134.6
+     - 28.5
+     - 10.6
+     - 61.3 to 64.8
+     - 63.4
 
 .. list-table:: 1720.32 MHz grade (``leakage_canceller_1720``)
    :header-rows: 1
@@ -172,54 +217,54 @@ The balancing point of the core clock is the ``clk`` pin at the north centre. On
      - mean (ps)
    * - SS
      - sign-off
-     - 220.4 to 268.3
-     - 234.8
-     - 47.9
-     - 23.4
-     - 108.0 to 112.1
-     - 109.4
+     - 216.6 to 272.0
+     - 233.6
+     - 55.3
+     - 13.8
+     - 90.4 to 93.6
+     - 91.2
    * - SS
      - clock check
-     - 222.5 to 271.0
-     - 240.1
-     - 48.5
-     - 10.1
-     - 105.1 to 114.4
-     - 113.1
+     - 222.3 to 279.3
+     - 241.6
+     - 57.0
+     - 12.1
+     - 90.1 to 97.1
+     - 96.2
    * - TT
      - sign-off
-     - 164.5 to 197.7
-     - 174.2
-     - 33.2
-     - not reported
-     - 77.2 to 83.1
-     - 80.1
+     - 159.2 to 197.7
+     - 172.5
+     - 38.5
+     - 11.1
+     - 65.2 to 67.9
+     - 66.2
    * - TT
      - clock check
-     - 162.2 to 199.0
-     - 177.2
-     - 36.8
-     - 6.6
-     - 76.2 to 84.1
-     - 82.6
+     - 162.7 to 202.5
+     - 177.8
+     - 39.7
+     - 10.0
+     - 65.1 to 70.3
+     - 69.4
    * - FF
      - sign-off
-     - 131.6 to 158.2
-     - 140.7
-     - 26.5
-     - not reported
-     - 59.7 to 66.7
-     - 63.6
+     - 127.0 to 156.0
+     - 138.6
+     - 29.1
+     - 9.5
+     - 50.8 to 53.6
+     - 52.3
    * - FF
      - clock check
-     - 129.1 to 159.6
-     - 142.4
-     - 30.5
-     - 4.5
-     - 59.7 to 67.2
-     - 65.3
+     - 127.7 to 159.4
+     - 142.3
+     - 31.7
+     - 8.7
+     - 51.2 to 55.9
+     - 54.5
 
-Both checks are in ``func`` mode on the extracted layout. The sign-off rows come from the sign-off's own extraction and cover the registers alone. The clock check (``make check-clock``) times the flow's extraction without derates and covers the 18 macro clock pins as well. The macros are clocked ahead of the registers on purpose (useful skew), by 2 to 21 ps at SS on the release 3.0 layouts, as the leakage canceller specification explains (section Clock tree and power grid), so the clock check gives the larger skew. The specification's limits are 380 ps of insertion and 60 ps of skew, macros included.
+Both checks are in ``func`` mode on the extracted layout. The sign-off rows come from the sign-off's own extraction and cover the registers alone. The clock check (``make check-clock``) times the flow's extraction without derates and covers the 18 macro clock pins as well. The macros are clocked ahead of the registers on purpose (useful skew), by 2.6 to 14.3 ps at SS in the 1474.56 MHz grade and 2.8 to 14.1 ps in the 1720.32 MHz grade, as the leakage canceller specification explains (section Clock tree and power grid), so the clock check gives the larger skew. The specification's limits are 380 ps of insertion and 60 ps of skew, macros included.
 
 ``pclk`` is asynchronous to ``clk`` and needs a tree of its own, balanced to the APB master. Every crossing between the two domains is synchronized inside, so the two trees need no relation in functional mode. In ``shift`` both pins take one tester clock (see Scan).
 
@@ -259,11 +304,11 @@ Scan
    * - chains
      - 16, chain i from ``scan_in[i]`` to ``scan_out[i]``
    * - lengths
-     - 422 flops, and 423 on chains 3, 7, 11 and 15 (6,756 flops in all)
+     - 419 flops, and 420 on chain 15 (6,705 flops in all)
    * - lockup latch
-     - ``scan_lockup_7`` on chain 7, between the 87 ``pclk`` flops that lead the chain and its 336 ``clk`` flops
+     - ``scan_lockup_6`` on chain 6, between the 87 ``pclk`` flops that lead the chain and its 332 ``clk`` flops
    * - polarity
-     - every flop inverts, and chains 3, 7, 11 and 15 invert from end to end
+     - every flop inverts, and every chain but chain 15 inverts from end to end
    * - control
      - ``scan_en`` = 1 and ``test_mode`` = 1 while shifting, both 0 in functional mode
    * - tester clock
@@ -271,18 +316,39 @@ Scan
    * - spare flops
      - 69 ``SDFHx1`` behind their groups' closed clock gates, off the chains with SI and SE tied low, listed at the end of the scan description
 
-The chains are stitched by clock leaf once the clock tree is built, so that consecutive flops share a leaf wherever they can, and their lengths differ by one flop, well within the 5% allowed. The ASAP7 scan flop (``SDFH``) has only a QN output, and each flop's scan input takes the QN of the flop before it, so every flop inverts. A chain inverts from end to end when its flops and the inverters on its scan path add up to an odd number, which holds for the four 423-flop chains. The scan description in the package gives every flop's place in its chain, from which you set the polarity of each bit. Both ends of every chain are ANDed with ``scan_en`` inside, so in functional mode ``scan_out`` is 0 and ``scan_in`` is ignored.
+The chains are stitched by clock leaf once the clock tree is built, so that consecutive flops share a leaf wherever they can, and their lengths differ by one flop, well within the 5% allowed. The figures of the table hold for both grades. The ASAP7 scan flop (``SDFH``) has only a QN output, and each flop's scan input takes the QN of the flop before it, so every flop inverts. A chain inverts from end to end when its flops and the inverters on its scan path add up to an odd number, which holds for the fifteen 419-flop chains. The scan description in the package gives every flop's place in its chain, from which you set the polarity of each bit. Both ends of every chain are ANDed with ``scan_en`` inside, so in functional mode ``scan_out`` is 0 and ``scan_in`` is ignored.
 
-The constraints time shift only. In ``shift`` both clocks run at 10 ns and switch together at the pins, and the scan, stream and APB ports get 4 ns budgets. Hold from ``pclk`` to ``clk`` is not checked at the D pins of the register file's scan flops, where the APB side lands (``set_false_path -hold``), because SE is 1 at every flop while shifting and D is never captured. The scan links between the two clocks keep their hold checks. The exception is safe only while ``scan_en`` stays high through every shift cycle. The release 1.2 run gave +596 ps of setup slack at SS and +3.9 ps of hold slack at FF in that mode. Capture has no mode of its own, and with ``test_mode`` high every macro's ``ce_in`` is held low, so the macros take part in no pattern. ``make scan-sim`` traces the chains from the final netlist into build/checks/scan/chains.txt and shifts a pattern through every chain while it checks SE at every scan flop on every shift edge, and it passed on this layout.
+The test constraints (``shift``) run both clocks at 10 ns, switching together at the pins. ``test_mode`` is held at 1, and ``scan_en``, the scan ports and the stream and APB ports get 4 ns budgets (0 to 4 ns from the mean clock arrival). Since ``scan_en`` is not held, the timer passes the clock through every clock gate, and the sign-off times every register in ``shift``, in shift and capture cycles alike. Hold from ``pclk`` to ``clk`` is not checked at the D pins of the register file's scan flops, where the APB side lands (``set_false_path -hold``). In a shift cycle SE is 1 and D is never captured, and in a capture cycle these flops take the bridge's request only once the synchronized request toggle shows it, two ``clk`` edges or more after the bridge loaded it. The scan links between the two clocks keep their hold checks. The sign-off gave these worst slacks in ``shift``:
 
-The ``shift`` SDC holds ``scan_en`` at 1, and OpenSTA passes no clock edge through an ICG whose SE is held at 1. If you time shift mode in OpenSTA with the stock ASAP7 Liberty, every register behind a clock gate is therefore left untimed. The replay in ``make check-handoff`` avoids this with copies of the sequential Liberty, made at run time, from which the condition of the ICG clock arc is removed (30 arcs at each corner), so that the arc holds in every state. Do the same before you judge shift timing. The flow's own shift checks free ``scan_en`` instead (``unset_case_analysis``).
+.. list-table::
+   :header-rows: 1
+
+   * - ``shift`` check
+     - 1474.56 MHz grade
+     - 1720.32 MHz grade
+   * - setup at SS
+     - +609.6 ps
+     - +511.2 ps
+   * - hold at SS
+     - +21.6 ps
+     - +17.3 ps
+   * - hold at TT
+     - +11.0 ps
+     - +10.3 ps
+   * - hold at FF
+     - +4.8 ps
+     - +4.6 ps
+
+Capture at the functional clock has no mode of its own, and with ``test_mode`` high every macro's ``ce_in`` is held low, so the macros take part in no pattern. ``make scan-sim`` traces the chains from the final netlist into build/LEVEL/checks/scan/chains.txt and shifts a pattern through every chain while it checks SE at every scan flop on every shift edge, and it passed on the layouts of both grades.
+
+If you hold ``scan_en`` at 1 in your own shift analysis, the registers behind clock gates are left untimed, because OpenSTA passes no clock edge through an ASAP7 ICG whose SE is held at 1.
 
 Metal-only changes
 ------------------
 
-From release 1.2 on, the base layers hold 23 groups of spare cells beside the units, each with three ``SDFHx1`` flip-flops, 27 gates and a ``TIELO`` and a ``TIEHI`` cell (specification, section Spare cells). Every spare input is tied and every output is open. From release 2.0 on, each group's flip-flops also sit behind one integrated clock gate of the group, ``spare_<unit>_<n>_clockgate``. Its CLK is on the ``clk`` tree, its GCLK drives the flip-flops' CLK pins on the net ``spare_<unit>_<n>_clock``, and its ENA and SE are on the group's low tie net ``spare_<unit>_<n>_low``, so the gate is closed and the free flip-flops take no clock. The spare list among the views gives each cell with its place, group and unit, so that you can pick the cells of a change from the group beside the logic that it touches, or from the nearest other group. On the layout of release 1.2, 99.2% of the logic cells lie within 30 um of a group.
+From release 1.2 on, the base layers hold 23 groups of spare cells beside the units, each with three ``SDFHx1`` flip-flops, 27 gates and a ``TIELO`` and a ``TIEHI`` cell (specification, section Spare cells). Every spare input is tied and every output is open. From release 2.0 on, each group's flip-flops also sit behind one integrated clock gate of the group, ``spare_<unit>_<n>_clockgate``. Its CLK is on the ``clk`` tree, its GCLK drives the flip-flops' CLK pins on the net ``spare_<unit>_<n>_clock``, and its ENA and SE are on the group's low tie net ``spare_<unit>_<n>_low``, so the gate is closed and the free flip-flops take no clock. The spare list among the views gives each cell with its place, group and unit, so that you can pick the cells of a change from the group beside the logic that it touches, or from the nearest other group. Within 30 um of a group's centre lie 99.8% of the 42,059 logic cells of the 1474.56 MHz grade and 99.1% of the 46,545 of the 1720.32 MHz grade.
 
-Release 1.3 was such a change on the release 1.2 layers. It added the ``ERROR`` bits ``PUSCH_LATE`` and ``SET_UNREAD`` (interface specification, section APB registers) with 31 spare gates and 3 spare flip-flops, and every cell of release 1.2, filler included, kept its master, place and orientation. Release 2.0 folds that change into the RTL and builds new base layers, so its repository holds no patch. A next change on the release 2.0 layers starts by committing ``eco/rtl.patch`` and ``eco/bench.patch`` with the release 2.0 checksums of the views' GDS, DEF and netlist (``eco/base.sha256``) and of the synthesized netlist (``eco/synth.sha256``). make then takes the flow's last stage as the base and the steps below as the final layout, and the sign-off configuration is pointed at the patched copy (``build/LEVEL/flow/eco/src/design.json``, which ``make eco-sources`` writes for the level that ``LEVEL`` names) and at the synthesis of the changed RTL. The steps are those of release 1.3:
+Release 1.3 was such a change on the release 1.2 layers. It added the ``ERROR`` bits ``PUSCH_LATE`` and ``SET_UNREAD`` (interface specification, section APB registers) with 31 spare gates and 3 spare flip-flops, and every cell of release 1.2, filler included, kept its master, place and orientation. Release 2.0 folds that change into the RTL and builds new base layers, so its repository holds no patch. A next change on the release 3.1 layers of one grade starts by committing ``eco/rtl.patch`` and ``eco/bench.patch`` with that grade's release 3.1 checksums of the views' GDS, DEF and netlist (``eco/base.sha256``) and of the synthesized netlist (``eco/synth.sha256``). make then takes the flow's last stage as the base and the steps below as the final layout, and the sign-off configuration is pointed at the patched copy (``build/LEVEL/flow/eco/src/design.json``, which ``make eco-sources`` writes for the level that ``LEVEL`` names) and at the synthesis of the changed RTL. The steps are those of release 1.3:
 
 #. The base is rebuilt from the frozen RTL and scripts, and its GDS, DEF and netlist are held to the checksums of the last release (``eco/base.sha256``).
 #. The frozen RTL is synthesized again from a copy of the synthesis script that also writes the choices that shaped each operator, and that copy's netlist is held to the released synthesized netlist (``eco/synth.sha256``). The changed RTL (``eco/rtl.patch`` applied to a copy) is then synthesized with the frozen script and settings, like those choices, so that its sums and products keep the form of the base where synthesis can follow them. ``scripts/eco_patch.py`` finds the register inputs that changed, builds their cones from base nets proven equal by SAT, maps them onto the spare gates alone and writes the patch table ``eco/spare_patch.tsv`` (new gate, spare instance, nets). Each gate takes the nearest free spare of its kind, and of base nets with the same function the patch reads one whose driver is not heavily loaded.
@@ -317,20 +383,26 @@ The block was judged under an assumed chip M8 grid of 1.6 um straps at a pitch o
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 10 10
+   :widths: 20 40 10 10 10 10
 
    * - check
      - corner and power
-     - VDD
-     - VSS
-   * - sign-off, release 1.2 run
-     - TT at 0.70 V, the power of the workload run (42.4 mW), with each macro at its Liberty power plus its stated power
-     - 0.69%
-     - 0.76%
+     - VDD, 1474.56 MHz
+     - VSS, 1474.56 MHz
+     - VDD, 1720.32 MHz
+     - VSS, 1720.32 MHz
+   * - sign-off
+     - TT at 0.70 V, the power of the workload run (section Estimates), with each macro at its Liberty power plus its stated power
+     - 0.73%
+     - 0.91%
+     - 0.80%
+     - 0.83%
    * - flow's own estimate, final stage
-     - SS at 0.63 V, activity 0.1, each macro charged 3.97 mW of free-running clock energy plus its stated power
-     - 1.47%
-     - 1.44%
+     - SS at 0.63 V, activity 0.1, each macro charged its free-running clock energy (3.97 mW at 1474.56 MHz, 4.63 mW at 1720.32 MHz) plus its stated power
+     - 1.60%
+     - 1.94%
+     - 1.86%
+     - 1.81%
 
 Both treat the feed points as ideal supplies, so the drop of the chip's grid down to those points adds to the block's. The limit is 2% for each rail. If your M8 grid differs, set ``chip_m8_pitch`` and ``chip_m8_width`` in the flow settings (flow/leakage_canceller/config.tcl), rebuild the final stage, write the new feed points with ``make feeds`` and judge the drop again. The rows stay at a quarter and three quarters of the pitch.
 
@@ -365,13 +437,29 @@ Port budgets and limits of use
      - ``clk``, ``pclk``
      - 4 ns
 
-A budget is the delay outside the block, counted from the mean clock arrival, for the interface's inputs and outputs alike, with 0 as the minimum for hold. An input must arrive within its budget after the clock edge, and an output gives the budget to the logic that captures it. The stream port registers are held in strips 6 um wide along the west and east core edges, over the northern 51 um of the core where the stream pins are, and every switching port has an LVT buffer at its pin, so the paths inside are short. The tightest port path is ``m_clean_tready`` into the output buffer, at +21.2 ps of setup slack at SS in the release 1.2 run, which is also the block's worst path.
+A budget is the delay outside the block, counted from the mean clock arrival, for the interface's inputs and outputs alike, with 0 as the minimum for hold. An input must arrive within its budget after the clock edge, and an output gives the budget to the logic that captures it. The stream port registers are held in strips 6 um wide along the west and east core edges, over the northern 51 um of the core where the stream pins are, and every switching port has an LVT buffer at its pin, so the paths inside are short. The tightest port path of the 1474.56 MHz grade is ``s_pusch_tlast`` into the re-modulator's ``s_pusch_tready`` register, at +39.3 ps of setup slack at SS, 14.7 ps more than the block's worst path. In the 1720.32 MHz grade it is ``s_pusch_tdata[2]`` into its port register in the re-modulator (``port_h_i[2]``), which is also the block's worst path. The worst slacks of the block are given in section Hand-off package.
 
-If you join the ``m_clean`` pins of instance k to the ``s_prach`` pins of instance k+1, the signals in both directions stay within the budgets while the mean clock arrival of k+1 is between 65 ps earlier and 55 ps later than that of k, for joining wires without delay. The delay of the wires comes off the 65 ps, and the 55 ps holds for wires of up to 50 ps.
-
-These bounds follow from the worst output slacks of the release 1.2 run, which the sign-off's timing reports give for each output port. Counted from the mean clock arrival, an output arrives no later than the period less its budget, the 20 ps of setup uncertainty and its setup slack, and no earlier than its hold slack plus the 10 ps of hold uncertainty, since its minimum budget is 0.
+If you join the ``m_clean`` pins of instance k to the ``s_prach`` pins of instance k+1, the signals in both directions stay within the budgets while the mean clock arrival of k+1, counted from that of k, lies within the window below, for joining wires without delay. The delay of the wires comes off the earlier bound, and the later bound holds for wires up to the delay in the last row.
 
 .. list-table::
+   :header-rows: 1
+
+   * - window
+     - 1474.56 MHz grade
+     - 1720.32 MHz grade
+   * - k+1 earlier by at most
+     - 65 ps
+     - 65 ps
+   * - k+1 later by at most
+     - 50 ps
+     - 50 ps
+   * - later bound holds for wires of up to
+     - 75 ps
+     - 100 ps
+
+These bounds follow from the worst output slacks of each grade, which the sign-off's timing reports give for each output port. Counted from the mean clock arrival, an output arrives no later than the period less its budget, the 20 ps of setup uncertainty and its setup slack, and no earlier than its hold slack plus the 10 ps of hold uncertainty, since its minimum budget is 0.
+
+.. list-table:: 1474.56 MHz grade, 678 ps
    :header-rows: 1
 
    * - output
@@ -381,26 +469,55 @@ These bounds follow from the worst output slacks of the release 1.2 run, which t
      - margin at the input it drives
    * - ``m_clean_*`` of k
      - setup, SS
-     - +151.5 ps (``m_clean_tdata[9]``)
-     - 201.5 ps at the latest
-     - 68.5 ps within the 270 ps of ``s_prach``
+     - +148.5 ps (``m_clean_tuser[7]``)
+     - 204.5 ps at the latest
+     - 65.5 ps within the 270 ps of ``s_prach``
    * - ``s_prach_tready`` of k+1
      - setup, SS
-     - +189.3 ps
-     - 198.7 ps at the latest
-     - 106.3 ps within the 305 ps of ``m_clean_tready``
+     - +210.6 ps
+     - 177.4 ps at the latest
+     - 127.6 ps within the 305 ps of ``m_clean_tready``
    * - ``m_clean_*`` of k
      - hold, FF
-     - +47.8 ps (``m_clean_tuser[8]``)
-     - 57.8 ps at the earliest
-     - 57.8 ps
+     - +44.3 ps (``m_clean_tdata[29]``)
+     - 54.3 ps at the earliest
+     - 54.3 ps
    * - ``s_prach_tready`` of k+1
      - hold, FF
-     - +75.5 ps
-     - 85.5 ps at the earliest
-     - 85.5 ps
+     - +64.4 ps
+     - 74.4 ps at the earliest
+     - 74.4 ps
 
-A later clock at k+1 takes from the setup margin at ``m_clean_tready`` and the hold margin at ``s_prach``, and an earlier one from the other two, so each bound is the least margin on its side, rounded down. Setup binds at SS and hold at FF, and the other corners leave more margin.
+.. list-table:: 1720.32 MHz grade, 581 ps
+   :header-rows: 1
+
+   * - output
+     - check
+     - worst slack
+     - arrival from the mean
+     - margin at the input it drives
+   * - ``m_clean_*`` of k
+     - setup, SS
+     - +90.5 ps (``m_clean_tdata[12]``)
+     - 165.5 ps at the latest
+     - 104.5 ps within the 270 ps of ``s_prach``
+   * - ``s_prach_tready`` of k+1
+     - setup, SS
+     - +137.6 ps
+     - 153.4 ps at the latest
+     - 151.6 ps within the 305 ps of ``m_clean_tready``
+   * - ``m_clean_*`` of k
+     - hold, FF
+     - +44.9 ps (``m_clean_tuser[4]``)
+     - 54.9 ps at the earliest
+     - 54.9 ps
+   * - ``s_prach_tready`` of k+1
+     - hold, FF
+     - +58.4 ps
+     - 68.4 ps at the earliest
+     - 68.4 ps
+
+A later clock at k+1 takes from the setup margin at ``m_clean_tready`` and the hold margin at ``s_prach``, and an earlier one from the other two, so each bound is the least margin on its side, rounded down to 5 ps. Setup binds at SS and hold at FF, and the other corners leave more margin.
 
 The interface has these limits of use:
 
@@ -414,4 +531,4 @@ The interface has these limits of use:
 Estimates
 ---------
 
-The SRAM macros come with a typical-only Liberty view, so every timing figure through a macro is an estimate. To cover that, the constraints derate the macro cells by 10% (early 0.90, late 1.10) at every corner, twice the 5% of the standard cells. The power on the workload (42.4 mW, 36.4 mW of it in the macros) and both IR drop figures rest on the same Liberty and on the stated macro power of 1.2 mW for each 256x32 macro and 3.5 mW for each 256x128 macro. The IR drop also rests on the assumed M8 feed points, which stand in for the chip's grid until you give yours.
+The SRAM macros come with a typical-only Liberty view, so every timing figure through a macro is an estimate. To cover that, the constraints derate the macro cells by 10% (early 0.90, late 1.10) at every corner, twice the 5% of the standard cells. The power on the workload and both IR drop figures rest on the same Liberty and on the stated macro power of 1.2 mW for each 256x32 macro and 3.5 mW for each 256x128 macro, scaled with the clock to 1.4 mW and 4.1 mW in the 1720.32 MHz grade. On the workload the sign-off gave 41.33 mW at 1474.56 MHz and 46.35 mW at 1720.32 MHz, of which the macros take 36.38 mW and 40.80 mW. The IR drop also rests on the assumed M8 feed points, which stand in for the chip's grid until you give yours.
