@@ -440,13 +440,13 @@ Clocks, resets and modes
 
    * - mode
      - clocks
-     - case analysis
+     - test controls
    * - ``func``
      - ``clk`` 678 ps or 581 ps, ``pclk`` 10 ns
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
      - ``clk`` and ``pclk`` 10 ns from one tester source
-     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``test_mode`` = 1, ``scan_en`` free with a 0 to 4 ns budget
 
 Each level's constraints take the core period from that level's own file, and every bound of one core period (the reset bound and the crossing bounds between the clocks) follows it. The two levels differ in nothing else that the RTL or the constraints hold. The 1720.32 MHz level's static drop check charges each macro 1.4 mW and 4.1 mW, the figures of the 1474.56 MHz level scaled with the clock by 14/12, and its outline, sized at the 1474.56 MHz level, starts at 65.4% utilization.
 
@@ -488,7 +488,7 @@ Scan and clock gating
 
 There are 16 scan chains, stitched by clock leaf once the tree is built (see Clock tree and power grid) and balanced within 5%. The ``pclk`` flip-flops lead one chain, and a lockup latch separates them from its ``clk`` flip-flops. No chain ends on a synchronizer's first stage. Register groups with an enable sit behind a ``clock_gate`` (ICG, test enable on ``scan_en``), with gate instances in each lane for the bin's copies, the kernel entries and each later lane stage, and one for the lane's valid bits, which are clocked only while a word is in the lane (design review, row S8). Every macro has its own ``clock_gate``, enabled by its access, because the macro Liberty charges 1.345 pJ on each clock edge (3.97 mW a macro at 1474.56 MHz if free-running). The port registers on the west and east edges sit behind gates of their own, enabled by their load condition, and the tree places those gates so that the registers stay at the mean clock arrival (design review, row S7). Every macro's ``ce_in`` is held low while ``test_mode`` is high.
 
-In ``shift`` the constraints remove hold from ``pclk`` to ``clk`` at the D pins of the scan flip-flops in ``control_registers``, where the held APB data and the synchronizers' first stages land, because SE is 1 at every flip-flop while shifting and D is never captured. The ASAP7 scan flip-flop's Liberty keeps its D hold check whatever SE selects, and both clocks come from one tester source, so without the exception the hold repair pads these paths for a check that cannot fail. The release 1.0 layout was built before the exception and carries 320 hold buffers on them (run record Closure at the cause). The exception covers 45 endpoints there, both in the sign-off's timing and with ``scan_en`` freed as in the flow. The scan links between the two clocks keep their hold checks, and ``make scan-sim`` checks that SE is 1 at every scan flip-flop on every shift edge.
+``shift`` leaves ``scan_en`` free, because OpenSTA passes no clock edge through an ASAP7 clock gate whose SE is held at 1, so shift and capture cycles are both timed at the tester clocks, every register included. In ``shift`` the constraints remove hold from ``pclk`` to ``clk`` at the D pins of the scan flip-flops in ``control_registers``, where the held APB data and the synchronizers' first stages land. In a shift cycle SE is 1 at every flip-flop and D is never captured, and in a capture cycle these flip-flops take the request only once the synchronized request toggle shows it, two ``clk`` edges or more after the bridge loaded it. The ASAP7 scan flip-flop's Liberty keeps its D hold check whatever SE selects, and both clocks come from one tester source, so without the exception the hold repair pads these paths for a check that cannot fail. The release 1.0 layout was built before the exception and carries 320 hold buffers on them (run record Closure at the cause). The scan links between the two clocks keep their hold checks, and ``make scan-sim`` checks that SE is 1 at every scan flip-flop on every shift edge.
 
 Memories
 --------
