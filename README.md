@@ -8,7 +8,7 @@
 
 This is release 3.1. The PRACH input now takes a second credit, for one more bin, in every cycle that does not follow an accepted bin, so `s_prach_tready` keeps to its cadence while `m_clean_tready` is high (interface specification, section Backpressure). The `shift` constraints leave `scan_en` free with a budget instead of holding it at 1, so that every register behind a clock gate is timed in that mode, and hold is met there at SS, TT and FF. Both levels, `leakage_canceller` at 1474.56 MHz and `leakage_canceller_1720` at 1720.32 MHz, are synthesized and laid out again from the changed RTL and constraints, and keep the outline, ports, pins and pin order of release 1.2 by sign-off's frozen check. The run record Release 3.1 gives the causes, the closure and the runs.
 
-Both levels gave SIGNOFF PASS (29 passed each, lock and frozen among them) in the sign-off runs of their final layouts that renewed runs/signoff.csv with `--record`, on the RTL, constraints and flow of commit 22e430f, and every project check passed before and after them. The figures below come from those runs.
+Both levels gave SIGNOFF PASS (29 passed each, lock and frozen among them) in the sign-off runs of their final layouts that renewed runs/signoff.csv with `--record`, on the RTL, constraints and flow of commit 22e430f. Every project check passed before them. After them, the clock report's self-test failed on its own spoiled input at the 1474.56 MHz level, which stopped that level's later checks, and its spoil was mended in commit 22e430f. The figures below come from those runs.
 
 | target | limit | 1720.32 MHz grade | 1474.56 MHz grade | release 3.0 (1474.56 MHz) | source |
 |---|---|---|---|---|---|
