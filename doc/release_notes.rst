@@ -1,6 +1,155 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 lays out both speed grades again, ``leakage_canceller`` at 1474.56 MHz (678 ps) and ``leakage_canceller_1720`` at 1720.32 MHz (581 ps), from an RTL whose PRACH input keeps to its cadence while ``m_clean_tready`` is high, and from ``shift`` constraints that time every register. The registers, the port budgets, the latency of 15 cycles and the throughput of 2 cycles a bin are those of release 3.0, and both grades keep the outline, pins and pin order of release 1.2. The run record Release 3.1 holds the figures.
+
+What changed
+~~~~~~~~~~~~
+
+* ``s_prach_tready`` is low, while ``m_clean_tready`` is high and no bin waits in the output buffer, only in the cycle after an accepted bin (interface specification, section Backpressure). In release 3.0 it also fell for one cycle after a gap in the PRACH source that ended on the other phase of the cadence, at ``LANES`` = 8. No bin was lost or changed then, and none can be now: the output buffer registers a second credit, and a property proof shows that at most 9 bins are in flight (test plan, section Output buffer credit).
+* The interface specification gives the figures that a user of the ports needs: the reset exit of ``s_prach_tready``, how long it can stay low after a stall and during a kernel command, when a first PUSCH beat is accepted, when both sets are free after a core reset, the ``clk`` edge at which each register changes, when ``BASE`` is copied, the length of an APB access and when the bridge sees a core reset. The ``rst_n`` minimum of 64 ``clk`` cycles holds at both grades (43.4 ns and 37.2 ns), with its derivation in the specification.
+* The ``shift`` SDC leaves ``scan_en`` free with a budget of 0 to 4 ns, where it held it at 1. OpenSTA passes no clock edge through an ASAP7 clock gate whose SE is held at 1, so with the old view your own shift analysis left every gated register untimed. Shift and capture cycles are now both timed, and hold in ``shift`` is met at SS, TT and FF at both grades. Take the new ``shift`` SDC view.
+* The testbench holds a throttle run, which takes the place of the second seed of the occasions run.
+* The clock tree stage takes out a tree buffer whose one load is the leaf buffer of late registers. It took out 3 at the 1720.32 MHz grade, whose skew with the macros is 57.0 ps at SS, and 2 at the 1474.56 MHz grade.
+
+Which views to replace
+~~~~~~~~~~~~~~~~~~~~~~
+
+Replace every view of the layout at both grades. The pin order files are the same, and each LEF has the same 303 pins and size as in release 3.0, so only its obstructions differ (integration notes, section Placement). The scan chains are stitched anew, so take every bit's polarity from the new scan description.
+
+The 1474.56 MHz grade's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 3.0 (sha256)
+     - release 3.1 (sha256)
+   * - ``leakage_canceller.def``
+     - 5d8ad515f319014d
+     - ef098c297bfda013
+   * - ``leakage_canceller.gds``
+     - 25b9ab63b1708104
+     - 7511f1d70b0144ad
+   * - ``leakage_canceller.lef``
+     - 6011fa333f747ff5
+     - 698e5869ac226461
+   * - ``leakage_canceller.pins``
+     - c0e4f0d8ea26f735
+     - c0e4f0d8ea26f735 (equal)
+   * - ``leakage_canceller.scan``
+     - 8feb6641260284cd
+     - 96fa44e17cdf0292
+   * - ``leakage_canceller.spares``
+     - a289f9bcddd05058
+     - 18014fa56751a0b7
+   * - ``leakage_canceller.v``
+     - 36e020f78c5cc865
+     - 6684e2d5284e670b
+   * - ``leakage_canceller_FF.lib``
+     - a110dd646ff18f7b
+     - 4d6c19ec853c9cbf
+   * - ``leakage_canceller_FF.spef``
+     - 0ce97050e9aefc39
+     - a43553ff10a3e050
+   * - ``leakage_canceller_SS.lib``
+     - 19e6e83bf9590012
+     - 27acbfc80490d9f4
+   * - ``leakage_canceller_SS.spef``
+     - 577b2c22faf1af77
+     - 196f8c402bd3b49f
+   * - ``leakage_canceller_TT.lib``
+     - 9dcd4334ffbbb3a7
+     - b1196b1a96514896
+   * - ``leakage_canceller_TT.spef``
+     - f547d37599f62d9f
+     - 98263df457a8a0a5
+   * - ``leakage_canceller_func.sdc``
+     - 16900bfc09071f51
+     - 6e3b40c19f9690b0
+   * - ``leakage_canceller_shift.sdc``
+     - 5eba5829779058e4
+     - f2e01f2f5a6018e9
+
+The 1720.32 MHz grade's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 3.0 (sha256)
+     - release 3.1 (sha256)
+   * - ``leakage_canceller_1720.def``
+     - 6e45fb46a75bffa9
+     - 543caf5568ebc3ea
+   * - ``leakage_canceller_1720.gds``
+     - 347bf718fc2d08f5
+     - 9885fb239bcfef41
+   * - ``leakage_canceller_1720.lef``
+     - 91874d81ec067b87
+     - 0759eac877522ba9
+   * - ``leakage_canceller_1720.pins``
+     - e9e42981f4db78c6
+     - e9e42981f4db78c6 (equal)
+   * - ``leakage_canceller_1720.scan``
+     - 701158174c36766c
+     - c9230e669ccddec7
+   * - ``leakage_canceller_1720.spares``
+     - 4be212d0a36a07f2
+     - 6207468309e00be9
+   * - ``leakage_canceller_1720.v``
+     - 3b5e0ac8c208af93
+     - cbc038d6538538f6
+   * - ``leakage_canceller_1720_FF.lib``
+     - 17f703f76abfb3df
+     - feb86f3e735ae44b
+   * - ``leakage_canceller_1720_FF.spef``
+     - 466fdc45159508ef
+     - fb8dd18059ead44a
+   * - ``leakage_canceller_1720_SS.lib``
+     - baa243049dade0fd
+     - 0fb74a0946c5e146
+   * - ``leakage_canceller_1720_SS.spef``
+     - 0a96dd0d33db42b3
+     - b1d4f9dcd1f6cf88
+   * - ``leakage_canceller_1720_TT.lib``
+     - c367ccfeba9ebf30
+     - 6162cbb503b9f5f9
+   * - ``leakage_canceller_1720_TT.spef``
+     - bc5f5222badfd68a
+     - 29685e5644eee18a
+   * - ``leakage_canceller_1720_func.sdc``
+     - 67ee77834d197ae7
+     - b175e580724a2252
+   * - ``leakage_canceller_1720_shift.sdc``
+     - 9276dce43bbc2115
+     - 8dd43c8e25e40a18
+
+Figures and open items
+~~~~~~~~~~~~~~~~~~~~~~
+
+====================================== ====================== ====================== ======================
+Figure (sign-off unless named)         1720.32 MHz            1474.56 MHz            1474.56 MHz, 3.0
+====================================== ====================== ====================== ======================
+setup at SS                            +14.8 ps               +24.6 ps               +20.9 ps
+highest clock that the layout closes   566.2 ps (1766 MHz)    653.4 ps (1530 MHz)    657.1 ps (1522 MHz)
+hold at FF, both modes                 +4.6 ps                +4.8 ps                +4.9 ps
+hold in ``shift`` at SS, TT            +17.3, +10.3 ps        +21.6, +11.0 ps        not listed
+skew with the macros, SS (check-clock) 57.0 ps                54.1 ps                53.5 ps
+IR drop                                0.83%                  0.91%                  0.92%
+SLVT share                             20.5%                  12.0%                  12.6%
+placed cells                           47,304                 42,818                 43,163
+standard cells on the workload, TT     5.56 mW                4.95 mW                4.89 mW
+clock network                          2.42 mW                2.13 mW                2.009 mW
+leakage                                2.48 mW                2.42 mW                2.42 mW
+all, macros included (estimate)        46.35 mW               41.33 mW               41.27 mW
+====================================== ====================== ====================== ======================
+
+Both grades meet every target, and nothing stands open in signoff/pending. The weaknesses of release 3.0 that the RTL keeps are unchanged. The sign-off runs that renewed runs/signoff.csv gave SIGNOFF PASS at both grades (29 passed each), and the views in the tables above come from those layouts.
+
 Release 3.0
 -----------
 
