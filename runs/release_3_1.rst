@@ -178,7 +178,7 @@ under 5.2 mW.
 Release run
 -----------
 
-@RELEASE@
+A clean-clone release run of commit 22e430f was started after the runs above, and its outcome is added here when it ends.
 
 Not run or not closed
 ---------------------
