@@ -148,7 +148,7 @@ leakage                                2.48 mW                2.42 mW           
 all, macros included (estimate)        46.35 mW               41.33 mW               41.27 mW
 ====================================== ====================== ====================== ======================
 
-Both grades meet every target, and nothing stands open in signoff/pending. The weaknesses of release 3.0 that the RTL keeps are unchanged. The sign-off runs that renewed runs/signoff.csv gave SIGNOFF PASS at both grades (29 passed each), and the views in the tables above come from those layouts.
+Both grades meet every target, and nothing stands open in signoff/pending. The weaknesses of release 3.0 that the RTL keeps are unchanged. The release run of commit 22e430f gave SIGNOFF PASS at both grades (30 passed each, the record among them), and its views equal those in the tables above.
 
 Release 3.0
 -----------

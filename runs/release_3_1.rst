@@ -178,7 +178,25 @@ under 5.2 mW.
 Release run
 -----------
 
-A clean-clone release run of commit 22e430f was started after the runs above, and its outcome is added here when it ends.
+After the record runs, the 1474.56 MHz level's clock report self-test failed on its own spoiled input: it moved the
+first ``pclk`` leaf flop's clock connection to D in the DEF, and on the new layout that flop's data net comes
+after the leaf net, so the DEF reader put D back on its data net and the check stopped on the extraction
+mismatch before it saw a stray data pin. The self-test now picks a flop whose data net comes first (commit
+22e430f). A first release run of the commit before it was stopped for that reason.
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran from a clean clone of commit 22e430f, with build/ linked to an
+empty folder and the locked limits beside it, in 94 min 18 s for both levels:
+
+::
+
+   SIGNOFF PASS leakage_canceller: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS leakage_canceller_1720: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both levels' lock, frozen and record checks passed (20 of 20 record items each), every figure of each report
+equals that of its record run but the simulation time, and every project check passed before and after each
+sign-off, so make ended with exit 0. ``.ci/run`` passed all 43 steps on a second clean clone of commit 0d9afeb
+in 61 min 26 s, on 7 cores beside the release run. ``make views`` gave the same checksums for all 15 views of
+each level in the release clone, the CI clone and the working copy.
 
 Not run or not closed
 ---------------------

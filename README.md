@@ -8,7 +8,7 @@
 
 This is release 3.1. The PRACH input now takes a second credit, for one more bin, in every cycle that does not follow an accepted bin, so `s_prach_tready` keeps to its cadence while `m_clean_tready` is high (interface specification, section Backpressure). The `shift` constraints leave `scan_en` free with a budget instead of holding it at 1, so that every register behind a clock gate is timed in that mode, and hold is met there at SS, TT and FF. Both levels, `leakage_canceller` at 1474.56 MHz and `leakage_canceller_1720` at 1720.32 MHz, are synthesized and laid out again from the changed RTL and constraints, and keep the outline, ports, pins and pin order of release 1.2 by sign-off's frozen check. The run record Release 3.1 gives the causes, the closure and the runs.
 
-Both levels gave SIGNOFF PASS (29 passed each, lock and frozen among them) in the sign-off runs of their final layouts that renewed runs/signoff.csv with `--record`, on the RTL, constraints and flow of commit 22e430f. Every project check passed before them. After them, the clock report's self-test failed on its own spoiled input at the 1474.56 MHz level, which stopped that level's later checks, and its spoil was mended in commit 22e430f. The figures below come from those runs.
+The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit 22e430f with build/ linked to an empty folder and the locked limits beside it (94 min 18 s for both levels), gave SIGNOFF PASS at both levels, 30 checks passed at each, with the frozen check, lock and record (20 of 20 items each) among them, and every project check passed before and after each sign-off on the same databases. Each level's sign-off figures equal those of the runs that renewed runs/signoff.csv with `--record`, from which the table below comes, and `make views` gave the same checksums for all 15 views of each level in the release clone, in the CI clone and in the working copy. The commits after 22e430f change documents and run records only.
 
 | target | limit | 1720.32 MHz grade | 1474.56 MHz grade | release 3.0 (1474.56 MHz) | source |
 |---|---|---|---|---|---|
@@ -76,4 +76,4 @@ You need the tools that the machine provides: the `signoff` command (the project
 | `make unit-image`, `make layout-image` | the pictures in doc/images/ (the layout of each level) |
 | `make test-lanes4` | the testbench against the RTL at `LANES` = 4, at the level's own clock |
 
-`make ci` has 43 steps. `build/` is a scratch folder, and every result is rebuilt from the committed files. The documents are in doc/: the leakage canceller specification, the interface specification, the design review table, the integration notes and the release notes. The test plan is in tests/, and the run records, with their table, are in runs/.
+`make ci` (43 steps) passed from a clean clone of commit 0d9afeb in 61 min 26 s, through `.ci/run` on 7 cores beside the release run. The commits after it change the clock report's self-test, which `make ci` does not run, and documents. `build/` is a scratch folder, and every result is rebuilt from the committed files. The documents are in doc/: the leakage canceller specification, the interface specification, the design review table, the integration notes and the release notes. The test plan is in tests/, and the run records, with their table, are in runs/.
