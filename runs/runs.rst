@@ -45,6 +45,8 @@ first_3_1 (1474)    sign-off, FAIL  42,823     +19.7  0      +5.3          0    
 level_3_1 (1720)    GDS, clock over 47,303     +15.4  0      +5.3          n/k   n/k      7,055.5
 record_3_1 (1474)   sign-off, PASS  42,818     +24.6  0      +4.8          0     0        6,482.2
 record_3_1 (1720)   sign-off, PASS  47,304     +14.8  0      +4.6          0     0        7,052.0
+release_3_1 (1474)  release, PASS   42,818     +24.6  0      +4.8          0     0        6,482.2
+release_3_1 (1720)  release, PASS   47,304     +14.8  0      +4.6          0     0        7,052.0
 =================== =============== ========== ====== ====== ============= ===== ======== =====================
 
 From ``grade_first`` the table holds both levels, the 1720.32 MHz level's slack against 581 ps. ``grade_first`` is the first layout of that level, on the release 2.0 RTL (run record Speed grade first placement), which failed only the testbench's apb run at 581 ps and the record, not yet written for the level. ``level_3_0`` is the first layout of the 1474.56 MHz level on the release 3.0 RTL, whose clock check read 74.5 ps of skew, with the flow's own setup figure. ``release_3_0 (1720)`` failed only the testbench's apb run at 581 ps, which the release bars do not let stand open (run record Release 3.0). ``first_3_1 (1474)`` is the first layout of the 1474.56 MHz level on the release 3.1 RTL, whose sign-off failed only on thirteen bench runs and the reset crossings in ``shift``, both fixed in the configuration. ``level_3_1 (1720)`` is the first layout of the other level on that RTL, whose clock check read 60.9 ps of skew, with the flow's own figures, and the ``record_3_1`` rows are the sign-off runs with ``--record`` of the layouts of the tree stage's new pass (run record Release 3.1). From ``release_1_2`` the cells and the area include the 736 spare cells (104.0 um2). ``release_1_3 (first)`` is the first metal-only patch, whose sign-off run was stopped during its equiv check. ``release_1_3`` (commit 77124b4) failed only sign-off's equiv check, which is listed as a tool row (run record Release 1.3). ``release_1_3_like`` is the run of every check but equiv with ``--record`` on the layout of the patch table from the netlist built like the release 1.2 choices, and ``release_1_3_second`` the release run of commit df277f1, which again failed only the equiv check.
