@@ -49,7 +49,7 @@ The grade runs 14/12 as many cycles a second on the same workload, so its dynami
 
 ## What is closed and what is open
 
-Closed at both levels: RTL, the reference model and the self-checking testbench (12 runs, mutants, coverage above 99% of lines and 98% of branches), constraints for both modes with the period from each level and every register timed in `shift`, the flow to GDS with scan, spare cells behind their groups' clock gates, clock tree, routing and fill, every sign-off check of the layout, timing, power and equivalence, the frozen check of the outline, ports, pins and pin order against release 1.2, and the hand-off views with their manifests. The project's own checks (four-state power-up, scan shift through every chain, netlist equivalence, floorplan and scan targets, clock insertion and skew at SS, TT and FF, pin mirror on DEF and LEF, the abstract against the DEF, port budgets in the SS model, the hand-off SDC replayed against the sign-off's slacks, SLVT share, routed-layout gate with global-route overflow, timing models, spare connections, ties, open outputs and closed clock gates, the clock network report, the frozen start's checksum, no period as a number in the mode constraints, and the property proofs of the clearing-write rule of `ERROR`, of the stage gates, of the raw-bin ring and of the PRACH credit) pass at each level and are each seen to fail on a spoiled input. Every target of both grades is met, and signoff/pending is empty.
+Closed at both levels: RTL, the reference model and the self-checking testbench (12 runs, mutants, coverage above 99% of lines and 98% of branches), constraints for both modes with the period from each level and every register timed in `shift`, the flow to GDS with scan, spare cells behind their groups' clock gates, clock tree, routing and fill, every sign-off check of the layout, timing, power and equivalence, the frozen check of the outline, ports, pins and pin order against release 1.2, and the hand-off views with their manifests. The project's own checks (four-state power-up, scan shift through every chain, netlist equivalence, floorplan and scan targets, clock insertion and skew at SS, TT and FF, pin mirror on DEF and LEF, the abstract against the DEF, port budgets in the SS model, the hand-off SDC replayed against the sign-off's slacks, SLVT share, routed-layout gate with global-route overflow, timing models, spare connections, ties, open outputs and closed clock gates, the clock network report, the frozen start's checksum, no period as a number in the mode constraints, and the property proofs of the clearing-write rule of `ERROR`, of the stage gates, of the raw-bin ring and of the PRACH credit) pass at each level and are each seen to fail on a spoiled input. Every target of both grades is met, and no item is pending (signoff/pending is gone).
 
 The sign-off takes twelve testbench runs at most, so the throttle run takes the place of the second seed of the occasions run. Known weaknesses are written down in the test plan and the release notes: one surviving mutant that no port can observe (the stage gate proof catches it), the netlist proof that gives no answer on one of its two spoiled netlists, a lag of two occasions that holds steady, which the `ERROR` bits do not show, and the cycle of a clearing write, which the testbench cannot see at the ports and a property proof of the control register unit covers. Each level is flat, so flat timing across a hierarchy does not apply.
 
